@@ -1,0 +1,83 @@
+# Ingress parser, top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 50000                      # twice the top's own estimate of 25,000
+
+[[timing.clock]]
+name = "axi_clk"                   # AXI4-Lite clock, core clock divided by two
+modes = ["func", "mbist"]
+period_ns = 1.3792
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"                         # core clock, 1.45 GHz at SS 0.63 V 100 C
+modes = ["func", "mbist"]
+period_ns = 0.6896
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"                         # scan shift
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = ["hdr*"]                    # header streams, south edge, abutting ingress arbiters
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["vec*"]                    # vector out and credit return, north edge, across the spine
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]                       # AXI4-Lite and test pins, west edge
+modes = ["func", "mbist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]                       # every pin in scan shift
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[timing]
+max_delay_ns = 0.6896              # reset input into its synchronizer
+
+[limits]
+ir_drop_pct = 2.0                  # top's share of the 3% per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeregfile_64x64 = 2.0
+
+[[goal]]
+figure = "bench_packets_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 37
+
+[[goal]]
+figure = "bench_parse_loop_cycles"
+max = 5
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 20000

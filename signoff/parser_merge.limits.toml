@@ -1,0 +1,26 @@
+# Merge, hardened: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 70000                      # twice the merge's estimate of 35,000
+
+[[timing.clock]]
+name = "*"                         # core clock, 1.45 GHz at SS 0.63 V 100 C
+modes = ["func", "mbist"]
+period_ns = 0.6896
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"                         # scan shift
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[limits]
+ir_drop_pct = 1.0                  # a partition's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_128x64 = 2.0
