@@ -39,16 +39,17 @@ the ``clk`` edges on which the master's clock rises. In scan shift
 It is synchronized to ``clk`` in the top and sent to each partition as a
 registered synchronous reset, so every level leaves reset on the same cycle.
 
-* ``rst_n`` must stay low for at least 16 ``clk`` cycles. This covers the
-  two-stage synchronizer, the distribution registers and eight ``axi_clk``
-  cycles, which clears every handshake.
+* ``rst_n`` must stay low for at least 16 ``clk`` cycles. The internal reset
+  then lasts at least 14 cycles after the synchronizer, which is more than
+  the four cycles that the distribution registers need and covers seven
+  ``axi_clk`` cycles, so every handshake is cleared.
 * While the parser is in reset, ``hdr<i>_ready``, ``axi_awready``,
   ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and
   ``vec_valid`` are low, so no port accepts or offers a transfer. Credits on
   ``vec_credit`` are ignored.
 * The parser accepts no transfer before the fourth rising edge of ``clk``
   after ``rst_n`` rises, and every ready output that the protocol allows is
-  high by the eighth. A transfer offered from the first cycle on is accepted
+  high by the tenth. A transfer offered from the first cycle on is accepted
   in the first cycle that its ready is high, with the normal outcome.
 * After reset every register holds its reset value, the tenant table, the
   transition banks and the extract instructions keep their contents, and
@@ -64,6 +65,9 @@ Integration rules for reset:
   vectors that the parser no longer counts.
 * After a reset the parser treats the next beat on each stream as the first
   beat of a packet.
+* The AXI4-Lite master must hold no transaction open across the parser's
+  reset, or be reset with it. A transaction that is open when reset starts
+  gets no response.
 
 Header streams
 --------------
@@ -134,7 +138,8 @@ Vector out
 The parser counts vectors sent minus credits returned (the outstanding count,
 zero after reset). It sends a vector only while the outstanding count is below
 ``CREDIT_LIMIT``. A credit returned with nothing outstanding is ignored. A
-write of ``CREDIT_LIMIT`` takes effect in the next cycle: with more vectors
+write of ``CREDIT_LIMIT`` takes effect at most eight ``clk`` cycles after its
+write response: with more vectors
 outstanding than the new limit, sending stops until enough credits have
 returned, so stage 0 never holds more vectors than the limit in force when
 each was sent.
@@ -482,7 +487,7 @@ register is 32 bits wide and word aligned.
      - WO
      -
      - word *w* (0, 1) of tenant entry *t*
-   * - 0x4000 + 0x800b + 8x + 4w
+   * - 0x4000 + 0x800 * b + 8x + 4w
      - ``TRANSITION[b][x]``
      - WO
      -
@@ -517,8 +522,9 @@ Tenant drained
 ~~~~~~~~~~~~~~
 
 ``STATUS[0]`` is 1 when every packet whose tenant entry was read before the
-most recent commit to the tenant table has left on ``vec_valid``. It falls on
-the cycle after a tenant commit while any packet is in flight. Software that
+most recent commit to the tenant table has left on ``vec_valid``. After a tenant
+commit it reads 0 until those packets have left, and with no packet in
+flight it stays 1. Software that
 reassigns a region must commit the new tenant entry, wait for ``STATUS[0]``
 and only then rewrite the released transition indices, because a packet in
 flight keeps the context that it fetched.
@@ -555,8 +561,8 @@ Meeting requests
      - counted as above; a credit and a vector in one cycle leave the count
        unchanged
    * - length rule or width write during traffic
-     - takes effect for steps that start two or more cycles after the write
-       reaches the lane; a step in flight may see either value
+     - steps that start after the write response see the new value; a step
+       in flight during the write may see either value
    * - two AXI writes to one register
      - applied in the order of their responses
 
@@ -570,9 +576,9 @@ context for *n* steps of five cycles. One commit to a transition bank or
 extract instruction costs each lane one step slot.
 
 The latency of a packet is counted from the rising edge of ``clk`` at which
-its first beat is accepted to the rising edge at which its vector is on
-``vec_valid``. For a four-header packet with no other traffic it is at most
-37 cycles. Each further header adds five cycles.
+its first beat is accepted to the first rising edge at which ``vec_valid``
+is high with its vector. For a four-header packet with no other traffic and
+a credit available it is at most 37 cycles. Each further header adds five cycles.
 
 Test and MBIST
 --------------
@@ -652,9 +658,9 @@ do not leave their partition.
 Partition ports
 ---------------
 
-Every port between the top and a partition is registered at both ends.
-``rst_n`` of a partition is synchronous and active low, driven by a register
-in the top.
+Every port between the top and a partition is registered at both ends,
+except ``rst_n``. A partition's ``rst_n`` is synchronous and active low,
+driven by a distribution register in the top.
 
 parser_lane
 ~~~~~~~~~~~
@@ -759,8 +765,8 @@ MBIST fabric
 The controller sends one operation a cycle to every collar. ``bist_valid``
 marks an operation on word ``bist_addr``: a write of ``bist_data`` to every
 bit when ``bist_write`` is 1, else a read expected to return ``bist_data`` in
-every bit. A collar whose macro has fewer words than ``bist_addr`` ignores
-the operation. ``bist_clear`` clears the fail bits. A fail bit is set by a
+every bit. A collar ignores an operation whose address lies beyond its macro's last
+word. ``bist_clear`` clears the fail bits. A fail bit is set by a
 read whose data differs from the expected value in any bit, and holds until
 the next clear or reset. The fabric is registered at the top's outputs, at
 the partition's inputs and once more before the collars.

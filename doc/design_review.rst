@@ -1,0 +1,215 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began, case by case,
+independently of its authors and with only the requirements and the plan as
+input. The cases covered ordinary operation, limits, errors and mode changes,
+and the area, pin, timing and power budgets. Cases SR-1 to SR-4 come from a
+second review made by reading the plan and the requirements, with nothing
+run. The design follows every fix below. The state of a row is set once its
+test or run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 22 6
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - DR-1
+     - critical
+     - A 16-bit key at a fixed place cannot follow ordinary stacks. In
+       Ethernet, VLAN, IPv4 and TCP, any 16-bit key that holds the IPv4
+       protocol byte also holds bits of TTL or the checksum, which change
+       from packet to packet, so step 3 misses. TCP has no next-protocol
+       field at all.
+     - Each transition entry, and the tenant entry for the first header,
+       gives the next key's bit offset and width (0 to 16). The key is masked
+       to its width before hash and compare, and width 0 matches any packet.
+     - ``test=traffic``: Ethernet, VLAN, IPv4, TCP and Ethernet, IPv6, UDP,
+       VXLAN with random TTL, hop limit, checksum and ports end on the end
+       flag, never a miss, with vectors equal to the reference model's.
+     - open
+   * - DR-2
+     - critical
+     - With the merge over lanes 1 and 2, lane 0's vector bus of 578 nets
+       alone exceeds the 560 usable horizontal tracks (M2, M4, M6) of the 12
+       um channel, before any narrow net. The merge's middle also carried two
+       buses per bit.
+     - The buses of lanes 0 and 3 rise through the top regions into the
+       merge's west and east edges, and lanes 1 and 2 enter its south edge.
+       Arbitration takes two stages, so one bus crosses the merge's middle.
+       The channel carries only narrow nets, 477 at its busiest point.
+     - Run DR-2: global route of the top with the partitions' abstracts at
+       their planned outlines and pins, no overflow in the channel, and
+       global route of the merge, no overflow.
+     - open
+   * - DR-3
+     - high
+     - The header length came only from the entry. IPv4 with IHL 6 was taken
+       as 20 bytes, so TCP was read four bytes early and wrong ports left in
+       the vector with a good status.
+     - Each entry names one of sixteen length rules for the next header, a
+       constant or a field of that header scaled and offset. The field is
+       taken in L0 and L1 beside the key.
+     - ``test=traffic`` with IHL 5 to 15 and IPv6 with a hop-by-hop header.
+       Run DR-3: placed timing of the L0 to L4 loop at the slow corner,
+       closing in five cycles.
+     - open
+   * - DR-4
+     - high
+     - The extract instruction did not fit its 128-bit word. Offset (9 bits),
+       container (4) and width (5) take 18 bits an extractor, 144 bits at 8
+       extractors and 180 at 10.
+     - A 4-bit first container, with extractor *j* writing container first +
+       *j*, and 12 bits an extractor (9-bit offset, 3-bit code into a table
+       of eight widths, code 0 unused), 4 + 12 x 10 = 124 bits at 10.
+     - Elaboration check of the word at ``EXTRACTORS`` 2, 8 and 10.
+       ``test=errors`` with every width code at offsets 0 and 511 minus the
+       width. Run DR-8: synthesis at 8 and 10.
+     - open
+   * - DR-5
+     - high
+     - The AXI4-Lite clock had no phase at the boundary. An internal divider
+       started when the reset synchronizer released, on one of two ``clk``
+       cycles, so after about half of all resets it ran opposite to the
+       master's clock and no transfer had time, while static timing passed.
+       In shift the divider's flops carried scan data.
+     - The chip's clock controller gives the divided clock's phase on
+       ``axi_phase``, the gate passes only the master's edges (see SR-1), and
+       its test enable is ``test_mode``.
+     - ``test=reset`` with the master on the phase that ``axi_phase`` gives,
+       reset released in both ``clk`` phases and an access in the first
+       ``axi_clk`` cycle after each reset. Run DR-5: sign-off timing of the
+       AXI4-Lite ports against ``axi_clk``, and the scan shift simulation
+       with the phase register preloaded at random.
+     - open
+   * - DR-6
+     - high
+     - Keys and fields were read past the packet's data. With no length on
+       the stream, a 60-byte packet took bytes 60 to 127 from the previous
+       packet in its slot, possibly another tenant's, and a field past byte
+       127 wrapped to byte 0.
+     - ``hdr<i>_length`` on the first beat. Bytes at or past the visible
+       length read as zero, and a key, length field or extracted field that
+       ends past the lesser of the length and 128 bytes ends the parse as
+       truncated.
+     - ``test=errors``: keys and fields ending at bytes 128 to 163, and a
+       60-byte packet after a 128-byte packet of another tenant in the same
+       buffer slot and window register, expecting the truncated status and
+       zero fields.
+     - open
+   * - DR-7
+     - high
+     - A packet that ended at its first step sent the previous vector. The
+       first-step clear came from the extract instruction, which a miss,
+       depth or truncation ending never reads, so the slot's earlier 512
+       bits left with the new status.
+     - The first step of every packet writes all sixteen containers with a
+       full mask whatever its outcome, zero except for fields of a hit inside
+       the tenant's slice.
+     - ``test=errors``: slot reuse for each first-step ending (miss, depth,
+       truncation, slice), expecting zero outside the written fields, with a
+       coverage point on slot reuse crossed with the first-step outcome.
+     - open
+   * - DR-8
+     - high
+     - The lane as first described was far above its planned 65,000 cells.
+       Eight full 512-bit rotators (36,864 two-input muxes), 7,168 window
+       flops with load muxes and a reset on every register came to 74,000 to
+       85,000 cells before hold buffers, about 36,800 um² at 63% against
+       about 29,000 planned.
+     - Funnel shifters to a 32-bit field, clock-gated window loads, and
+       resets on control and valid state only. The outline follows the first
+       synthesis.
+     - Run DR-8: first synthesis of the lane at ``EXTRACTORS`` 8 and 10,
+       compared with the outline table of the specification, and the early
+       sign-off check on that netlist.
+     - open
+   * - DR-9
+     - medium-high
+     - Configuration writes could tear entries. Tenant, bank and instruction
+       entries take two to four words, so a lookup between the words saw a
+       mixed entry, and a bank without a write mask needed a
+       read-modify-write. Rewriting the credit count with vectors
+       outstanding overflowed stage 0.
+     - Staging words, with the whole entry committed in one macro write at
+       its last word and one step slot a commit. A credit limit register,
+       with the merge counting its outstanding vectors itself.
+     - ``test=config_live``: writes at full rate with entry words in both
+       orders and 1 to 20 cycles apart, against a model that changes entries
+       only at the commit, measuring one slot a commit, and a
+       ``CREDIT_LIMIT`` write with vectors outstanding where stage 0's model
+       never overflows.
+     - open
+   * - DR-10
+     - medium
+     - Four-way sets with a fixed hash overflow at ordinary loads. With
+       random placement only about 40% of tenant graphs fit at 50% to 75%
+       load, and software had no way to retry.
+     - A 4-bit hash seed in each tenant entry, mixed into the L2 hash.
+     - ``test=hash``: the reference model's loader places 64 tenants' graphs
+       at 50% load, the bench loads them over AXI4-Lite and every transition
+       hits.
+     - open
+   * - DR-11
+     - medium-low
+     - A register on ``scan_in`` or ``scan_out`` in the top is a shift stage,
+       so every chain would leave its partition.
+     - ``scan_in``, ``scan_out`` and ``scan_en`` are not registered in the
+       top, and ``scan_en`` has a buffer tree.
+     - Run DR-11: shift simulation through every chain, and the floorplan
+       and scan check that every chain's flops lie in one partition.
+     - open
+   * - SR-1
+     - high
+     - Registering ``axi_phase`` delays the gate's enable by one ``clk``
+       cycle. Used directly, it makes ``axi_clk`` rise on the ``clk`` edges
+       opposite to the master's. Static timing cannot see this, and a bench
+       that clocks its master from the parser's own ``axi_clk`` passes.
+     - The gate's enable is the registered phase inverted, which equals
+       ``axi_phase`` because the phase alternates in every ``clk`` cycle. The
+       bench clocks its master from its own divider of ``clk`` and asserts
+       that the parser's AXI4-Lite outputs change only on the master's edges.
+     - Bench assertion in every run, with ``test=reset`` releasing reset in
+       both phases.
+     - open
+   * - SR-2
+     - high
+     - A parser reset in mid-traffic loses the credit count and the packet
+       boundary. Stage 0 keeps its vectors and credits across the parser's
+       reset and returns credits the parser no longer counts, and the
+       ingress arbiter can send the second beat of a packet, which the lane
+       takes as a first beat.
+     - The ingress arbiters and stage 0's buffer and credit logic must be
+       reset together with the parser, with no transfer until all have left
+       reset. The parser ignores credits in reset and takes the next beat
+       after reset as a first beat.
+     - ``test=reset`` with credits outstanding and a reset between two beats.
+     - open
+   * - SR-3
+     - high
+     - After a region is reassigned, packets in flight can walk another
+       tenant's graph. A packet keeps the tenant context that it fetched, so
+       if the released transition rows are rewritten while such packets are
+       in flight, they can hit the new tenant's entries and leave with a good
+       status.
+     - ``STATUS[0]`` (tenant drained) reads 1 once every packet that read its
+       tenant entry before the last tenant commit has left. Software waits
+       for it before rewriting released rows (Interface, section Tenant
+       drained).
+     - ``test=drain``.
+     - open
+   * - SR-4
+     - medium
+     - A field that crosses the end of the 64-byte extraction window has no
+       defined result. Offset 496 with width 32 covers bits 496 to 527 from
+       the header's start, 16 bits past the window's 512.
+     - The extractors take fields from the packet's 128 bytes through a
+       68-byte header window, so every encodable field, which ends at bit
+       542 at most, returns packet data (Interface, section Extraction).
+     - ``test=errors``, source offsets 481 to 511 at every width.
+     - open

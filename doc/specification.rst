@@ -1,0 +1,1119 @@
+Specification
+=============
+
+Zwickau-PRS is the ingress programmable parser of one pipe of the switch ASIC.
+It takes the first 128 bytes of each packet from four header streams, walks
+the parse graph of the packet's tenant over them and sends one 512-bit header
+vector with 64 bits of metadata per packet to match-action stage 0. It is
+built in ASAP7 at 1.45 GHz as three levels: the top ``parser``, the lane
+``parser_lane``, hardened once and placed four times as ``u_lane0`` to
+``u_lane3``, and the merge ``parser_merge``, placed once as ``u_merge``. The
+design holds about 320,000 placed cells and 70 SRAM macros. Its ports,
+registers, formats and the outcome of every parse are given in the Interface
+manual. This specification gives the structure behind them, with its sizes
+and margins.
+
+Data flow
+---------
+
+Stream *i* feeds lane *i* and no other, because each lane sits directly above
+its own stream's pins on the south edge. A crossbar from every stream to every
+lane would need more than 2,000 nets across the die's width, which the
+channel between the lanes and the north band cannot carry (see Floorplan). A
+single stream therefore peaks at one four-header packet every four cycles,
+and the four streams together at one packet a cycle.
+
+A packet arrives as one or two beats. The lane writes the beats into its
+header buffer and asks the top for the packet's tenant entry. The top's
+dispatch logic reads the tenant table, gives the packet the next sequence
+number of its port and admits it only while that port has a free reorder
+entry. The lane then copies the packet into a window register and parses it
+in up to sixteen steps, one header a step, writing the extracted fields into
+a vector slot. Finished vectors leave the lane in the order in which they
+finish, which is not the arrival order when packets have different numbers
+of headers. The merge puts each port's vectors back into sequence order and
+sends one vector a cycle to stage 0 while it holds credits.
+
+Register writes arrive on AXI4-Lite in the top. The top keeps its own
+registers and the tenant table, and broadcasts every other write to the lanes
+and the merge on the configuration bus (``cfg_*``).
+
+Top
+---
+
+The top holds the tenant table, dispatch, the AXI4-Lite slave, the staging
+words, the MBIST controller, the clock gate of ``axi_clk`` and the reset
+synchronizer. Its logic lies in the west region of the north band, and the
+east region holds repeaters and decoupling capacitors.
+
+Tenant table
+~~~~~~~~~~~~
+
+The tenant table is one 64x64 1R1W macro (instance ``u_tenant_table``), one
+word a tenant in the format of Interface, section Tenant entry. The read
+port serves dispatch and the write port serves commits. The macro returns the
+old word when a read meets a write to the same address, so the top compares
+the tenant of a lookup with that of a commit in the same cycle and forwards
+the committed entry. This gives the outcome that Interface, section Meeting
+requests, requires.
+
+Dispatch and admission
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has at most four tenant requests outstanding. Dispatch grants one
+request a cycle, round robin over the lanes with a pending request, reads the
+tenant entry and returns it with the packet's sequence number. Sequence
+numbers count per port from zero after reset, modulo 32, and responses to a
+lane come back in request order.
+
+Each port owns 32 reorder entries in the merge. Dispatch counts, for each
+port, the packets that it has admitted and that have not yet left. A request
+of a port with 32 such packets waits, and requests of the other lanes are
+served meanwhile. The merge reports each vector that leaves on
+``free_valid`` and ``free_port``, and the port's count falls then. The report
+reaches dispatch a few cycles after the vector leaves, so the count can only
+be too high, never too low.
+
+Tenant drained
+~~~~~~~~~~~~~~
+
+A packet keeps the tenant entry that it fetched for its whole parse, and with
+it the region base, size and seed of its hash. If software reassigned a
+region and rewrote the released transition rows while such packets were in
+flight, they could hit the new tenant's entries and leave with a good status.
+``STATUS[0]`` guards against this (Interface, section Tenant drained).
+
+At every tenant commit, dispatch records for each port the sequence number of
+the last packet admitted before the commit and marks the port pending if that
+packet has not left. The mark clears when the merge frees that sequence
+number. Each port releases in sequence order, so every earlier packet of the
+port has left by then. ``STATUS[0]`` reads 1 while no port is pending. A
+lookup in the same cycle as the commit returns the new entry and is not
+marked. Because a port never has more than 32 packets admitted, the recorded
+sequence number is unique among its packets in flight. ``test=drain``
+reassigns a region with packets of the old tenant in flight and checks that
+none of them meets the new tenant's rows.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave runs on ``axi_clk`` and registers every AXI4-Lite input and output
+in the top's west region. It holds one write and one read at a time and
+decodes the map of Interface, section Register map. ``ID``, ``ID_CONFIG``,
+``STATUS``, the staging words, ``BIST_CTRL`` and the ``BIST_FAIL`` registers
+live in the top. Staging, ``LENGTH_RULE``, ``WIDTH``, ``TRANSITION`` and
+``EXTRACT`` writes go to the lanes on the configuration bus, ``CREDIT_LIMIT``
+goes to the merge, and ``CREDIT_OUTSTANDING`` is read from the merge's
+``cfg_outstanding``. A write is answered once it has entered the
+configuration bus, so writes reach every partition in the order of their
+responses.
+
+``axi_clk`` is ``clk`` passed by a gate on every second rising edge, so a
+path between an ``axi_clk`` register and a ``clk`` register is an ordinary
+single-cycle path of ``clk`` and is timed as such.
+
+Staging and commits
+~~~~~~~~~~~~~~~~~~~
+
+Every table entry is wider than the 32-bit AXI4-Lite word. The lower words of
+an entry go to the staging words, and the write of the last word commits the
+whole entry in one macro write. The top keeps the staging words for the
+tenant table and for read-back, and each lane keeps its own copy, written
+from the configuration bus. The bus has the same register depth to all four
+lanes, so a write reaches them on the same cycle.
+
+A tenant commit uses the tenant table's write port and costs no lane any
+work. A commit to a transition bank or an extract instruction takes one step
+slot in each lane. The lane gives the commit the next slot, and the context
+due in that slot steps five cycles later. The bank write takes place in the
+slot's L2 cycle and the instruction write in its L4 cycle, which are the
+cycles in which the slot would have read them, so a step whose read comes
+before the slot sees the old entry and a later one the new. Length rules and
+widths are registers in each lane and need no slot.
+
+MBIST controller
+~~~~~~~~~~~~~~~~
+
+The controller sits in the top's west region. In MBIST mode it starts after
+reset and at every write of 1 to ``BIST_CTRL[0]``, clears the fail bits and
+runs March C- over addresses 0 to 255, one operation a cycle, broadcast to all
+70 collars on the MBIST fabric (Interface, section MBIST fabric). The fail
+bits return on each partition's ``bist_fail`` bus, registered at both ends,
+into ``BIST_FAIL0`` to ``BIST_FAIL2``. ``bist_done`` rises once the compare of
+the last operation has reached the top, and ``bist_fail`` is the OR of the 70
+fail bits. Its duration is derived under Test.
+
+Clock gate and reset synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_clk`` comes from one clock gate cell (wrapper ``clock_gate``) in the
+top's west region, enabled by the registered ``axi_phase`` inverted, with
+``test_mode`` as its test enable. ``rst_n`` passes a two-register synchronizer
+(wrapper ``sync_2ff``) next to its pin, a holding register and one
+distribution register for each partition and for the top. Both are
+described under Clocks, resets and modes.
+
+Lane
+----
+
+A lane takes one stream, parses its packets in five interleaved contexts and
+sends finished vectors to the merge. Its fifteen macros are the header
+buffer, four transition banks, the extract instructions and the vector buffer.
+
+Stream skid and header buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane registers the stream at its south pins. ``hdr_ready`` is a register,
+so it falls one cycle after the lane runs short of space, and a skid buffer of
+two beats takes the beats that arrive meanwhile. Beats after the second of a
+packet are accepted and dropped.
+
+The header buffer is two 64x256 single-port macros side by side, bytes 0 to
+31 of a beat in ``u_header_low`` and bytes 32 to 63 in ``u_header_high``.
+Together they hold 64 words of 512 bits, one beat a word, so 32 packets fit,
+each in a slot of two words. Writes take even cycles and reads odd cycles, and
+a beat can be read from the cycle after its write. The parse loop never reads
+this buffer.
+
+Window registers
+~~~~~~~~~~~~~~~~
+
+Each packet is read from the header buffer once, one read a beat, into one
+of seven window registers of 1024 bits (the packet's 128 bytes). Seven is the
+five contexts plus two, so that the next packet of a context is loaded before
+the current one ends. Bytes at or past the packet's visible length *L* are
+written as zero when the window is loaded, which clears whatever an earlier
+packet left in the same buffer slot. Each half of a window is loaded through
+its own clock gate, because ASAP7 flops have no enable and a load mux on 7,168
+flops would cost about as many cells again. Window registers have no reset.
+
+Parse loop
+~~~~~~~~~~
+
+Five contexts take one step each in turn, so every context steps once every
+five cycles and the result of a step feeds the same packet's next step five
+cycles later. A context holds the packet's tenant entry, its header offset
+*O*, state, key position, length rule, extract instruction index, final flag,
+step count, window register and vector slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parse loop
+     - beside the loop
+   * - L0
+     - select the context's window, shift the packet by *O* bytes to a header
+       window of 68 bytes, depth check
+     - extract instruction of this header arrives
+   * - L1
+     - shift to the key, masked to its width, and to the length field, checks
+       of every field's end against *L*
+     - extractors, first half of the funnel shift
+   * - L2
+     - hash of seed, state and key into the tenant's region, collar mux,
+       address of the four banks
+     - extractors, second half, width masks
+   * - L3
+     - bank data, four-way tag compare, matching entry registered
+     - fields moved to containers *first* + *j*, slice mask
+   * - L4
+     - header length from its rule, new offset, state, key position and step
+       count written back, end of parse decided
+     - vector buffer write, extract instruction of the next header read
+
+The recurrence through key extraction, hash, bank address with its collar
+mux, tag compare and offset update is the lane's critical loop, and the
+floorplan places the four banks facing the loop registers for it. The order
+in which a step's outcomes take precedence is that of Interface, section
+Parsing.
+
+Transition banks
+~~~~~~~~~~~~~~~~
+
+The four banks are 256x64 single-port macros, one way each, all read at the
+index of Interface, section Key and hash. An entry holds its tag (state and
+masked key), the next state, the next key's bit offset and width (0 to 16),
+the next header's length rule, extract instruction and final flag (Interface,
+section Transition entry). A key of width 0 is zero and matches any packet,
+which serves headers that have no next-protocol field. The region base and
+size confine the index, so tenants do not share entries, and the seed lets
+software move a graph whose entries collide in one set.
+
+Length rules
+~~~~~~~~~~~~
+
+A header's length comes from one of sixteen rule registers, a constant or a
+field of the header scaled and offset (Interface, section Header length). The
+field is taken in L0 and L1 beside the key, and the length is added to *O* in
+L4. A length of the header itself is what lets IPv4 with options and IPv6
+extension headers be followed.
+
+Extractors
+~~~~~~~~~~
+
+An extract instruction holds a first container and one 12-bit instruction for
+each of the ``EXTRACTORS`` extractors (Interface, section Extraction).
+Extractor *j* writes container *first* + *j*, modulo 16, so no two extractors
+of a step meet on one container.
+
+Fields come from the packet's 128 bytes, not from a 64-byte window. The L0
+shift moves the packet by *O* bytes into a header window of 68 bytes (bits 0
+to 543 from the header's start, zero past *L* and past byte 127), and each
+extractor is a funnel shifter from that window to a 32-bit field,
+right-aligned and zero-filled. An encodable field ends at most at bit 511 +
+32 - 1 = 542, so every field returns packet data, including one that crosses
+byte 64 of the header. A source offset of 496 with width 32, for example,
+returns bits 496 to 527 from the header's start. ``test=errors`` covers
+source offsets 481 to 511 at every width.
+
+Checks
+~~~~~~
+
+A step beyond the tenant's depth limit, or beyond the sixteenth, ends the
+parse with status *depth*. A key, length field or used extractor field that
+ends past the data ends it with status *truncated*. A field aimed at a
+container outside the tenant's slice is not written and sets the metadata's
+slice bit. A miss in all four ways ends it with status *miss*. The precise
+conditions and their precedence are those of Interface, section Parsing.
+
+Vector buffer
+~~~~~~~~~~~~~
+
+Eight masked 64x64 1R1W macros hold 64 vector slots, macro *m* holding
+containers 2\ *m* and 2\ *m* + 1. A context takes a free slot at its packet's
+first step. That step writes all sixteen containers with a full mask, whatever
+its outcome, with data zero except for fields of a hit inside the tenant's
+slice. No separate clear is needed, and no data of an earlier packet in the
+slot can leave with a new one. A packet that ends before its first lookup gets
+the same zero write. Later steps write their own fields under a mask.
+
+Completion and transfer to the merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A finished packet joins the completion queue with its slot and its 64 bits of
+metadata. The read port reads the head's slot no earlier than the cycle after
+its last write, and vector and metadata go to the lane's output register at
+its north pins, with the port bits of the metadata zero. The slot is free
+once it has been read.
+
+The lane holds two credits after reset, sends a vector only while it holds
+one, and gets one back on ``vec_credit`` when the merge takes the vector from
+its input register. The credit loop is planned at four cycles (lane output
+register, merge input register, merge credit register, lane input register),
+so two credits let a lane send two vectors every four cycles, twice what it
+produces at the target rate.
+
+Merge
+-----
+
+The merge restores each port's order and is the only path from the lanes to
+stage 0. Its reorder buffer is nine 128x64 1R1W macros side by side, 576 bits
+a word.
+
+Arbitration
+~~~~~~~~~~~
+
+The merge takes one vector a cycle from the four lanes in two round-robin
+stages. Lanes 0 and 1 are arbitrated at the merge's west end and lanes 2 and
+3 at its east end, and the second stage chooses between the two winners, so
+only one vector bus crosses the merge's middle. A winner that loses the
+second stage is held in its register. Each lane gets at least one vector in
+four cycles when all four compete, which is its rate at the target load.
+
+Reorder buffer and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port owns 32 entries, addressed by port and sequence number, and a valid
+bit for each entry is kept in flops. The second stage writes the vector and
+its metadata, with the port bits filled in, into the entry. Each cycle the
+release logic reads the head of one port whose head entry is valid, round
+robin over the ports, while a credit is available. The read vector goes to
+the output flops, the entry's valid bit clears and ``free_valid`` reports the
+port to dispatch.
+
+Credits
+~~~~~~~
+
+The merge counts its own outstanding vectors and compares the count with
+``CREDIT_LIMIT``, stage 0's buffer depth, which is 0 after reset. The count
+rises at the release decision rather than at ``vec_valid``, so the limit
+holds for vectors already in the pipeline. ``vec_credit`` is registered at
+the north pin before it is used. The rules seen at the port are in Interface,
+section Vector out.
+
+Output flops
+~~~~~~~~~~~~
+
+The flops of ``vec_valid``, ``vec_data`` and ``vec_meta`` sit at the merge's
+north pins and drive them with no logic after them. Stage 0 takes 450 ps of
+the 689.6 ps period, and 20 ps go to setup uncertainty, which leaves 219.6 ps
+from the clock pin of these flops to the die's pins.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that holds its MBIST collar. The macros'
+timing views are typical only and are derated by 10% at the slow and fast
+corners, so every timing figure that rests on them is an estimate. The use
+at the target rate is derived for one four-header, two-beat packet a cycle
+over the four lanes, which is one packet every four cycles in each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - use
+     - macro (wrapper)
+     - size (um)
+     - count
+     - ports
+     - use at the target rate
+   * - top
+     - tenant table
+     - ``fakeregfile_64x64`` (``mem_1r1w_64x64``)
+     - 8.36 x 28.0
+     - 1
+     - 1R1W
+     - read port every cycle, one lookup a cycle, and write port at tenant
+       commits
+   * - lane
+     - header buffer
+     - ``fakeram7_64x256`` (``mem_1rw_64x256``)
+     - 33.25 x 46.8
+     - 2 x 4
+     - 1RW
+     - busy every cycle: two writes and two reads a packet, writes on even
+       and reads on odd cycles
+   * - lane
+     - transition banks
+     - ``fakeram_256x64`` (``mem_1rw_256x64``)
+     - 16.72 x 42.0
+     - 4 x 4
+     - 1RW
+     - at most one read a cycle, in L2, used three cycles in four with
+       four-header packets since the final header takes no lookup, and a
+       commit takes one slot
+   * - lane
+     - extract instructions
+     - ``fakeram_256x128`` (``mem_1rw_256x128``)
+     - 16.72 x 84.0
+     - 1 x 4
+     - 1RW
+     - one read every cycle, in L4, and a commit takes one slot
+   * - lane
+     - vector buffer
+     - ``fakeregfile_64x64`` (``mem_1r1w_64x64``)
+     - 8.36 x 28.0
+     - 8 x 4
+     - 1R1W, bit mask
+     - write port up to one masked write a cycle, with every first step
+       writing all eight, and read port one vector every four cycles
+   * - merge
+     - reorder buffer
+     - ``fakeregfile_128x64`` (``mem_1r1w_128x64``)
+     - 8.36 x 33.6
+     - 9
+     - 1R1W
+     - one write and one read every cycle
+
+This gives 1 + 8 + 16 + 4 + 32 + 9 = 70 macros. The header buffer and the
+extract instructions have no spare cycle at the target rate, and a
+commit to the extract instructions is paid for with the step slot that it
+takes.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used in
+   * - ``clk``
+     - port on the west edge
+     - 689.6 ps
+     - every level
+   * - ``axi_clk``
+     - clock gate in the top, generated from ``clk`` (edges 1, 2 and 5)
+     - 1379.2 ps
+     - AXI4-Lite slave in the top
+
+The chip's clock controller divides ``clk`` by two for the AXI4-Lite fabric
+and sends the divided clock's phase on ``axi_phase``, high in each ``clk``
+cycle that ends on a rising edge of the master's clock. The top registers
+``axi_phase`` next to the gate, so the enable reaches the gate from a flop
+and not from the pin. The register delays the phase by one ``clk`` cycle.
+If the registered phase enabled the gate directly, the gate would pass the
+edges opposite to the master's. ``axi_phase`` alternates in every cycle, so
+the registered phase inverted equals the phase itself, and the gate's enable
+is this inverted value. ``axi_clk`` then rises on the master's edges after any
+reset. Static timing cannot tell the two edge sets apart, since the generated
+clock is defined by its edges relative to ``clk``. The testbench therefore
+clocks its AXI4-Lite master from its own divider of ``clk``, drives
+``axi_phase`` from that divider and asserts that the parser's AXI4-Lite
+outputs change only after the master's rising edges. A bench clocked from the
+parser's own ``axi_clk`` would pass with the wrong edges.
+
+In shift (``test_mode`` 1) the gate's test enable holds it open, so
+``axi_clk`` equals ``clk`` and the phase register carries scan data without
+effect. Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks
+in every mode.
+
+Reset
+~~~~~
+
+The parser has one clock domain and one reset. ``rst_n`` is asynchronous at
+the top's pin. It is synchronized in two registers and held in a third,
+which feeds a distribution register for each partition, placed next to that
+partition's reset pin. The partition does not register its reset again, and
+its reset fanout has 75% of the period (Partition budgets). The top's own
+logic takes its reset from a distribution register of its own, so every level
+enters and leaves reset on the same cycle, four ``clk`` edges after ``rst_n``
+changes, or five when the change falls close to an edge.
+Control and valid registers have a synchronous reset, because ASAP7's scan
+flops have no asynchronous one. Datapath registers, window registers and
+macro contents have no reset.
+
+The delay of the synchronizer and distribution applies to both edges of the
+reset, so it shifts the internal reset without shortening it. Within the
+internal reset the parser needs the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``clk`` cycles
+   * - one reset edge for every register on ``clk``
+     - 1
+   * - ``axi_phase`` register sampled and the gate's latch settled
+     - 1
+   * - one rising edge of ``axi_clk`` for the registers of the AXI4-Lite
+       slave
+     - 2
+   * - needed
+     - 4
+   * - minimum length of ``rst_n`` low, eight ``axi_clk`` cycles
+     - 16
+
+The specified minimum of 16 cycles is four times what the parser needs.
+``axi_phase`` must keep alternating during reset, since the registers of the
+AXI4-Lite slave are only reset on ``axi_clk`` edges. The port behaviour during
+and after reset, including the first cycles in which transfers are accepted,
+is given in Interface, section Clock and reset.
+
+Reset in traffic
+~~~~~~~~~~~~~~~~
+
+A reset clears every context, the skid, the header buffer's and vector
+buffer's slot state, the completion queue, the merge's valid bits, credit
+counts and sequence numbers. Packets in flight are lost without a vector. The
+tenant table, the transition banks and the extract instructions keep their
+contents. ``CREDIT_LIMIT``, the length rules, the widths and the staging
+words return to zero, so software must write them again before traffic. With
+``CREDIT_LIMIT`` at zero the parser sends no vector, and a stream stalls once
+its 32 reorder entries are taken and its lane's buffers are full.
+
+The parser keeps no packet boundary or credit count across its own reset, so
+its neighbours must not keep theirs either. The following rules apply to
+integration.
+
+* The ingress arbiters that drive the header streams, and the vector buffer
+  and credit logic of match-action stage 0, must be reset together with the
+  parser. None of them may transfer before all have left reset. A reset
+  between the two beats of a packet otherwise leaves the arbiter sending a
+  second beat, which the lane takes as a first beat, and stage 0 otherwise
+  returns credits for vectors that the parser no longer counts.
+* The parser ignores ``vec_credit`` while in reset and treats the next beat on
+  each stream after reset as the first beat of a packet.
+* The AXI4-Lite master must hold no transaction to the parser across its
+  reset, or must be reset with it, because a pending response is not given.
+
+``test=reset`` covers these rules with credits outstanding and a reset
+between two beats. It applies resets of the minimum length from a random
+start state, released in both phases of ``axi_phase``, in each cycle of a
+register access, and offers a transfer on every port from the first cycle
+after reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk`` period
+     - case analysis
+   * - ``func``
+     - 689.6 ps
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+   * - ``mbist``
+     - 689.6 ps
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 1
+   * - ``shift``
+     - 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``bist_mode`` 0
+
+``bist_mode`` is static and changes only in reset. In ``mbist`` the header
+streams and the vector port are idle and the AXI4-Lite slave works, so
+``axi_clk`` is timed in both ``func`` and ``mbist``.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The four lanes stand in a row along the south
+edge, each above its own stream's pins. A north band holds the merge on the
+north edge, under the vector pins, between the top's two regions. The
+outline below is an estimate and is recomputed from the areas of the first
+synthesis.
+
+.. code-block:: text
+
+                         north edge: vec_*
+    +-----------------+-------------------------+-----------------+
+    | top, west       | u_merge                 | top, east       |
+    | AXI, test,      | reorder macros in a row | repeaters,      |
+    | MBIST, tenants  | output flops at pins    | decap           |
+    +-----------------+-------------------------+-----------------+
+    | u_lane0     | u_lane1     | u_lane2     | u_lane3           |
+    | header buffer south, banks around the loop, vectors north   |
+    +-------------------------------------------------------------+
+      south edge: hdr0_* to hdr3_*, each stream under its lane
+    west edge: clk, rst_n, axi_*, test pins
+
+Outline
+~~~~~~~
+
+Each partition's area is its cell area plus its macro area, divided by the
+63% utilization target. Cells are estimated at 0.12 um\ :sup:`2` each on
+average, except the lane's 7,168 window flops, which are taken at the 0.29
+um\ :sup:`2` of a plain flop (1.08 x 0.27 um). A lane then has 7,168 x 0.29 +
+57,832 x 0.12 = 9,030 um\ :sup:`2` of cells. Macro areas come from the macro
+sizes in the table under Memories. The estimate does not include scan
+replacement, which adds about 0.07 um\ :sup:`2` a flop, about 1,000
+um\ :sup:`2` for a lane's estimated 14,000 flops, or 12 um of its height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um²)
+     - macro area (um²)
+     - area at 63% (um²)
+     - outline (um)
+     - utilization
+   * - lane
+     - 65,000 at ``EXTRACTORS`` 8
+     - 9,030
+     - 9,198 (2 x 1,556 + 4 x 702 + 1,404 + 8 x 234)
+     - 28,930
+     - 130 x 222 = 28,860
+     - 63.2%
+   * - merge
+     - 35,000
+     - 4,200
+     - 2,528 (9 x 281)
+     - 10,680
+     - 270 x 40 = 10,800
+     - 62.3%
+   * - top
+     - 25,000
+     - 3,000
+     - 234
+     - 5,130
+     - two regions of 133 x 40
+     - 30%
+
+The width sets the lanes' size. Four lanes and three channels of 12 um fill a
+die 560 um wide with 2 um left at each side, so a lane is (560 - 36 - 4) / 4
+= 130 um wide, and its 28,930 um\ :sup:`2` make it 222 um high. The die's
+height follows from the 2:1 ratio as 280 um: 3 um of margin, the lanes' 222
+um, the 12 um channel, the north band's 40 um and 3 um of margin. The north
+band is 40 um high because the reorder macros are 33.6 um high and need cell
+rows beside their pins. In that band the merge needs 10,680 / 40 = 267 um and
+gets 270 um in the middle. Beyond a 12 um channel on each side of it, the two
+top regions take the remaining 133 um at each end. The top's own cells fill
+only about 30% of its regions, which also carry the buses of lanes 0 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - y (um)
+   * - ``u_lane0`` to ``u_lane3``
+     - 2, 144, 286, 428, each 130 wide
+     - 3 to 225
+   * - ``u_merge``
+     - 145 to 415
+     - 237 to 277
+   * - top regions
+     - 0 to 133 and 427 to 560
+     - 237 to 277
+   * - die
+     - 0 to 560
+     - 0 to 280
+
+Placement
+~~~~~~~~~
+
+Inside a lane the header buffer's two macros sit side by side at the south
+pins (66.5 um of the 130 um). The four transition banks face the loop
+registers from both sides, two on each side, with their pin edges towards
+them, to keep the loop's wires short. The extract instruction macro stands
+beside the extractors, and the eight vector-buffer macros lie in a row of
+66.9 um along the north edge next to the extractors, because every step's
+fields fan out from the extractors into all eight. The merge's nine reorder
+macros lie in a row of 75.2 um in the middle of the merge, and its output
+flops along its north edge. Macros keep the row orientation (R0 or MY) with
+their pins facing the logic.
+
+Lanes 1 and 2 lie under the merge (x from 144 to 274 and 286 to 416) and
+enter its south edge directly. The buses of lanes 0 and 3 rise through the
+top regions and enter the merge's west and east edges. Each of these edges is
+40 um long and carries 578 pins, one every 69 nm, which M4 and M6 provide
+with 833 and 625 tracks. The configuration port of the merge lies on its
+south edge at the west end.
+
+Horizontal channel
+~~~~~~~~~~~~~~~~~~
+
+The channel between the lane row and the north band is 12 um high. Its
+horizontal layers in the top are M2, M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (nm)
+     - tracks in 12 um
+   * - M2
+     - 36
+     - 333
+   * - M4
+     - 48
+     - 250
+   * - M6
+     - 64
+     - 187
+   * - all
+     -
+     - 770, about 560 usable
+
+About 73% of the tracks are taken as usable, the rest going to the M2 rails
+of the channel's cell rows, the supply straps and vias, and routing
+efficiency. One lane's vector bus is 578 nets (512 data, 64 metadata, valid
+and credit), more than the 560 usable tracks, so no vector bus runs along the
+channel. Only narrow nets run along it. At its busiest point, east of lane
+0's connection to the top's west region, it carries the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - each
+     - at the busiest point
+   * - tenant request and response, lanes 1 to 3
+     - 77
+     - 231
+   * - MBIST fail bits, lanes 1 to 3
+     - 15
+     - 45
+   * - scan in and out, lanes 1 to 3
+     - 32
+     - 96
+   * - partition reset, lanes 1 to 3
+     - 1
+     - 3
+   * - merge: outstanding count, free report, fail bits, scan, reset
+     - 38
+     - 38
+   * - shared: configuration bus, MBIST fabric, ``scan_en``, ``test_mode``
+     - 64
+     - 64
+   * - total
+     -
+     - 477
+
+This fits in 560 tracks only because the configuration bus, the MBIST fabric
+and the two scan controls are one bus each, tapped by every partition.
+Separate copies for each partition would bring the total to about 670. The
+clock trunk also runs along the channel. The global route of the top with the
+partitions' abstracts (run DR-2) checks the channel for overflow.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's clock runs as a trunk along the horizontal channel. Each
+partition's clock pin is at the middle of the edge that faces the channel,
+the north edge of a lane and the south edge of the merge. The top balances
+each partition's clock pin against that partition's own insertion delay.
+
+Power grid
+~~~~~~~~~~
+
+Partitions route on M1 to M6 and bring their supply out as M6 straps. The
+top routes signals on M1 to M7 and lays an M8 and M9 mesh over the whole die,
+joined to the partitions' M6 straps.
+
+Partition budgets
+-----------------
+
+Every port between the top and a partition, except the partition's reset,
+is registered at both ends. Of the 689.6 ps period, a partition gets 25% at
+each end for the path between its register and its pin, and the top gets 50%
+for the wire between the two pins. A die port's inside share is the period
+less the delay outside the die and the 20 ps setup uncertainty. Where a die
+port runs straight to a partition, the top takes 60 ps of that share for its
+buffer and wire. The full table, with every port group of each level, is in
+Partition budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside
+   * - header streams, in and out
+     - 300 ps
+     - 369.6 ps, registered at the lane's pins
+   * - vector out and credit return
+     - 450 ps
+     - 219.6 ps, from the output flops at the merge's pins
+   * - AXI4-Lite
+     - 689.6 ps, 50% of ``axi_clk``
+     - 669.6 ps, registered in the top's west region
+   * - ``axi_phase``, ``bist_*``
+     - 344.8 ps, 50% of ``clk``
+     - 324.8 ps, registered in the top's west region
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 5 ns, 50% of the shift clock
+     - not registered, since a register would join the chains, and
+       ``scan_en`` has a buffer tree
+   * - top to partition
+     -
+     - 172.4 ps at each end in the partitions, 344.8 ps for the top's wire
+   * - partition reset
+     -
+     - 172.4 ps from the top's distribution register, 517.2 ps for the
+       partition's reset fanout
+
+Latency
+-------
+
+Latency is counted from the rising edge at which the first beat is accepted
+to the first rising edge at which ``vec_valid`` is high at the pin, which is
+when stage 0 can take the vector. The table gives the planned count for a
+lone four-header packet of two beats, with credits available and no commit.
+The header buffer's write parity is taken at its worse phase. In the other
+phase the window is complete at edge 5 and every later figure is one less.
+These figures are planned and are replaced by the RTL's own count from
+``test=latency``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - event
+   * - 0
+     - lane
+     - first beat accepted into the lane's input register
+   * - 1
+     - lane
+     - tenant request in the lane's output register, second beat accepted
+   * - 2
+     - top, lane
+     - request in the top's input register, first beat written
+   * - 3
+     - top, lane
+     - dispatch grant and tenant table read, first beat read
+   * - 4
+     - top, lane
+     - entry and sequence number in the top's output register, low half of
+       the window loaded, second beat written
+   * - 5
+     - lane
+     - context in the lane's input register, second beat read
+   * - 6
+     - lane
+     - high half of the window loaded, first extract instruction read
+   * - 7 to 11
+     - lane
+     - step 1, L0 to L4
+   * - 12 to 16
+     - lane
+     - step 2
+   * - 17 to 21
+     - lane
+     - step 3
+   * - 22 to 26
+     - lane
+     - step 4 on the final header, its fields written at 26
+   * - 27
+     - lane
+     - vector buffer read
+   * - 28
+     - lane
+     - vector and metadata in the lane's output register
+   * - 29
+     - merge
+     - input register
+   * - 30
+     - merge
+     - first arbitration stage
+   * - 31
+     - merge
+     - second arbitration stage, reorder buffer written
+   * - 32
+     - merge
+     - release, reorder buffer read
+   * - 33
+     - merge
+     - output flops at the north pins
+   * - 34
+     - stage 0
+     - vector taken
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - edges
+     - planned
+     - limit
+   * - lane, first beat to its output register
+     - 0 to 28
+     - 28
+     - 31
+   * - wire from lane to merge
+     - 28 to 29
+     - 1
+     - 1
+   * - merge, input register to output flops
+     - 29 to 33
+     - 4
+     - 4
+   * - pin to stage 0
+     - 33 to 34
+     - 1
+     - 1
+   * - total
+     - 0 to 34
+     - 34
+     - 37
+
+Each further header adds one turn of the loop, five cycles, so a packet of
+*n* headers is planned at 34 + 5 (*n* - 4) cycles. The merge's share is at its
+limit, so a further merge stage would break it although the total keeps
+three cycles in hand.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - contexts in a lane
+     - 5
+   * - steps in a lane
+     - 1 a cycle
+   * - steps of a four-header packet
+     - 4
+   * - cycles a context holds a four-header packet
+     - 4 x 5 = 20
+   * - packets in a lane
+     - 5 in 20 cycles, one every 4
+   * - packets in four lanes
+     - 1 a cycle
+   * - beats on a stream
+     - 2 every 4 cycles
+
+A context's next packet is ready when its current packet ends, because the
+two spare window registers and up to four outstanding tenant requests load
+it in advance. A tenant request takes four cycles from the lane's request
+register to its context register (edges 1 to 5 of the latency table), so one
+outstanding request would just cover one packet every four cycles, and the
+other three absorb waits at dispatch. With shorter packets the header buffer
+sets the limit, since a two-beat packet needs four buffer cycles. A stream
+then stays at one two-beat packet every four cycles, or one one-beat packet
+every two.
+
+Every commit to a transition bank or an extract instruction takes one step
+slot in each lane. With one such commit every *N* cycles a saturated lane
+loses 1/*N* of its steps. ``test=workload`` measures the sustained rate with
+all streams saturated, and ``test=config_live`` measures the cost of a
+commit.
+
+Power and IR drop
+-----------------
+
+The static IR-drop target of 3% per rail is shared by the levels, since their
+drops add from the M9 mesh down to a partition's cells. The top's grid gets
+2% and each partition's grid 1%. The macros are budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macros
+     - power
+   * - lane
+     - 2 x 3 mW + 4 x 3 mW + 4 mW + 8 x 2 mW
+     - 38 mW
+   * - four lanes
+     -
+     - 152 mW
+   * - merge
+     - 9 x 2 mW
+     - 18 mW
+   * - top
+     - 2 mW
+     - 2 mW
+   * - die
+     -
+     - 172 mW
+
+Cell power is taken from the activity of ``test=workload`` once it runs. It
+is not yet measured.
+
+Test
+----
+
+Scan
+~~~~
+
+Every level is full scan, with chains kept inside their partition and no
+chain longer than 1,600 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flops at most
+   * - lane *i*
+     - 16
+     - 16\ *i* to 16\ *i* + 15
+     - 25,600
+   * - merge
+     - 8
+     - 64 to 71
+     - 12,800
+   * - top
+     - 8
+     - 72 to 79
+     - 12,800
+
+A lane is estimated at about 14,000 flops, 7,168 of them in window
+registers, so its chains are planned at under 900 flops. The counts of every
+level come from the first synthesis. ``scan_in``, ``scan_out`` and
+``scan_en`` are not registered in the top, since a register there would be a
+shift stage outside the partition. Scan ports are declared in the RTL of
+every level with their outputs tied low until stitching, so that each
+partition's abstract and RTL agree. In shift every collar holds its macro's
+enables low, so the macros stay out of the chains and keep their contents.
+
+MBIST
+~~~~~
+
+March C- has six elements: a write of 0 in any order, then (read 0, write 1)
+and (read 1, write 0) upwards, the same two downwards, and a read of 0. That
+is ten operations an address. The controller runs all 70 macros in parallel
+over addresses 0 to 255, and a collar skips the addresses beyond its macro's
+depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - operations, 10 x 256
+     - 2,560
+   * - fabric registers (top, partition, collar), macro read, compare, fail
+       return
+     - about 10
+   * - planned march
+     - about 2,570
+   * - limit
+     - 20,000
+
+``test=mbist`` runs the march in RTL and netlist simulation and checks the
+time and that every fail bit reads 0. ``test=mbist_fault`` injects a fault
+into one macro at a time and checks its bit in ``BIST_FAIL0`` to
+``BIST_FAIL2``. The macros keep the march's last data.
+
+Collars
+~~~~~~~
+
+In functional mode a collar adds one AND-OR cell level on every macro input
+(enables, addresses, write data, mask) and nothing on read data, which its
+compare taps in parallel. The fabric reaches each collar through three
+registers (top output, partition input, collar), so it takes no logic level
+from a functional path and its wires are short register-to-register hops.
+Its broadcast part is 13 nets, and the fail bits are 15 from each lane, 9
+from the merge and 1 in the top.
+
+Sizing parameter
+----------------
+
+``EXTRACTORS`` sets the number of field extractors in each lane, 8 as
+planned and any value from 2 to 10. It is a parameter of the RTL package
+``parser_pkg`` and is reported in ``ID_CONFIG``. The extract instruction
+needs 4 + 12 x ``EXTRACTORS`` bits, 124 at 10, within the 128-bit word, and
+the RTL checks at elaboration that it fits. The step rate does not depend on
+``EXTRACTORS``, and the number of fields a step can write follows it.
+
+The lane is first synthesized at 8 and 10 (run DR-8), and ``EXTRACTORS`` is
+then set within 2 to 10 to come nearest the lane's planned size. Where the
+lane is still off that size, the planned size and the outline are corrected,
+rather than logic added or removed.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+     - checked by
+   * - throughput
+     - one four-header packet a cycle, all streams saturated
+     - ``test=workload``
+   * - parse loop
+     - a step's result feeds the next step within 5 cycles
+     - ``test=latency``, placed loop timing (run DR-3)
+   * - latency
+     - at most 37 cycles, four headers, no contention
+     - ``test=latency``
+   * - order and credits
+     - order per stream, stage 0 never over its limit
+     - ``test=stress``, ``test=config_live``
+   * - MBIST
+     - every macro within 20,000 cycles, RTL and netlist
+     - ``test=mbist``, ``test=mbist_fault``
+   * - utilization
+     - 63% in each partition
+     - floorplan and scan check
+   * - channels
+     - at most 12 um
+     - floorplan and scan check
+   * - SLVT
+     - at most 32% of cells
+     - sign-off
+   * - scan
+     - chains inside partitions, at most 1,600 flops
+     - floorplan and scan check, shift simulation
+   * - static IR drop
+     - 2% top, 1% each partition
+     - sign-off
