@@ -1,7 +1,7 @@
 package parser_pkg;
 
   // sizing parameter, 2 to 10
-  localparam int EXTRACTORS = 8;
+  localparam int EXTRACTORS = 10;
 
   // structure
   localparam int LANES = 4;
