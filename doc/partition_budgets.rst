@@ -1,0 +1,258 @@
+Partition budgets
+=================
+
+The parser is timed as three levels. The top ``parser`` holds the die's pins
+and places the lane ``parser_lane`` four times and the merge ``parser_merge``
+once as hardened partitions. Each partition is closed on its own with the
+input and output delays below, and the top is then timed with the
+partitions' timing views. Every port between two levels is registered at
+both ends, so a budget splits one register-to-register path between the
+levels it crosses.
+
+All delays count from the mean clock arrival at the level's own registers
+(``at_mean_arrival`` of the sign-off helper), so the insertion delay of a
+partition's clock tree does not enter its port budgets. The constraints are in
+ps and fF, and the files are ``flow/sdc/LEVEL_MODE.sdc``.
+
+Clocks and margins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - applies to
+   * - ``clk`` period
+     - 689.6 ps (1.45 GHz at SS, 0.63 V, 100 C)
+     - ``func`` and ``mbist`` at every level
+   * - ``axi_clk``
+     - generated at the output of the AXI clock gate
+       (``u_axi_clock.u_axi_gate.u_cell/GCLK``), edges 1, 2 and 5 of ``clk``,
+       period 1379.2 ps
+     - top, ``func`` and ``mbist``
+   * - shift clock
+     - ``clk`` at 10,000 ps
+     - ``shift`` at every level
+   * - uncertainty
+     - 20 ps setup, 8 ps hold
+     - every clock and mode
+   * - derate
+     - 0.95 early and 1.05 late on cells and nets
+     - every cell
+   * - memory derate
+     - 0.90 early and 1.10 late
+     - the fakeram and fakeregfile macros, whose views are typical only
+   * - port driver
+     - ``BUFx4_ASAP7_75t_R``, clock pins included
+     - every input
+
+The modes hold the test pins by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+
+In ``shift`` the AXI clock gate is held open by ``test_mode``, so no
+``axi_clk`` is created and the AXI registers shift on ``clk``.
+
+Splitting a path between levels
+-------------------------------
+
+A path from a register in one partition to a register in another has 75% of
+the period outside each partition. Of the period, 25% (172.4 ps) lies in the
+sending partition for clock-to-output and the wire to its pin, 50% (344.8 ps)
+is the top-level wire with its repeaters, and 25% lies in the receiving
+partition for the wire from its pin and the setup time. Each partition
+therefore sees 517.2 ps of outside delay on these ports, and keeps
+152.4 ps once the setup uncertainty is taken off. The same split serves the
+paths between a partition and a register of the top.
+
+The reset of a partition is the exception. The top drives each partition's
+``rst_n`` from a distribution register of its own, which is placed next to
+that partition's pin. The outside part is then only that register's
+clock-to-output and a short wire, so 25% of the period is given outside and
+the partition's reset fanout gets the remaining 75%.
+
+Ports that run straight from a die pin to a partition take the top's budget
+for that pin plus the top's part of the wire. The top buffers each such pin
+(``BUFx4_ASAP7_75t_R`` at SS takes 47 ps into 5 fF and 55 ps into 10 fF),
+and the partitions sit at the die's edge, so 60 ps covers the buffer and up
+to about 50 um of wire.
+
+Minimum delays are 0 on every port. A level thus closes hold at its own pins
+without credit for the clock-to-output of the register on the other side.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+     - load (fF)
+     - derivation
+   * - ``hdr<i>_valid``, ``hdr<i>_last``, ``hdr<i>_data``,
+       ``hdr<i>_tenant``, ``hdr<i>_length``; ``hdr<i>_ready``
+     - ``clk``
+     - 300
+     - 300
+     - 5
+     - ingress arbiters outside the die, from the specification
+   * - ``vec_valid``, ``vec_data``, ``vec_meta``; ``vec_credit``
+     - ``clk``
+     - 450
+     - 450
+     - 10
+     - stage 0 across the spine, from the specification
+   * - AXI4-Lite (``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``,
+       ``axi_r*``)
+     - ``axi_clk``
+     - 689.6
+     - 689.6
+     - 5
+     - 50% of ``axi_clk``
+   * - ``axi_phase``, ``bist_mode``, ``test_mode``, ``scan_en``,
+       ``scan_in``; ``bist_done``, ``bist_fail``, ``scan_out``
+     - ``clk``
+     - 344.8
+     - 344.8
+     - 5
+     - 50% of ``clk``
+   * - every pin but ``clk`` and ``rst_n`` in ``shift``
+     - ``clk``
+     - 5000
+     - 5000
+     - 5 (``vec_*`` 10)
+     - 50% of the shift clock
+   * - ``rst_n``
+     - none
+     - maximum delay 689.6 to its synchronizer, no hold check
+     -
+     - 
+     - asynchronous, one period of ``clk``
+
+From ``vec_*`` the merge's output registers keep 689.6 - 450 - 20 = 219.6 ps to
+the die pin, of which the top takes 60 ps and the merge 159.6 ps. The header
+streams leave 689.6 - 300 - 20 = 369.6 ps from the die pin to the lane's
+first register, of which the top takes 60 ps.
+
+The lanes tie the reserved metadata bits 63:52 of ``vec_meta`` low. A timing
+view has no arcs for a constant output, so these merge inputs would count as
+unconstrained endpoints at the top, and the top holds the lanes' pins for
+them at 0 by case analysis in every mode.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ps)
+     - output delay (ps)
+     - inside (ps)
+     - derivation
+   * - ``hdr_valid``, ``hdr_last``, ``hdr_data``, ``hdr_tenant``,
+       ``hdr_length``; ``hdr_ready``
+     - 360
+     - 360
+     - 309.6
+     - top's 300 plus 60 for its buffer and wire
+   * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, ``bist_mode``,
+       ``bist_valid``, ``bist_write``, ``bist_addr``, ``bist_data``,
+       ``bist_clear``; ``tenant_req_*``, ``vec_valid``, ``vec_data``,
+       ``vec_meta``, ``bist_fail``
+     - 517.2
+     - 517.2
+     - 152.4
+     - 75% outside, between levels
+   * - ``test_mode``, ``scan_en``, ``scan_in``; ``scan_out``
+     - 517.2
+     - 517.2
+     - 152.4
+     - 75% outside, between levels
+   * - ``rst_n``
+     - 172.4
+     -
+     - 497.2
+     - 25% outside, reset register at the pin
+   * - every pin but ``clk`` in ``shift``
+     - 7500
+     - 7500
+     - 2480
+     - 75% of the shift clock outside
+
+The inside figure is the period less the outside delay and the setup
+uncertainty, and holds the setup time of the receiving register.
+
+Merge
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ps)
+     - output delay (ps)
+     - inside (ps)
+     - derivation
+   * - ``vec_valid``, ``vec_data``, ``vec_meta``; ``vec_credit``
+     - 510
+     - 510
+     - 159.6
+     - top's 450 plus 60 for its buffer and wire
+   * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``,
+       ``cfg_addr``, ``cfg_wdata``, ``bist_mode``, ``bist_valid``,
+       ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``;
+       ``lane<i>_credit``, ``free_valid``, ``free_port``,
+       ``cfg_outstanding``, ``bist_fail``
+     - 517.2
+     - 517.2
+     - 152.4
+     - 75% outside, between levels
+   * - ``test_mode``, ``scan_en``, ``scan_in``; ``scan_out``
+     - 517.2
+     - 517.2
+     - 152.4
+     - 75% outside, between levels
+   * - ``rst_n``
+     - 172.4
+     -
+     - 497.2
+     - 25% outside, reset register at the pin
+   * - every pin but ``clk`` in ``shift``
+     - 7500
+     - 7500
+     - 2480
+     - 75% of the shift clock outside
+
+Partition outputs drive 10 fF, which stands for the top's first repeater and
+its wire.
+
+Timing views
+------------
+
+The partitions' timing views for the top are written from
+``flow/sdc/LEVEL_views.sdc``. It equals the functional constraints without
+the input drivers, because the timing model would count a driver's delay into
+every arc.

@@ -1,0 +1,36 @@
+source /opt/signoff/sdc.tcl
+
+set_load 10 [all_outputs]
+set core [at_mean_arrival clk]
+
+# vector out and credit, wired straight to the die's north pins, get the
+# top's 450 ps outside the die and 60 ps for the top's port buffer and wire
+set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
+set_output_delay {*}$core -max 510 $vector_out
+set_output_delay {*}$core -min 0 $vector_out
+set_input_delay {*}$core -max 510 [get_ports vec_credit]
+set_input_delay {*}$core -min 0 [get_ports vec_credit]
+
+# ports to registers of the lanes and the top, three quarters of the period
+# outside the merge
+set level_budget [expr {0.75 * $period}]
+set level_in [get_ports {lane*_valid lane*_data* lane*_meta* cfg_valid cfg_addr* cfg_wdata* bist_mode bist_valid bist_write bist_addr* bist_data bist_clear}]
+set level_out [get_ports {lane*_credit free_valid free_port* cfg_outstanding* bist_fail*}]
+set_input_delay {*}$core -max $level_budget $level_in
+set_input_delay {*}$core -min 0 $level_in
+set_output_delay {*}$core -max $level_budget $level_out
+set_output_delay {*}$core -min 0 $level_out
+
+# scan pins, wired straight to the die's west pins
+set scan_in [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -max $level_budget $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max $level_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# the top places each partition's reset register next to its rst_n pin, so
+# a quarter of the period covers that register and its wire, and the merge's
+# reset fanout gets the rest
+set reset_budget [expr {0.25 * $period}]
+set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
