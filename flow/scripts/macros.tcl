@@ -1,0 +1,110 @@
+source $::env(FLOW_SCRIPTS)/plan.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ::core_left [microns [$core xMin]]
+set ::core_bottom [microns [$core yMin]]
+set core_left $::core_left
+set core_bottom $::core_bottom
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set halo $::env(MACRO_HALO)
+
+# Places a macro with its lower left corner at x y, snapped onto the sites
+# and rows of the core. R0 has the pins of a memory on its west edge, MY on
+# its east edge.
+proc put {inst x y orientation} {
+  set x [expr {$::core_left + [snap_near [expr {$x - $::core_left}] $::site_width]}]
+  set y [expr {$::core_bottom + [snap_near [expr {$y - $::core_bottom}] $::row_height]}]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "%-40s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+proc width {inst} { return [microns [[$inst getMaster] getWidth]] }
+proc height {inst} { return [microns [[$inst getMaster] getHeight]] }
+
+switch $::env(DESIGN_NAME) {
+  parser_lane {
+    # header buffer in the south corners, pins towards the stream logic between them
+    set low [find_macro u_header_low]
+    set high [find_macro u_header_high]
+    put $low $core_left $core_bottom MY
+    put $high [expr {$core_right - [width $high]}] $core_bottom R0
+    set banks_bottom [expr {$core_bottom + [height $low] + 2 * $halo}]
+
+    # transition banks in two stacks at the sides of the parse loop, pins inwards
+    set y $banks_bottom
+    foreach name {u_bank0 u_bank1} {
+      set bank [find_macro $name]
+      put $bank $core_left $y MY
+      set y [expr {$y + [height $bank] + 2 * $halo}]
+    }
+    set y $banks_bottom
+    foreach name {u_bank2 u_bank3} {
+      set bank [find_macro $name]
+      put $bank [expr {$core_right - [width $bank]}] $y R0
+      set y [expr {$y + [height $bank] + 2 * $halo}]
+    }
+
+    # vector buffer along the north edge, in pairs whose pins face each other
+    set vectors {}
+    for {set i 0} {$i < 8} {incr i} {
+      lappend vectors [find_macro u_vector$i]
+    }
+    set vector_width [width [lindex $vectors 0]]
+    set vector_y [expr {$core_top - [height [lindex $vectors 0]]}]
+    set gap [expr {($core_right - $core_left - 8 * $vector_width - 6 * $halo) / 4.0}]
+    set x $core_left
+    foreach {west east} $vectors {
+      put $west $x $vector_y MY
+      set x [expr {$x + $vector_width + $gap}]
+      put $east $x $vector_y R0
+      set x [expr {$x + $vector_width + 2 * $halo}]
+    }
+
+    # extract instructions below the middle of the vector buffer, beside the extractors
+    set extract [find_macro u_extract]
+    put $extract [expr {($core_left + $core_right - [width $extract]) / 2}] \
+      [expr {$vector_y - 2 * $halo - [height $extract]}] R0
+  }
+
+  parser_merge {
+    # Reorder buffer in a row under the output flops, each macro under its
+    # 64 output bits, pins facing the middle where the final arbiter writes
+    # them. The macros take 33.6 of the core's height, and the lane buses
+    # cross the merge below them on M2 and M4.
+    set output_rows [expr {2 * $halo + 12 * $::row_height}]
+    set pitch [expr {($core_right - $core_left) / 9.0}]
+    for {set i 0} {$i < 9} {incr i} {
+      set macro [find_macro u_reorder$i]
+      set x [expr {$core_left + ($i + 0.5) * $pitch - [width $macro] / 2}]
+      set y [expr {$core_top - $output_rows - [height $macro]}]
+      put $macro $x $y [expr {$i < 4 ? "MY" : "R0"}]
+    }
+  }
+
+  parser {
+    set lane_master [[ord::get_db] findMaster parser_lane]
+    set merge_master [[ord::get_db] findMaster parser_merge]
+    set plan [top_plan [microns [$lane_master getWidth]] [microns [$lane_master getHeight]] \
+      [microns [$merge_master getWidth]] [microns [$merge_master getHeight]]]
+
+    # lanes in a row on the south edge, merge on the north edge
+    foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_merge} {
+      set inst [$block findInst $name]
+      lassign [dict get $plan $name] x y orientation
+      $inst setOrient $orientation
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+      puts [format "%-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] $x $y $orientation]
+    }
+
+    # tenant table in the west top region, against the north edge, pins
+    # towards the register slave and the dispatch logic
+    set table [find_macro u_tenant_table]
+    set merge_x [lindex [dict get $plan u_merge] 0]
+    put $table [expr {($core_left + $merge_x) / 2}] [expr {$core_top - [height $table]}] R0
+  }
+}

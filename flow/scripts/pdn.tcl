@@ -1,0 +1,50 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and the lower straps, the same at every level
+proc cell_grid {grid} {
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+if {$::env(DESIGN_NAME) ne "parser"} {
+  # partition: the M6 straps are its supply pins
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  cell_grid core
+} else {
+  # top: M7 straps join the partitions' M6 pins to an M8 and M9 mesh over
+  # the whole die, whose M9 straps are the supply pins
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  cell_grid core
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+
+  # V6 cuts at the default pitch break the via spacing rule, and so do V8
+  # cuts in the gds check
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {parser_lane parser_merge} -halo 0
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}
+
+# memories: their M4 rails meet the M5 straps that cross them
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match fake* $name] && [lsearch -exact $memories $name] < 0} {
+    lappend memories $name
+  }
+}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo $::env(MACRO_HALO)
+add_pdn_connect -grid memories -layers {M4 M5}
