@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=latency",
       "+test=mbist",
-      "+test=mbist_fault",
+      "+test=mbist_fault +macro_fault=u_lane2/u_bank1 +macro_fault_bit=5",
       "+test=reset",
       "+test=config_live",
       "+test=errors",
