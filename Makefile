@@ -82,3 +82,6 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 # partitions from their views
 floorplan-parser_merge place-parser_merge: floorplan-parser_lane
 floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
+
+include tools/sim.mk
+include ci.mk

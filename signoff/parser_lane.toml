@@ -22,6 +22,11 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# the bench runs the whole parser, so every macro kind needs its model here
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/parser_lane_func.sdc"]

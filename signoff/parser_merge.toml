@@ -10,6 +10,23 @@ gds = "build/parser_merge/results/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# the bench runs the whole parser, so every macro kind needs its model here
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/parser_merge_func.sdc"]

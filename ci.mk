@@ -1,0 +1,36 @@
+CI_OUT = build/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+
+# every step runs, and the summary line counts the steps that failed
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@status=0; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$step"; \
+	  else \
+	    failed=$$((failed + 1)); status=1; echo "FAIL $$step"; tail -n 40 $(CI_OUT)/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
+
+CI_STEPS = \
+  $(addprefix ci-function-,$(LEVELS)) \
+  place \
+  check-floorplan \
+  $(addprefix ci-early-,$(LEVELS)) \
+  xcheck \
+  $(addprefix equiv-,$(LEVELS))
+
+# function checks of the sign-off command on the RTL and the bench
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$*-function
+
+# constraints and taps on the placed layout
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: place-%
+	signoff run signoff/$*.toml --early build/$*/placed.def --out $(CI_OUT)/$*-early
