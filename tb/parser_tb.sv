@@ -1544,6 +1544,13 @@ module parser_tb;
     cfg_write(parser_pkg::ADDR_CREDIT_LIMIT, 0);
   endtask
 
+  // source offsets of single 32-bit fields in a header at byte 100, ending at packet bits 1017 to 1343
+  function automatic int far_offset(int index);
+    int offsets[12];
+    offsets = '{185, 190, 191, 192, 193, 200, 250, 300, 400, 472, 480, 511};
+    return offsets[index];
+  endfunction
+
   function automatic int width_of_set(int set, int code);
     int values[7];
     if (set < 4) return 7 * set + code;
@@ -1593,7 +1600,6 @@ module parser_tb;
     parser_graph graph;
     bit [63:0] entry;
     int seed;
-    int far_offsets[$];
     int offsets[$];
     int codes[$];
     int tenants[$];
@@ -1624,10 +1630,9 @@ module parser_tb;
       graph.add(STATE_SELECT, k, STATE_KEY, 160 + 22 * (k - WIDE_KEYS), k % 3 ? 16 : 17 + k % 15, RULE_ZERO, EXTRACT_NONE, 1'b0);
     for (int k = KEY_KEYS; k < RULE_KEYS; k++) graph.add(STATE_SELECT, k, STATE_RULE, 0, 0, 14 + k % 2, EXTRACT_NONE, 1'b0);
     graph.add(STATE_RULE, 0, STATE_RULE_END, 0, 0, RULE_ZERO, EXTRACT_SHORT, 1'b1);
-    far_offsets = '{185, 190, 191, 192, 193, 200, 250, 300, 400, 472, 480, 511};
     for (int k = RULE_KEYS; k < FAR_KEYS; k++) begin
       graph.add(STATE_SELECT, k, STATE_FAR, 0, 0, RULE_ZERO, FAR_INSTRUCTION + k - RULE_KEYS, 1'b1);
-      offsets = '{far_offsets[k - RULE_KEYS]};
+      offsets = '{far_offset(k - RULE_KEYS)};
       codes = '{W32};
       write_extract(FAR_INSTRUCTION + k - RULE_KEYS, extract_instruction(k % 16, offsets, codes, EXTRACTORS));
     end
@@ -1781,7 +1786,10 @@ module parser_tb;
           data[7:0] = k;
           length = random.chance(70) ? 128 : random.range(65, 127);
           if (random.chance(25) && t != 12) continue;
-          send(i, data_packet(data, t, length, 2));
+          item = data_packet(data, t, length, 2);
+          if (t == 12 && k >= RULE_KEYS && k < FAR_KEYS)
+            item.expected_status = 800 + far_offset(k - RULE_KEYS) + 32 <= 8 * length ? MODEL_DONE : MODEL_TRUNCATED;
+          send(i, item);
         end
     wait_idle();
 

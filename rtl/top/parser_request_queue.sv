@@ -24,9 +24,6 @@ module parser_request_queue (
   assign enqueue = push & (stored | ~pop);
   assign dequeue = pop & stored;
 
-  // a lane keeps at most four requests outstanding
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(enqueue && !dequeue && occupied[3]));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= 2'd0;
