@@ -29,7 +29,10 @@ CI_STEPS = \
 
 # function checks of the sign-off command on the RTL and the bench
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$*-function
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS)$(CI_MUTANTS_$*) --out $(CI_OUT)/$*-function
+
+# mutants are drawn over the whole RTL at the top level
+CI_MUTANTS_parser = ,mutants
 
 # constraints and taps on the placed layout
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: place-%

@@ -32,7 +32,7 @@ test or run exists.
      - ``test=traffic``: Ethernet, VLAN, IPv4, TCP and Ethernet, IPv6, UDP,
        VXLAN with random TTL, hop limit, checksum and ports end on the end
        flag, never a miss, with vectors equal to the reference model's.
-     - open
+     - test passes
    * - DR-2
      - critical
      - With the merge over lanes 1 and 2, lane 0's vector bus of 578 nets
@@ -46,7 +46,7 @@ test or run exists.
      - Run DR-2: global route of the top with the partitions' abstracts at
        their planned outlines and pins, no overflow in the channel, and
        global route of the merge, no overflow.
-     - open
+     - open: the top's global route is not run yet
    * - DR-3
      - high
      - The header length came only from the entry. IPv4 with IHL 6 was taken
@@ -58,7 +58,7 @@ test or run exists.
      - ``test=traffic`` with IHL 5 to 15 and IPv6 with a hop-by-hop header.
        Run DR-3: placed timing of the L0 to L4 loop at the slow corner,
        closing in five cycles.
-     - open
+     - test passes; placed loop timing met (runs/first-placement.rst), routed timing open
    * - DR-4
      - high
      - The extract instruction did not fit its 128-bit word. Offset (9 bits),
@@ -70,7 +70,7 @@ test or run exists.
      - Elaboration check of the word at ``EXTRACTORS`` 2, 8 and 10.
        ``test=errors`` with every width code at offsets 0 and 511 minus the
        width. Run DR-8: synthesis at 8 and 10.
-     - open
+     - test passes; synthesized at 2, 8 and 10 (runs/first-synthesis.rst)
    * - DR-5
      - high
      - The AXI4-Lite clock had no phase at the boundary. An internal divider
@@ -86,7 +86,7 @@ test or run exists.
        ``axi_clk`` cycle after each reset. Run DR-5: sign-off timing of the
        AXI4-Lite ports against ``axi_clk``, and the scan shift simulation
        with the phase register preloaded at random.
-     - open
+     - test passes; AXI port timing and shift simulation open
    * - DR-6
      - high
      - Keys and fields were read past the packet's data. With no length on
@@ -101,7 +101,7 @@ test or run exists.
        60-byte packet after a 128-byte packet of another tenant in the same
        buffer slot and window register, expecting the truncated status and
        zero fields.
-     - open
+     - test passes
    * - DR-7
      - high
      - A packet that ended at its first step sent the previous vector. The
@@ -114,7 +114,7 @@ test or run exists.
      - ``test=errors``: slot reuse for each first-step ending (miss, depth,
        truncation, slice), expecting zero outside the written fields, with a
        coverage point on slot reuse crossed with the first-step outcome.
-     - open
+     - test passes
    * - DR-8
      - high
      - The lane as first described was far above its planned 65,000 cells.
@@ -128,7 +128,7 @@ test or run exists.
      - Run DR-8: first synthesis of the lane at ``EXTRACTORS`` 8 and 10,
        compared with the outline table of the specification, and the early
        sign-off check on that netlist.
-     - open
+     - run done (runs/first-synthesis.rst)
    * - DR-9
      - medium-high
      - Configuration writes could tear entries. Tenant, bank and instruction
@@ -144,7 +144,7 @@ test or run exists.
        only at the commit, measuring one slot a commit, and a
        ``CREDIT_LIMIT`` write with vectors outstanding where stage 0's model
        never overflows.
-     - open
+     - test passes
    * - DR-10
      - medium
      - Four-way sets with a fixed hash overflow at ordinary loads. With
@@ -154,7 +154,7 @@ test or run exists.
      - ``test=hash``: the reference model's loader places 64 tenants' graphs
        at 50% load, the bench loads them over AXI4-Lite and every transition
        hits.
-     - open
+     - test passes
    * - DR-11
      - medium-low
      - A register on ``scan_in`` or ``scan_out`` in the top is a shift stage,
@@ -163,7 +163,7 @@ test or run exists.
        top, and ``scan_en`` has a buffer tree.
      - Run DR-11: shift simulation through every chain, and the floorplan
        and scan check that every chain's flops lie in one partition.
-     - open
+     - open: chains not yet stitched at every level
    * - SR-1
      - high
      - Registering ``axi_phase`` delays the gate's enable by one ``clk``
@@ -176,7 +176,7 @@ test or run exists.
        that the parser's AXI4-Lite outputs change only on the master's edges.
      - Bench assertion in every run, with ``test=reset`` releasing reset in
        both phases.
-     - open
+     - test passes
    * - SR-2
      - high
      - A parser reset in mid-traffic loses the credit count and the packet
@@ -189,7 +189,7 @@ test or run exists.
        reset. The parser ignores credits in reset and takes the next beat
        after reset as a first beat.
      - ``test=reset`` with credits outstanding and a reset between two beats.
-     - open
+     - test passes
    * - SR-3
      - high
      - After a region is reassigned, packets in flight can walk another
@@ -202,7 +202,7 @@ test or run exists.
        for it before rewriting released rows (Interface, section Tenant
        drained).
      - ``test=drain``.
-     - open
+     - test passes
    * - SR-4
      - medium
      - A field that crosses the end of the 64-byte extraction window has no
@@ -212,4 +212,18 @@ test or run exists.
        68-byte header window, so every encodable field, which ends at bit
        542 at most, returns packet data (Interface, section Extraction).
      - ``test=errors``, source offsets 481 to 511 at every width.
-     - open
+     - test passes
+
+Test weaknesses
+---------------
+
+The state column refers to the bench runs on the RTL. The top level's mutant
+run caught enough mutants to pass its bar, but four survived and still need
+better tests: an inverted bit of the merge's head comparison
+(``merge_half``, ``picked_at_head``), a reset constant of the loader's busy
+flags (``lane_loader``), one stuck busy bit of the vector slots
+(``lane_output``, ``slot_available``) and a collar's read enable held in
+functional mode (``mem_1r1w_64x64``). A fifth survivor, a reset condition of
+a collar feeding a FIFO's empty flag, is also listed by that run. The bench
+does not check ``scan_out``, and the MBIST fault run plants one stuck bit in
+one macro only.

@@ -10,7 +10,7 @@ both ends, so a budget splits one register-to-register path between the
 levels it crosses.
 
 All delays count from the mean clock arrival at the level's own registers
-(``at_mean_arrival`` of the sign-off helper), so the insertion delay of a
+(``at_mean_arrival`` from the sign-off command's SDC procedures), so the insertion delay of a
 partition's clock tree does not enter its port budgets. The constraints are in
 ps and fF, and the files are ``flow/sdc/LEVEL_MODE.sdc``.
 

@@ -179,12 +179,14 @@ Window registers
 ~~~~~~~~~~~~~~~~
 
 Each packet is read from the header buffer once, one read a beat, into one
-of seven window registers of 1024 bits (the packet's 128 bytes). Seven is the
-five contexts plus two, so that the next packet of a context is loaded before
-the current one ends. Bytes at or past the packet's visible length *L* are
+of eight window registers of 1024 bits (the packet's 128 bytes). Eight is the
+five contexts plus three. Two spare windows let the next packet of a context
+load before the current one ends, and the third absorbs the starts that bunch
+up behind the void slot of a commit: with seven, a run of commits at full
+rate cost 2.27 cycles a commit in place of one slot. Bytes at or past the packet's visible length *L* are
 written as zero when the window is loaded, which clears whatever an earlier
 packet left in the same buffer slot. Each half of a window is loaded through
-its own clock gate, because ASAP7 flops have no enable and a load mux on 7,168
+its own clock gate, because ASAP7 flops have no enable and a load mux on 8,192
 flops would cost about as many cells again. Window registers have no reset.
 
 Parse loop
@@ -589,57 +591,48 @@ synthesis.
 Outline
 ~~~~~~~
 
-Each partition's area is its cell area plus its macro area, divided by the
-63% utilization target. Cells are estimated at 0.12 um\ :sup:`2` each on
-average, except the lane's 7,168 window flops, which are taken at the 0.29
-um\ :sup:`2` of a plain flop (1.08 x 0.27 um). A lane then has 7,168 x 0.29 +
-57,832 x 0.12 = 9,030 um\ :sup:`2` of cells. Macro areas come from the macro
-sizes in the table under Memories. The estimate does not include scan
-replacement, which adds about 0.07 um\ :sup:`2` a flop, about 1,000
-um\ :sup:`2` for a lane's estimated 14,000 flops, or 12 um of its height.
+Each partition's core is sized from its synthesized cell area, scan flops
+counted, plus its macro area, at the 63% utilization target. The floorplan
+script reads both from the netlist, so the outline follows the RTL. The
+figures below come from the first full-size floorplans, at ``EXTRACTORS`` 10.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
+     - synthesized cells
      - cell area (um²)
      - macro area (um²)
-     - area at 63% (um²)
-     - outline (um)
-     - utilization
+     - die (um)
+     - utilization at floorplan
    * - lane
-     - 65,000 at ``EXTRACTORS`` 8
-     - 9,030
+     - 51,295
+     - 9,897
      - 9,198 (2 x 1,556 + 4 x 702 + 1,404 + 8 x 234)
-     - 28,930
-     - 130 x 222 = 28,860
-     - 63.2%
+     - 139.32 x 223.56
+     - 62.9%
    * - merge
-     - 35,000
-     - 4,200
+     - 16,737
+     - 3,642
      - 2,528 (9 x 281)
-     - 10,680
-     - 270 x 40 = 10,800
-     - 62.3%
+     - 176.58 x 58.32
+     - 63.0%
    * - top
-     - 25,000
-     - 3,000
-     - 234
-     - 5,130
-     - two regions of 133 x 40
-     - 30%
+     - 5,394
+     - 946
+     - 234 and the five partitions
+     - 593.35 x 296.73
+     - not sized by utilization
 
-The width sets the lanes' size. Four lanes and three channels of 12 um fill a
-die 560 um wide with 2 um left at each side, so a lane is (560 - 36 - 4) / 4
-= 130 um wide, and its 28,930 um\ :sup:`2` make it 222 um high. The die's
-height follows from the 2:1 ratio as 280 um: 3 um of margin, the lanes' 222
-um, the 12 um channel, the north band's 40 um and 3 um of margin. The north
-band is 40 um high because the reorder macros are 33.6 um high and need cell
-rows beside their pins. In that band the merge needs 10,680 / 40 = 267 um and
-gets 270 um in the middle. Beyond a 12 um channel on each side of it, the two
-top regions take the remaining 133 um at each end. The top's own cells fill
-only about 30% of its regions, which also carry the buses of lanes 0 and 3.
+The lanes set the die's width: four lanes of 139.32 um, three channels of
+10.58 um and 2.16 um of margin at each side make 593.35 um, and the 2:1 ratio
+makes the die 296.73 um high. Above the lanes (223.56 um) and a 10.53 um
+channel, the north band is 58.32 um high. A band of 40 um, as first planned
+for the 33.6 um reorder macros, overflowed by 23,324 tracks in a trial global
+route of the merge, because the 578-bit lane buses had to cross a row of
+macros that filled 88% of its height. At 58.32 um the overflow fell to 58.
+The band beside the merge holds the top's own logic, whose 946 um\ :sup:`2`
+of cells fill a small part of it.
 
 .. list-table::
    :header-rows: 1
@@ -647,39 +640,44 @@ only about 30% of its regions, which also carry the buses of lanes 0 and 3.
    * - instance
      - x (um)
      - y (um)
-   * - ``u_lane0`` to ``u_lane3``
-     - 2, 144, 286, 428, each 130 wide
-     - 3 to 225
+     - orientation
+   * - ``u_lane0``, ``u_lane1``
+     - 2.16, 152.06
+     - 2.16 to 225.72
+     - R0
+   * - ``u_lane2``, ``u_lane3``
+     - 301.97, 451.87
+     - 2.16 to 225.72
+     - MY, so that their vector ports face the merge
    * - ``u_merge``
-     - 145 to 415
-     - 237 to 277
-   * - top regions
-     - 0 to 133 and 427 to 560
-     - 237 to 277
+     - 208.22 to 384.80
+     - 236.25 to 294.57
+     - R0
    * - die
-     - 0 to 560
-     - 0 to 280
+     - 0 to 593.35
+     - 0 to 296.73
+     -
 
 Placement
 ~~~~~~~~~
 
-Inside a lane the header buffer's two macros sit side by side at the south
-pins (66.5 um of the 130 um). The four transition banks face the loop
-registers from both sides, two on each side, with their pin edges towards
-them, to keep the loop's wires short. The extract instruction macro stands
-beside the extractors, and the eight vector-buffer macros lie in a row of
-66.9 um along the north edge next to the extractors, because every step's
-fields fan out from the extractors into all eight. The merge's nine reorder
-macros lie in a row of 75.2 um in the middle of the merge, and its output
-flops along its north edge. Macros keep the row orientation (R0 or MY) with
-their pins facing the logic.
+Inside a lane the header buffer's two macros sit in the two south corners,
+with the stream logic between them and each half of ``hdr_data`` under its
+own macro. The four transition banks stand in two stacks at the west and
+east edges, pins facing inwards towards the loop registers. The eight
+vector-buffer macros lie along the north edge in four facing pairs, and the
+extract instruction macro hangs centred below them, beside the extractors.
+The lane's vector port lies at the east end of its north edge, and ``clk`` at
+the middle of that edge.
 
-Lanes 1 and 2 lie under the merge (x from 144 to 274 and 286 to 416) and
-enter its south edge directly. The buses of lanes 0 and 3 rise through the
-top regions and enter the merge's west and east edges. Each of these edges is
-40 um long and carries 578 pins, one every 69 nm, which M4 and M6 provide
-with 833 and 625 tracks. The configuration port of the merge lies on its
-south edge at the west end.
+The merge's nine reorder macros lie in one row, each under its own 64 output
+bits, with a 5.4 um strip of output flops above them at the north pins. The
+west four are mirrored (MY) and the rest are R0, so that all pins face the
+middle, and the lane buses cross below the row. Lane 0 enters the merge's
+west edge, lanes 1 and 2 its south edge and lane 3 its east edge. Because
+lanes 2 and 3 are mirrored, every lane's vector port faces the merge, and
+every net between a die pin or lane 1 or 2 and the merge is a straight line.
+The configuration port of the merge lies on its south edge at the west end.
 
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
