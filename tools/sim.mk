@@ -42,6 +42,19 @@ $(SIM_CELLS): $(SIM_KIT_FILES) $(SIM_MAKEFILE)
 	done
 	mv $@.new $@
 
+# The kit's flops switch in zero time, so behind a clock tree of uneven depth
+# a flop can take the value that its neighbour took on the same edge. This
+# copy gives their outputs a clock-to-output delay, which keeps each edge to
+# one stage in a netlist with a clock tree.
+SIM_CLOCK_TO_Q = 0.05
+SIM_CELLS_CLOCK_TO_Q = $(SIM_BUILD)/cells/asap7_cells_clock_to_q.v
+
+$(SIM_CELLS_CLOCK_TO_Q): $(SIM_CELLS) $(SIM_MAKEFILE)
+	@awk '/^module / { flop = ($$2 ~ /^(DFF|SDF)/) } \
+	  flop && /^[ \t]*(buf|not) \(Q/ { sub(/(buf|not) /, "&#($(SIM_CLOCK_TO_Q)) ") } { print }' $(SIM_CELLS) > $@.new
+	@test $$(grep -c '#($(SIM_CLOCK_TO_Q))' $@.new) -ge 20 || { echo "flop outputs not found in $(SIM_CELLS)"; exit 1; }
+	@mv $@.new $@
+
 SIM_RUN = $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_NETLIST_OPTIONS = -nospecify
 
@@ -92,14 +105,16 @@ MBIST_FAULT_MACRO ?= u_lane2/u_bank1
 MBIST_FAULT_BIT   ?= 5
 MBIST_PLUSARGS    ?=
 
-# $(1) run name, $(2) plusargs, $(3) 1 where the cycle count is checked
+# $(1) run name, $(2) plusargs, $(3) 1 where the cycle count is checked,
+# $(4) cell models, $(5) netlists
 define mbist_run
 	@mkdir -p $(SIM_BUILD)/mbist
 	@$(sim_check_tool)
-	@$(call sim_check_files,$(SIM_BENCH_PKGS) $(SIM_BENCH) $(SIM_CELLS) $(SIM_MACRO_FILES) $(SIM_NETLISTS))
+	@$(call sim_check_files,$(SIM_BENCH_PKGS) $(SIM_BENCH) $(4) $(SIM_MACRO_FILES) $(5))
+	@echo "$(1): netlists $(5)"
 	@start=$$(date +%s.%N); \
 	$(SIM_RUN) $(SIM_BENCH_TIMESCALE) $(SIM_NETLIST_OPTIONS) -incdir tb \
-	  $(SIM_BENCH_PKGS) $(SIM_BENCH) $(SIM_CELLS) $(SIM_MACRO_FILES) $(SIM_NETLISTS) \
+	  $(SIM_BENCH_PKGS) $(SIM_BENCH) $(4) $(SIM_MACRO_FILES) $(5) \
 	  --top parser_tb $(2) > $(SIM_BUILD)/mbist/$(1).log 2>&1; \
 	status=$$?; \
 	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
@@ -120,9 +135,35 @@ endef
 mbist-netlist: mbist-netlist-pass mbist-netlist-fault
 
 mbist-netlist-pass: $(SIM_CELLS)
-	$(call mbist_run,mbist,+test=mbist $(MBIST_PLUSARGS),1)
+	$(call mbist_run,mbist,+test=mbist $(MBIST_PLUSARGS),1,$(SIM_CELLS),$(SIM_NETLISTS))
 
 mbist-netlist-fault: $(SIM_CELLS)
-	$(call mbist_run,mbist_fault,+test=mbist_fault +macro_fault=$(MBIST_FAULT_MACRO) +macro_fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PLUSARGS),0)
+	$(call mbist_run,mbist_fault,+test=mbist_fault +macro_fault=$(MBIST_FAULT_MACRO) +macro_fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PLUSARGS),0,$(SIM_CELLS),$(SIM_NETLISTS))
+
+# The same march on the last netlist of each level: the routed one where
+# build/LEVEL/ROUTED exists, else the synthesized one. The flow's 6_final.v
+# counts only while it is not older than 6_final.odb, and otherwise the
+# netlist is written again from the database by the project's checks.
+SIM_CHECKS_MAKEFILE = $(dir $(SIM_MAKEFILE))checks.mk
+sim_fresh_final = $(shell test -f build/$(1)/results/6_final.v && ! test build/$(1)/results/6_final.odb -nt build/$(1)/results/6_final.v && echo yes)
+sim_last_netlist = $(if $(wildcard build/$(1)/ROUTED),$(if $(call sim_fresh_final,$(1)),build/$(1)/results/6_final.v,build/checks/netlists/$(1).final.v),build/$(1)/synth/synth.v)
+SIM_FINAL_LANE_NETLIST  ?= $(call sim_last_netlist,parser_lane)
+SIM_FINAL_MERGE_NETLIST ?= $(call sim_last_netlist,parser_merge)
+SIM_FINAL_TOP_NETLIST   ?= $(call sim_last_netlist,parser)
+SIM_FINAL_NETLISTS = $(SIM_FINAL_LANE_NETLIST) $(SIM_FINAL_MERGE_NETLIST) $(SIM_FINAL_TOP_NETLIST)
+
+.PHONY: mbist-netlist-final mbist-netlist-final-pass mbist-netlist-final-fault mbist-final-netlists
+mbist-netlist-final: mbist-netlist-final-pass mbist-netlist-final-fault
+
+mbist-final-netlists:
+	@for netlist in $(filter build/checks/netlists/%,$(SIM_FINAL_NETLISTS)); do \
+	  $(MAKE) --no-print-directory -f $(SIM_CHECKS_MAKEFILE) $$netlist || exit 1; \
+	done
+
+mbist-netlist-final-pass: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
+	$(call mbist_run,mbist_final,+test=mbist $(MBIST_PLUSARGS),1,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_FINAL_NETLISTS))
+
+mbist-netlist-final-fault: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
+	$(call mbist_run,mbist_final_fault,+test=mbist_fault +macro_fault=$(MBIST_FAULT_MACRO) +macro_fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PLUSARGS),0,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_FINAL_NETLISTS))
 
 .DEFAULT_GOAL := $(SIM_TOOLS_DEFAULT_GOAL)

@@ -38,8 +38,13 @@ SYNTH_BLACKBOXES_parser = parser_lane parser_merge
 SYNTH_VIEWS_parser = $(wildcard $(foreach box,$(SYNTH_BLACKBOXES_parser),build/$(box)/views/$(box).slow.lib))
 SYNTH_LEVELS = parser_lane parser_merge parser
 
+# each level's own constraints
+SYNTH_SDCS_parser_lane  = $(wildcard flow/sdc/parser_lane_*.sdc) flow/sdc/margins.sdc
+SYNTH_SDCS_parser_merge = $(wildcard flow/sdc/parser_merge_*.sdc) flow/sdc/margins.sdc
+SYNTH_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,flow/sdc/parser_$(mode).sdc) flow/sdc/margins.sdc
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
-synth_sdc    = flow/sdc/$(1)_func.sdc
+synth_sdc    = flow/sdc/$(1)_flow.sdc
 
 # the stamp changes only when the content of an input changes, so that new
 # dates alone redo nothing
@@ -51,7 +56,7 @@ $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: build/%/synth/synth.v
 
 build/%/synth/inputs.sha256: synth-force
 	@mkdir -p $(@D)
-	@sha256sum designs/$*.json $(call design_files,$*) $(SYNTH_VIEWS_$*) flow/sdc/*.sdc $(TOOLS_DIR)/synth.tcl > $@.files
+	@sha256sum designs/$*.json $(call design_files,$*) $(SYNTH_VIEWS_$*) $(SYNTH_SDCS_$*) $(TOOLS_DIR)/synth.tcl > $@.files
 	@{ cat $@.files; echo '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synthesis inputs of $* changed"; fi
 
