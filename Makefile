@@ -9,6 +9,19 @@ LEVELS     = parser_lane parser_merge parser
 PARTITIONS = parser_lane parser_merge
 BUILD      = $(CURDIR)/build
 
+# The flow runs from a copy of flow/ in which a file gets a new date only
+# when its content changes (rsync by checksum), so that a stage is redone
+# when a script, a constraint or a setting changes, not when a checkout
+# touches it.
+FLOW_COPY := $(BUILD)/flow
+$(shell mkdir -p $(BUILD) && rsync -rc --delete flow/ $(FLOW_COPY)/)
+export REPO_ROOT := $(CURDIR)
+
+# each level's own constraints
+LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc)
+LEVEL_SDCS_parser_merge = $(wildcard $(FLOW_COPY)/sdc/parser_merge_*.sdc)
+LEVEL_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,$(FLOW_COPY)/sdc/parser_$(mode).sdc)
+
 # Scan twins are swapped in after the floorplan, so the flow may size them.
 # Clock gates come from the RTL only.
 FLOW_DONT_USE = $(filter-out SDF%,$(SYNTH_DONT_USE)) ICG*
@@ -17,7 +30,7 @@ FLOW_DONT_USE = $(filter-out SDF%,$(SYNTH_DONT_USE)) ICG*
 # handed to it as 1_2_yosys.v and 1_2_yosys.sdc, and make -o keeps it from
 # remaking them.
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(FLOW_COPY)/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1)/results \
   LOG_DIR=$(BUILD)/$(1)/logs \
@@ -29,8 +42,13 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BUILD)/$(1)/results/1_2_yosys.v \
   -o $(BUILD)/$(1)/results/1_2_yosys.sdc
 
-.PHONY: floorplan place views images check-floorplan
+.PHONY: floorplan place scan cts grt route final views images check-floorplan
 floorplan: $(addprefix floorplan-,$(LEVELS))
+scan: $(addprefix scan-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+grt: $(addprefix grt-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 views: $(addprefix views-,$(PARTITIONS))
 images: $(addprefix image-,$(LEVELS))
@@ -44,9 +62,9 @@ build/$(1)/results/1_2_yosys.v: build/$(1)/synth/synth.v
 	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 
-build/$(1)/results/1_2_yosys.sdc: flow/sdc/$(1)_func.sdc $$(wildcard flow/sdc/*.sdc)
+build/$(1)/results/1_2_yosys.sdc: $(FLOW_COPY)/sdc/margins.sdc $$(LEVEL_SDCS_$(1))
 	mkdir -p $$(@D)
-	echo "source $(CURDIR)/flow/sdc/$(1)_func.sdc" > $$@
+	echo "source $(FLOW_COPY)/sdc/$(1)_flow.sdc" > $$@
 	rm -f $$(@D)/1_synth.odb
 
 floorplan-$(1): build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc
@@ -70,18 +88,82 @@ clean-layout-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# views of a placed partition: its abstract, and a timing model a corner
+CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
+GRT_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/pin_access.tcl
+
+# From the placed level to GDS, a stage a target. The clock tree reads the
+# flow's 3_place.odb, which takes the stitched database here.
+define layout_rules
+.PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+RESULTS_$(1) = build/$(1)/results
+
+$$(RESULTS_$(1))/3_6_place_repair_timing.odb: build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc
+	$$(call flow,$(1)) place place_repair_timing
+
+scan-$(1): $$(RESULTS_$(1))/3_7_scan.odb
+$$(RESULTS_$(1))/3_7_scan.odb: $$(RESULTS_$(1))/3_6_place_repair_timing.odb $(FLOW_COPY)/scripts/scan_stitch.tcl
+	$$(call flow,$(1)) scan
+
+cts-$(1): $$(RESULTS_$(1))/4_cts.odb
+$$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_7_scan.odb $(FLOW_COPY)/scripts/cts_pre.tcl $(FLOW_COPY)/scripts/cts_post.tcl $$(CTS_SCRIPTS_$(1))
+	cp $$< $$(RESULTS_$(1))/3_place.odb
+	$$(call flow,$(1)) do-4_1_cts do-4_cts
+	$$(call flow,$(1)) layout-defs
+
+grt-$(1): $$(RESULTS_$(1))/5_1_grt.odb
+$$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb $$(GRT_SCRIPTS_$(1))
+	$$(call flow,$(1)) do-5_1_grt
+	$$(call flow,$(1)) layout-defs
+
+route-$(1): $$(RESULTS_$(1))/5_route.odb
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb
+	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call flow,$(1)) layout-defs
+
+final-$(1): $$(RESULTS_$(1))/6_final.gds
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb $(FLOW_COPY)/scripts/final_pre.tcl $$(GDS_INPUTS_$(1))
+	$$(call flow,$(1)) do-finish
+	$$(call flow,$(1)) do-gds
+	echo "$(1) routed to $$@" > build/$(1)/ROUTED
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# views of a routed partition: its abstract, and a timing model a corner
 define view_rules
 .PHONY: views-$(1)
-views-$(1): place-$(1)
+views-$(1): final-$(1)
 	$$(call flow,$(1)) views
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# Hand-off to chip integration: GDS, abstract, Liberty a corner, netlist,
+# parasitics, and the constraints of each mode as the timer resolved them.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LEVELS))
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): views-$(1)
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/results/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/$(1)/results/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp build/$(1)/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).typical.lib \
+	  build/$(1)/views/$(1).fast.lib $(HANDOFF)/$(1)/
+	$$(call flow,$(1)) handoff-sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1)
+	cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
+	@echo "hand-off of $(1) in $(HANDOFF)/$(1)"
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # the merge's lane inputs follow the lane's outline, and the top places the
 # partitions from their views
+GDS_INPUTS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/results/6_final.gds)
+build/parser/results/3_6_place_repair_timing.odb: $(addprefix views-,$(PARTITIONS))
 floorplan-parser_merge place-parser_merge: floorplan-parser_lane
 floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 
 include tools/sim.mk
+include tools/checks.mk
 include ci.mk

@@ -21,11 +21,19 @@ ci:
 
 CI_STEPS = \
   $(addprefix ci-function-,$(LEVELS)) \
-  place \
+  ci-layout \
   check-floorplan \
   $(addprefix ci-early-,$(LEVELS)) \
+  $(addprefix ci-signoff-,$(LEVELS)) \
   xcheck \
-  $(addprefix equiv-,$(LEVELS))
+  $(addprefix equiv-,$(LEVELS)) \
+  $(addprefix equiv-final-,$(LEVELS)) \
+  scan-shift \
+  mbist-netlist-final
+
+# every level to GDS, its views and its hand-off, the partitions side by side
+ci-layout:
+	$(MAKE) --no-print-directory -j3 handoff
 
 # function checks of the sign-off command on the RTL and the bench
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
@@ -37,3 +45,11 @@ CI_MUTANTS_parser = ,mutants
 # constraints and taps on the placed layout
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: place-%
 	signoff run signoff/$*.toml --early build/$*/placed.def --out $(CI_OUT)/$*-early
+
+# The layout's own checks of the sign-off command on each routed level:
+# router violations and unrouted nets, slack in every mode and corner,
+# unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies. A miss fails unless signoff/pending lists it.
+CI_LAYOUT_CHECKS ?= routing,slack,constrained,sdc,macros,placement,grid
+$(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
+	signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$*-signoff

@@ -221,7 +221,12 @@ Merge
      - 510
      - 159.6
      - top's 450 plus 60 for its buffer and wire
-   * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``,
+   * - ``lane<i>_valid``
+     - 320
+     -
+     - 349.6
+     - enables of the pin slots' clock gates, see below
+   * - ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``,
        ``cfg_addr``, ``cfg_wdata``, ``bist_mode``, ``bist_valid``,
        ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``;
        ``lane<i>_credit``, ``free_valid``, ``free_port``,
@@ -248,6 +253,17 @@ Merge
 
 Partition outputs drive 10 fF, which stands for the top's first repeater and
 its wire.
+
+``lane<i>_valid`` enables the clock gates of the merge's two pin slots for
+lane ``i``. Each gate drives 576 registers, so the tree builder puts it at
+the root of their subtree, and it is clocked about 150 ps before them
+(record parser_merge: clock gate copies). At three quarters outside, the
+enable kept 152.4 - 150 - 62 (the gate's setup) ps and the merge missed by
+145 ps after its tree. The lane drives ``vec_valid`` from its output
+register, so its side of the link keeps the 152.4 ps of every port between
+levels; the merge takes 349.6 ps (input delay 320 ps), and the top's wire
+from the lane's pin to the merge's pin is left 689.6 - 20 - 152.4 - 349.6 =
+167.6 ps, which the top's own timing checks with both views.
 
 Timing views
 ------------

@@ -297,39 +297,96 @@ proc source_of {iterm} {
 }
 
 set scan_flops {}
+set plain_flops {}
 set sources [dict create]
 foreach cell $cells {
+  set master [$cell getMaster]
   set si [$cell findITerm SI]
   if {$si eq "NULL"} {
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![string match *TAP* [$master getName]]} {
+      lappend plain_flops $cell
+    }
     continue
   }
   lappend scan_flops $cell
-  set source [source_of $si]
-  if {[lindex $source 0] in {flop port} && $source ne [source_of [$cell findITerm D]]} {
-    dict set sources $cell $source
+  if {[$si getNet] ne [[$cell findITerm D] getNet]} {
+    dict set sources $cell [source_of $si]
   }
 }
-if {[dict size $sources] == 0} {
+set stitched_inputs 0
+dict for {flop source} $sources {
+  if {[lindex $source 0] eq "port" && [string match scan_in* [lindex $source 1]]} {
+    incr stitched_inputs
+  }
+}
+if {$stitched_inputs == 0} {
   puts "INFO scan: [llength $scan_flops] scan flops, chains not stitched yet"
 } else {
-  set outside [expr {[llength $scan_flops] - [dict size $sources]}]
-  result [expr {$outside == 0}] "scan: every scan flop in a chain ($outside outside)"
+  # a scan output port and the flop or partition pin that drives it
+  proc port_source {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      return [list none ""]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+          return [list flop $inst]
+        }
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+          return [list block $inst [[$iterm getMTerm] getName]]
+        }
+        foreach term [$inst getITerms] {
+          if {[$term isInputSignal]} {
+            return [source_of $term]
+          }
+        }
+      }
+    }
+    return [list none ""]
+  }
+
+  set own_ports [expr {$level eq "parser" ? {72 79} : {0 999}}]
+  proc own_port {name} {
+    lassign $::own_ports low high
+    return [expr {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> index] && $index >= $low && $index <= $high}]
+  }
 
   set previous [dict create]
   set heads {}
+  set strays 0
   dict for {flop source} $sources {
     lassign $source kind from
     if {$kind eq "flop"} {
       dict set previous $flop $from
-    } else {
+    } elseif {$kind eq "port" && [own_port $from]} {
       lappend heads $flop
+    } else {
+      puts "  [$flop getName] takes its scan input from $kind [expr {$kind eq "logic" || $kind eq "block" ? [$from getName] : $from}]"
+      incr strays
     }
   }
   set next [dict create]
   dict for {flop from} $previous {
     dict set next $from $flop
   }
+
+  # every chain from its own scan input to its own scan output
+  set tails [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match scan_out* $name] && [own_port $name]} {
+      lassign [port_source $bterm] kind from
+      if {$kind eq "flop"} {
+        dict set tails $from $name
+      }
+    }
+  }
   set longest 0
+  set shortest -1
+  set stitched 0
+  set open_ends 0
   foreach head $heads {
     set length 1
     set flop $head
@@ -337,24 +394,43 @@ if {[dict size $sources] == 0} {
       set flop [dict get $next $flop]
       incr length
     }
+    if {![dict exists $tails $flop]} {
+      puts "  the chain from [$head getName] ends on [$flop getName], which drives no scan output of $level"
+      incr open_ends
+    }
+    incr stitched $length
     set longest [expr {max($longest, $length)}]
+    set shortest [expr {$shortest < 0 ? $length : min($shortest, $length)}]
   }
-  result [expr {$longest <= $chain_limit}] "scan: [llength $heads] chains, the longest $longest flops, at most $chain_limit"
+  set outside [expr {[llength $scan_flops] - $stitched + [llength $plain_flops]}]
+  result [expr {$outside == 0}] "scan: every flop in a chain ($outside outside, [llength $plain_flops] without a scan input)"
+  result [expr {$longest <= $chain_limit}] "scan: [llength $heads] chains of $shortest to $longest flops, at most $chain_limit"
+  result [expr {$strays == 0 && $open_ends == 0}] "scan: every chain within $level, from its scan input to its scan output ($strays entries and $open_ends ends elsewhere)"
 
   if {$level eq "parser"} {
     # a partition's scan pins meet top ports through buffers only
     set crossing 0
     foreach inst $macros {
       foreach term [$inst getITerms] {
-        if {[string match scan_in* [[$term getMTerm] getName]]} {
+        set pin [[$term getMTerm] getName]
+        if {[string match scan_in* $pin]} {
           lassign [source_of $term] kind from
-          if {$kind ne "port"} {
+          if {$kind ne "port" || [own_port $from]} {
             incr crossing
           }
         }
       }
     }
-    result [expr {$crossing == 0}] "scan: no chain leaves its partition ($crossing partition inputs fed from the top's logic)"
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match scan_out* $name] && ![own_port $name]} {
+        lassign [port_source $bterm] kind from
+        if {$kind ne "block"} {
+          incr crossing
+        }
+      }
+    }
+    result [expr {$crossing == 0}] "scan: partition chains meet the top's ports alone ($crossing pins elsewhere)"
   }
 }
 

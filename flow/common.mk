@@ -64,8 +64,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 
-# hooks are rerun when they change
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/plan.tcl
+# Hooks and settings are rerun when they change. The root Makefile hands
+# the flow a copy of these files whose dates change with their content only.
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/plan.tcl \
+  $(FLOW_ROOT)/common.mk $(DESIGN_CONFIG) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/plan.tcl
 $(RESULTS_DIR)/3_6_place_repair_timing.odb: $(POST_REPAIR_TIMING_POST_PLACE_TCL)
 
@@ -84,16 +86,18 @@ $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb
 $(WORK_HOME)/placed.def: $(PLACED).def
 	cp $< $@
 
-$(WORK_HOME)/views/$(DESIGN_NAME).lef: $(PLACED).odb $(FLOW_SCRIPTS)/abstract.tcl
+# Views of the routed partition: its abstract, and a timing model a corner
+# from the final extraction. One session a corner, because with several
+# loaded every view takes the slow corner's clock to output.
+ROUTED = $(RESULTS_DIR)/6_final
+$(WORK_HOME)/views/$(DESIGN_NAME).lef: $(ROUTED).odb $(FLOW_SCRIPTS)/abstract.tcl
 	mkdir -p $(@D)
 	ODB=$< LEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/abstract.tcl > $(LOG_DIR)/abstract.log 2>&1
 
-# one session a corner, because with several loaded every view takes the
-# slow corner's clock to output
-$(WORK_HOME)/views/$(DESIGN_NAME).%.lib: $(PLACED).odb $(FLOW_SCRIPTS)/timing_view.tcl $(VIEW_SDC_FILE)
+$(WORK_HOME)/views/$(DESIGN_NAME).%.lib: $(ROUTED).odb $(FLOW_SCRIPTS)/timing_view.tcl $(VIEW_SDC_FILE)
 	mkdir -p $(@D)
-	ODB=$< LIBERTY=$@ VIEW_CORNER=$* $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/timing_view.tcl \
-	  > $(LOG_DIR)/timing_view_$*.log 2>&1
+	ODB=$< SPEF=$(ROUTED).spef LIBERTY=$@ VIEW_CORNER=$* $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
+	  $(FLOW_SCRIPTS)/timing_view.tcl > $(LOG_DIR)/timing_view_$*.log 2>&1
 
 .PHONY: placed defs views image check-floorplan congestion
 placed: $(WORK_HOME)/placed.def
@@ -114,3 +118,41 @@ check-floorplan: $(CHECK_DEF)
 
 congestion: $(PLACED).odb
 	ODB=$< $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
+
+# scan chains, stitched on the placed level
+SCAN_CHAINS = $(REPO_ROOT)/views/scan/$(DESIGN_NAME).chains.tsv
+$(RESULTS_DIR)/3_7_scan.odb: $(PLACED).odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+	SCAN_CHAINS=$(SCAN_CHAINS) $(TIME_CMD) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
+	  $(FLOW_SCRIPTS)/scan_stitch.tcl > $(LOG_DIR)/3_7_scan.log 2>&1
+
+.PHONY: scan
+scan: $(RESULTS_DIR)/3_7_scan.odb $(RESULTS_DIR)/3_7_scan.def
+
+# clock tree
+export LEVEL_SDC_FILE        = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL          = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_SLEW_LIMIT      = 60
+
+# final report and DEF: placement blockages are dropped
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# stage databases as DEF
+LAYOUT_STAGES = 3_7_scan 4_cts 5_1_grt 5_2_route 5_route
+.PHONY: layout-defs
+layout-defs: $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(RESULTS_DIR)/$(stage).odb),$(RESULTS_DIR)/$(stage).def))
+
+# constraints of each mode for the hand-off, resolved by the timer
+.PHONY: handoff-sdc
+handoff-sdc: $(ROUTED).odb
+	for mode in func mbist shift; do \
+	  ODB=$< MODE_SDC=$(FLOW_ROOT)/sdc/$(DESIGN_NAME)_$$mode.sdc OUT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_mode_sdc.tcl \
+	    > $(LOG_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
+	done

@@ -27,6 +27,19 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# the reserved metadata bits 63:52 are tied low (interface manual, metadata
+# format), and the registers are word-addressed, so byte address bits 1:0
+# are not decoded
+[[allow]]
+what = "constant_output"
+names = ["vec_meta[52]", "vec_meta[53]", "vec_meta[54]", "vec_meta[55]", "vec_meta[56]", "vec_meta[57]", "vec_meta[58]", "vec_meta[59]", "vec_meta[60]", "vec_meta[61]", "vec_meta[62]", "vec_meta[63]"]
+reason = "reserved metadata bits, tied low by the metadata format"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration registers are 32-bit words; byte address bits 1:0 are not decoded"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/parser_lane_func.sdc"]

@@ -48,6 +48,14 @@ output_ns = [0.0, 0.510]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# the pin slots' clock-gate enables, which the gates' early clock shortens
+[[timing.port]]
+name = ["lane*_valid"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "mbist"]

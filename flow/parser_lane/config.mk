@@ -1,6 +1,6 @@
 export DESIGN_NAME         = parser_lane
 export FLOW_ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-export SDC_FILE            = $(FLOW_ROOT)/sdc/parser_lane_func.sdc
+export SDC_FILE            = $(FLOW_ROOT)/sdc/parser_lane_flow.sdc
 export VIEW_SDC_FILE       = $(FLOW_ROOT)/sdc/parser_lane_views.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 export MACROS              = fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64

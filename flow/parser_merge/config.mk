@@ -1,6 +1,6 @@
 export DESIGN_NAME         = parser_merge
 export FLOW_ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-export SDC_FILE            = $(FLOW_ROOT)/sdc/parser_merge_func.sdc
+export SDC_FILE            = $(FLOW_ROOT)/sdc/parser_merge_flow.sdc
 export VIEW_SDC_FILE       = $(FLOW_ROOT)/sdc/parser_merge_views.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 export MACROS              = fakeregfile_128x64
@@ -11,3 +11,6 @@ include $(FLOW_ROOT)/common.mk
 
 # lane 1 and 2 inputs line up with the pins of the lane as floorplanned
 $(RESULTS_DIR)/2_1_floorplan.odb: $(wildcard $(WORK_HOME)/../parser_lane/outline.tcl)
+
+# memory pins entered along M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pin_access.tcl

@@ -16,10 +16,68 @@ set halo $::env(MACRO_HALO)
 proc put {inst x y orientation} {
   set x [expr {$::core_left + [snap_near [expr {$x - $::core_left}] $::site_width]}]
   set y [expr {$::core_bottom + [snap_near [expr {$y - $::core_bottom}] $::row_height]}]
+  set y [on_pin_tracks $inst $y]
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
   puts [format "%-40s %-20s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+# The router reaches a memory pin only on a track of its layer. Rows and M4
+# tracks meet every 2.16 um, so the macro moves by whole rows, at most 1.89
+# um, until its first M4 pin lies on a track.
+proc on_pin_tracks {inst y} {
+  set block [ord::get_db_block]
+  set pin_y ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+          break
+        }
+      }
+      if {$pin_y ne ""} { break }
+    }
+    if {$pin_y ne ""} { break }
+  }
+  if {$pin_y eq ""} {
+    return $y
+  }
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set origin [microns [lindex $tracks 0]]
+  set pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set core [$block getCoreArea]
+  set height [microns [[$inst getMaster] getHeight]]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+    set candidate [expr {$y + $step * $::row_height}]
+    set offset [expr {($candidate + $pin_y - $origin) / $pitch}]
+    if {abs($offset - round($offset)) < 1e-3 && $candidate >= [microns [$core yMin]] - 1e-6 \
+        && $candidate + $height <= [microns [$core yMax]] + 1e-6} {
+      return $candidate
+    }
+  }
+  utl::warn FLW 902 "[$inst getName] has no row position with its pins on M4 tracks"
+  return $y
+}
+
+# Cells thin out in a band along a memory's pin edge, where every pin needs
+# an escape track.
+proc thin_band {inst side width density} {
+  set box [$inst getBBox]
+  set halo [dbu $::env(MACRO_HALO)]
+  if {$side eq "west"} {
+    set x1 [expr {[$box xMin] - $halo}]
+    set x0 [expr {$x1 - [dbu $width]}]
+  } else {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {$x0 + [dbu $width]}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 [expr {[$box yMin] - $halo}] $x1 [expr {[$box yMax] + $halo}]]
+  $blockage setSoft
+  $blockage setMaxDensity $density
+  puts [format "band of %.0f%% along the %s pins of %s, %.2f um wide" $density $side [$inst getName] $width]
 }
 
 proc width {inst} { return [microns [[$inst getMaster] getWidth]] }
@@ -32,6 +90,10 @@ switch $::env(DESIGN_NAME) {
     set high [find_macro u_header_high]
     put $low $core_left $core_bottom MY
     put $high [expr {$core_right - [width $high]}] $core_bottom R0
+
+    # global routing overflowed beside the high header's pins (111%)
+    thin_band $high west 10.8 50
+    thin_band $low east 10.8 50
     set banks_bottom [expr {$core_bottom + [height $low] + 2 * $halo}]
 
     # transition banks in two stacks at the sides of the parse loop, pins inwards
@@ -92,13 +154,15 @@ switch $::env(DESIGN_NAME) {
       [microns [$merge_master getWidth]] [microns [$merge_master getHeight]]]
 
     # lanes in a row on the south edge, merge on the north edge
+    # place_macro moves each partition by a fraction of a track pitch, so
+    # that its pins, mirrored or not, lie on the top's tracks
     foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_merge} {
       set inst [$block findInst $name]
       lassign [dict get $plan $name] x y orientation
-      $inst setOrient $orientation
-      $inst setLocation [dbu $x] [dbu $y]
+      place_macro -macro_name $name -location [list $x $y] -orientation $orientation
       $inst setPlacementStatus FIRM
-      puts [format "%-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] $x $y $orientation]
+      lassign [$inst getLocation] px py
+      puts [format "%-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] [microns $px] [microns $py] $orientation]
     }
 
     # tenant table in the west top region, against the north edge, pins

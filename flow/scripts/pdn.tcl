@@ -38,7 +38,9 @@ if {$::env(DESIGN_NAME) ne "parser"} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 
-# memories: their M4 rails meet the M5 straps that cross them
+# Memories: M5 straps at a fifth of the core pitch cross each macro. With the
+# core straps alone, one or two via stacks fed each memory, and the lane's
+# first sign-off run read 2.4% of drop at its vector memories.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
@@ -47,4 +49,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -6,9 +6,13 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $file
 }
 read_db $::env(ODB)
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 
 # the top's clock tree brings its own source latency
 set_clock_latency -source 0 [all_clocks]

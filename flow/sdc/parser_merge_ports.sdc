@@ -14,12 +14,21 @@ set_input_delay {*}$core -min 0 [get_ports vec_credit]
 # ports to registers of the lanes and the top, three quarters of the period
 # outside the merge
 set level_budget [expr {0.75 * $period}]
-set level_in [get_ports {lane*_valid lane*_data* lane*_meta* cfg_valid cfg_addr* cfg_wdata* bist_mode bist_valid bist_write bist_addr* bist_data bist_clear}]
+set level_in [get_ports {lane*_data* lane*_meta* cfg_valid cfg_addr* cfg_wdata* bist_mode bist_valid bist_write bist_addr* bist_data bist_clear}]
 set level_out [get_ports {lane*_credit free_valid free_port* cfg_outstanding* bist_fail*}]
 set_input_delay {*}$core -max $level_budget $level_in
 set_input_delay {*}$core -min 0 $level_in
 set_output_delay {*}$core -max $level_budget $level_out
 set_output_delay {*}$core -min 0 $level_out
+
+# lane<i>_valid enables the clock gates of the lane's two pin slots. The
+# gates sit at the root of their 576 registers' subtree and are clocked
+# about 150 ps before them, so the enable gets 349.6 ps inside the merge.
+# The lane drives the pin from its output register (152.4 ps inside the
+# lane, as for every port between levels), which leaves the top 167.6 ps.
+set valid_budget 320
+set_input_delay {*}$core -max $valid_budget [get_ports lane*_valid]
+set_input_delay {*}$core -min 0 [get_ports lane*_valid]
 
 # scan pins, wired straight to the die's west pins
 set scan_in [get_ports {test_mode scan_en scan_in*}]

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+VT = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+
+
+def count_cells(def_path):
+    """Standard cells of a DEF by Vt, and the masters that are not standard cells."""
+    by_vt = Counter()
+    others = Counter()
+    inside = False
+    pending = ""
+    with open(def_path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not inside:
+                inside = stripped.startswith("COMPONENTS ")
+                continue
+            if stripped.startswith("END COMPONENTS"):
+                return by_vt, others
+            pending += " " + stripped
+            if not stripped.endswith(";"):
+                continue
+            words = pending.split()
+            pending = ""
+            if len(words) < 3 or words[0] != "-":
+                raise ValueError(f"{def_path}: unparsed component {' '.join(words)[:80]}")
+            master = words[2]
+            if PHYSICAL.match(master):
+                continue
+            match = VT.search(master)
+            if match:
+                by_vt[match.group(1)] += 1
+            else:
+                others[master] += 1
+    raise ValueError(f"{def_path}: no complete COMPONENTS section")
+
+
+def rail_drops(report):
+    """IR drop in percent by supply net, from signoff's report."""
+    figures = report.get("figures", {})
+    rails = {}
+    for name, value in figures.items():
+        match = re.fullmatch(r"ir_drop_pct_(\w+)", name)
+        if match:
+            rails[match.group(1)] = float(value)
+    if not rails:
+        for item in report.get("checks", {}).get("ir", {}).get("items", []):
+            found = re.search(r"(\d+(\.\d+)?)\s*%", item.get("text", ""))
+            if found and item.get("name"):
+                rails[item["name"].split("/")[-1]] = float(found.group(1))
+    return rails
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", action="append", required=True, help="LEVEL=DEF=final|placed")
+    parser.add_argument("--instance", action="append", required=True, help="INSTANCE=LEVEL in the top")
+    parser.add_argument("--report", action="append", required=True, help="LEVEL=report.json")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--slvt-pct", type=float, required=True)
+    parser.add_argument("--ir-top-pct", type=float, required=True)
+    parser.add_argument("--ir-partition-pct", type=float, required=True)
+    parser.add_argument("--ir-sum-pct", type=float, required=True)
+    parser.add_argument("--sdc-dir", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path)
+    args = parser.parse_args()
+
+    failures = []
+    lines = []
+
+    def say(text):
+        lines.append(text)
+        print(text)
+
+    # SLVT share
+    layouts = {}
+    for entry in args.layout:
+        level, path, kind = entry.split("=")
+        layouts[level] = (Path(path), kind)
+    instances = dict(entry.split("=") for entry in args.instance)
+    counts = {}
+    say("SLVT share of the standard cells (taps, fillers and decaps left out)")
+    say(f"{'level':14} {'layout':7} {'cells':>8} {'SLVT':>7} {'share %':>8}  file")
+    for level, (path, kind) in layouts.items():
+        try:
+            by_vt, others = count_cells(path)
+        except (OSError, ValueError) as error:
+            failures.append(f"SLVT {level}: {error}")
+            continue
+        total = sum(by_vt.values())
+        if total == 0:
+            failures.append(f"SLVT {level}: no standard cells in {path}")
+            continue
+        counts[level] = by_vt
+        share = 100.0 * by_vt["SL"] / total
+        say(f"{level:14} {kind:7} {total:>8} {by_vt['SL']:>7} {share:>8.2f}  {path}")
+        if share > args.slvt_pct:
+            failures.append(f"SLVT {level}: {share:.2f}% of cells, more than {args.slvt_pct}%")
+        if kind != "final":
+            say(f"  note: {level} is not routed yet, so its {kind} layout was counted")
+    if args.top in counts and all(level in counts for level in instances.values()):
+        overall = Counter(counts[args.top])
+        for level in instances.values():
+            overall.update(counts[level])
+        total = sum(overall.values())
+        share = 100.0 * overall["SL"] / total
+        say(f"{'overall':14} {'':7} {total:>8} {overall['SL']:>7} {share:>8.2f}  top and {len(instances)} partition copies")
+        if share > args.slvt_pct:
+            failures.append(f"SLVT overall: {share:.2f}% of cells, more than {args.slvt_pct}%")
+    else:
+        failures.append("SLVT overall: a level's count is missing")
+
+    # IR drop split
+    say("")
+    say(f"IR drop by level and rail: top at most {args.ir_top_pct}%, each partition at most "
+        f"{args.ir_partition_pct}%, top and partition together at most {args.ir_sum_pct}%")
+    drops = {}
+    for entry in args.report:
+        level, path = entry.split("=")
+        path = Path(path)
+        if not path.is_file():
+            failures.append(f"IR {level}: no sign-off report {path}")
+            continue
+        try:
+            report = json.loads(path.read_text())
+        except ValueError as error:
+            failures.append(f"IR {level}: {path} unreadable ({error})")
+            continue
+        rails = rail_drops(report)
+        worst = report.get("figures", {}).get("ir_drop_pct")
+        if not rails and worst is None:
+            failures.append(f"IR {level}: {path} has no ir_drop_pct")
+            continue
+        if not rails:
+            rails = {"every rail": float(worst)}
+            say(f"  note: {path} gives no drop by rail, so its worst drop stands for every rail")
+        drops[level] = rails
+        limit = args.ir_top_pct if level == args.top else args.ir_partition_pct
+        for rail, value in sorted(rails.items()):
+            say(f"{level:14} {rail:10} {value:7.3f} %  limit {limit} %  ({path}, verdict {report.get('verdict')})")
+            if value > limit:
+                failures.append(f"IR {level} {rail}: {value:.3f}% over {limit}%")
+    if args.top in drops:
+        for level in sorted(set(instances.values())):
+            if level not in drops:
+                continue
+            for rail, top_value in sorted(drops[args.top].items()):
+                partition_value = drops[level].get(rail, drops[level].get("every rail"))
+                if partition_value is None:
+                    failures.append(f"IR sum {rail}: {level} gives no drop on this rail")
+                    continue
+                total = top_value + partition_value
+                say(f"{'top + ' + level:24} {rail:10} {total:7.3f} %  limit {args.ir_sum_pct} %")
+                if total > args.ir_sum_pct:
+                    failures.append(f"IR sum {args.top} and {level} on {rail}: {total:.3f}% over {args.ir_sum_pct}%")
+
+    # clock-pin slew, judged only where a constraint asks for it
+    say("")
+    limits = []
+    for sdc in sorted(args.sdc_dir.glob("*.sdc")):
+        for number, line in enumerate(sdc.read_text().splitlines(), 1):
+            code = line.split("#", 1)[0]
+            if re.search(r"\bset_max_transition\b", code) and "-clock_path" in code:
+                limits.append(f"{sdc}:{number}")
+    if limits:
+        failures.append(f"clock-pin slew: set_max_transition -clock_path in {', '.join(limits)}, "
+                        "which this check does not measure")
+    else:
+        say(f"clock-pin slew: PASS, no SDC in {args.sdc_dir} sets set_max_transition -clock_path, so there is no "
+            "limit to check")
+
+    say("")
+    for text in failures:
+        say(f"FAIL: {text}")
+    say(f"targets-check: {'FAIL, ' + str(len(failures)) + ' findings' if failures else 'PASS'}")
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "targets.txt").write_text("\n".join(lines) + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

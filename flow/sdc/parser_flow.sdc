@@ -1,0 +1,24 @@
+# constraints of the layout flow: the functional mode with the memory test
+# timed as well; sign-off runs the modes one at a time
+set period 689.6
+create_clock -name clk -period $period [get_ports clk]
+
+# the AXI4-Lite clock is clk behind the gate that axi_phase opens on every
+# second rising edge, so it keeps a fixed phase to clk
+create_generated_clock -name axi_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} [get_pins u_axi_clock.u_axi_gate.u_cell/GCLK]
+
+# The layout flow times the functional and the memory-test mode in one
+# pass: bist_mode is left free, so that the collars' and the test fabric's
+# paths are placed, sized and repaired too, and only scan is held off.
+# bist_mode itself is static in both modes (each sign-off mode holds it by
+# case analysis), so it is no timing startpoint here.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_false_path -from [get_ports bist_mode]
+
+source [file join [file dirname [info script]] parser_partitions.sdc]
+source [file join [file dirname [info script]] margins.sdc]
+
+# pins of the die
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source [file join [file dirname [info script]] parser_ports.sdc]

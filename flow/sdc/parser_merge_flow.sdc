@@ -1,0 +1,25 @@
+# constraints of the layout flow: the functional mode with the memory test
+# timed as well; sign-off runs the modes one at a time
+set period 689.6
+create_clock -name clk -period $period [get_ports clk]
+
+# The layout flow times the functional and the memory-test mode in one
+# pass: bist_mode is left free, so that the collars' and the test fabric's
+# paths are placed, sized and repaired too, and only scan is held off.
+# bist_mode itself is static in both modes (each sign-off mode holds it by
+# case analysis), so it is no timing startpoint here.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_false_path -from [get_ports bist_mode]
+
+source [file join [file dirname [info script]] margins.sdc]
+
+# inputs come from the top's buffers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source [file join [file dirname [info script]] parser_merge_ports.sdc]
+
+# Hold at the pins: in the lane's first sign-off run the routed tree clocked
+# registers behind input pins up to 45 ps after the mean arrival, and 56
+# input paths missed hold by up to 24 ps at the slow corner. The flow
+# repairs input paths against a minimum delay 30 ps below the budget's 0.
+set_input_delay {*}$core -min -30 [all_inputs -no_clocks]

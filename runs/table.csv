@@ -1,0 +1,12 @@
+date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+2026-12-24,parser_merge,scan,-217.5,,-10.5,,,,runs/parser_merge-scan-chain-ends.rst
+2026-12-24,parser_merge,scan,14.4,,-11.1,,,,runs/parser_merge-scan-chain-ends.rst
+2026-12-24,parser_merge,cts,-151.2,-2888.0,-57.3,,,,runs/parser_merge-cts-gate-copies.rst
+2026-12-24,parser_merge,cts,-133.6,-29208.9,0.9,,,,runs/parser_merge-cts-gate-copies.rst
+2026-12-24,parser_merge,cts,-145.2,-1001.9,-57.9,,,,runs/parser_merge-cts-gate-copies.rst
+2026-12-24,parser_lane,cts,-63.5,-6692.3,0.9,,,,runs/parser_lane-cts-memory-buffers.rst
+2026-12-24,parser_lane,cts,0.2,0.0,-20.8,,,,runs/parser_lane-cts-memory-buffers.rst
+2026-12-24,parser_lane,grt,,,,,,,runs/parser_lane-grt-pin-tracks.rst
+2026-12-24,parser_lane,route,,,,67,0,,runs/parser_lane-grt-pin-tracks.rst
+2026-12-24,parser_merge,route,,,,46,1251,,runs/parser_merge-route-pin-escape.rst
+2026-12-24,parser_merge,route,,,,129,1268,,runs/parser_merge-route-pin-escape.rst
