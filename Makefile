@@ -89,36 +89,49 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
+# settings and scripts of the floorplan and placement
+FLOOR_INPUTS = $(FLOW_COPY)/common.mk $(addprefix $(FLOW_COPY)/scripts/,outline.tcl plan.tcl pins.tcl \
+  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl place_report.tcl layer_rc.tcl)
+
+# the top merges the partitions' layouts into its GDS
+GDS_INPUTS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/results/6_final.gds)
 GRT_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/pin_access.tcl
 
 # From the placed level to GDS, a stage a target. The clock tree reads the
-# flow's 3_place.odb, which takes the stitched database here.
+# flow's 3_place.odb, which takes the stitched database here. Each stage is
+# called as the flow's forced step, so that the flow's own dependencies never
+# redo an earlier stage behind the stitched database's back.
 define layout_rules
 .PHONY: scan-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 RESULTS_$(1) = build/$(1)/results
 
-$$(RESULTS_$(1))/3_6_place_repair_timing.odb: build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc
+$$(RESULTS_$(1))/3_6_place_repair_timing.odb: build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc \
+  $(FLOOR_INPUTS) $(FLOW_COPY)/$(1)/config.mk
 	$$(call flow,$(1)) place place_repair_timing
 
 scan-$(1): $$(RESULTS_$(1))/3_7_scan.odb
 $$(RESULTS_$(1))/3_7_scan.odb: $$(RESULTS_$(1))/3_6_place_repair_timing.odb $(FLOW_COPY)/scripts/scan_stitch.tcl
-	$$(call flow,$(1)) scan
+	rm -f build/$(1)/ROUTED
+	$$(call flow,$(1)) do-scan
+	$$(call flow,$(1)) stage-def STAGE=3_7_scan
 
 cts-$(1): $$(RESULTS_$(1))/4_cts.odb
 $$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_7_scan.odb $(FLOW_COPY)/scripts/cts_pre.tcl $(FLOW_COPY)/scripts/cts_post.tcl $$(CTS_SCRIPTS_$(1))
 	cp $$< $$(RESULTS_$(1))/3_place.odb
 	$$(call flow,$(1)) do-4_1_cts do-4_cts
-	$$(call flow,$(1)) layout-defs
+	$$(call flow,$(1)) stage-def STAGE=4_cts
 
 grt-$(1): $$(RESULTS_$(1))/5_1_grt.odb
 $$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb $$(GRT_SCRIPTS_$(1))
 	$$(call flow,$(1)) do-5_1_grt
-	$$(call flow,$(1)) layout-defs
+	$$(call flow,$(1)) stage-def STAGE=5_1_grt
 
 route-$(1): $$(RESULTS_$(1))/5_route.odb
-$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/eco.tcl
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$$(call flow,$(1)) layout-defs
+	$$(call flow,$(1)) do-eco
+	cp $$(RESULTS_$(1))/5_4_eco.odb $$(RESULTS_$(1))/5_route.odb
+	$$(call flow,$(1)) stage-def STAGE=5_route
 
 final-$(1): $$(RESULTS_$(1))/6_final.gds
 $$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb $(FLOW_COPY)/scripts/final_pre.tcl $$(GDS_INPUTS_$(1))
@@ -128,13 +141,23 @@ $$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb $(FLOW_COPY)/scripts/
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
-# views of a routed partition: its abstract, and a timing model a corner
+# views of a routed level: its abstract, and a timing model a corner
 define view_rules
 .PHONY: views-$(1)
-views-$(1): final-$(1)
+views-$(1): build/$(1)/views/done
+build/$(1)/views/done: $$(RESULTS_$(1))/6_final.gds $(FLOW_COPY)/scripts/abstract.tcl $(FLOW_COPY)/scripts/timing_view.tcl \
+  $(FLOW_COPY)/sdc/$(1)_views.sdc
 	$$(call flow,$(1)) views
+	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# The merge's lane inputs follow the lane's outline, and the top places the
+# partitions from their views. The top's synthesis reads the views too, which
+# make finds only when it starts after they exist (ci-layout does so).
+build/parser/results/3_6_place_repair_timing.odb: $(foreach partition,$(PARTITIONS),build/$(partition)/views/done)
+floorplan-parser_merge place-parser_merge: floorplan-parser_lane
+floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 
 # Hand-off to chip integration: GDS, abstract, Liberty a corner, netlist,
 # parasitics, and the constraints of each mode as the timer resolved them.
@@ -156,13 +179,6 @@ handoff-$(1): views-$(1)
 	@echo "hand-off of $(1) in $(HANDOFF)/$(1)"
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-# the merge's lane inputs follow the lane's outline, and the top places the
-# partitions from their views
-GDS_INPUTS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/results/6_final.gds)
-build/parser/results/3_6_place_repair_timing.odb: $(addprefix views-,$(PARTITIONS))
-floorplan-parser_merge place-parser_merge: floorplan-parser_lane
-floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 
 include tools/sim.mk
 include tools/checks.mk

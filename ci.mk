@@ -31,9 +31,11 @@ CI_STEPS = \
   scan-shift \
   mbist-netlist-final
 
-# every level to GDS, its views and its hand-off, the partitions side by side
+# every level to GDS, its views and its hand-off, the partitions side by
+# side; the top starts in a make of its own, which then finds their views
 ci-layout:
-	$(MAKE) --no-print-directory -j3 handoff
+	$(MAKE) --no-print-directory -j2 views-parser_lane views-parser_merge
+	$(MAKE) --no-print-directory handoff
 
 # function checks of the sign-off command on the RTL and the bench
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:

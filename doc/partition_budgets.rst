@@ -178,9 +178,13 @@ Lane
      - 360
      - 309.6
      - top's 300 plus 60 for its buffer and wire
-   * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, ``bist_mode``,
-       ``bist_valid``, ``bist_write``, ``bist_addr``, ``bist_data``,
-       ``bist_clear``; ``tenant_req_*``, ``vec_valid``, ``vec_data``,
+   * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, ``bist_valid``,
+       ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``
+     - 470
+     -
+     - 199.6
+     - registered at the pins, see below
+   * - ``bist_mode``; ``tenant_req_*``, ``vec_valid``, ``vec_data``,
        ``vec_meta``, ``bist_fail``
      - 517.2
      - 517.2
@@ -226,10 +230,14 @@ Merge
      -
      - 349.6
      - enables of the pin slots' clock gates, see below
-   * - ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``,
-       ``cfg_addr``, ``cfg_wdata``, ``bist_mode``, ``bist_valid``,
-       ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``;
-       ``lane<i>_credit``, ``free_valid``, ``free_port``,
+   * - ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``, ``cfg_addr``,
+       ``cfg_wdata``, ``bist_valid``, ``bist_write``, ``bist_addr``,
+       ``bist_data``, ``bist_clear``
+     - 470
+     -
+     - 199.6
+     - registered at the pins, see below
+   * - ``bist_mode``; ``lane<i>_credit``, ``free_valid``, ``free_port``,
        ``cfg_outstanding``, ``bist_fail``
      - 517.2
      - 517.2
@@ -253,6 +261,22 @@ Merge
 
 Partition outputs drive 10 fF, which stands for the top's first repeater and
 its wire.
+
+Registers that capture a port directly may be clocked up to 30 ps from the
+mean arrival that the budgets count from, the spread that sign-off allows at
+port registers. In the first routed runs, the lane's tenant response,
+configuration and test-fabric registers and the merge's pin slots missed
+setup by up to 37 ps at the slow corner while they met hold by only a few
+picoseconds. These ports are driven from registers at the other end, so the
+receiving side takes 199.6 ps (input delay 470 ps). The driving level keeps
+470 ps for its clock to output and the top's wire, and the wire from a
+lane's vector pins to the merge keeps 317.6 ps.
+
+In the functional and memory-test modes the scan inputs of the registers
+are not selected, so setup from ``scan_in``, to ``scan_out`` and to the
+registers' scan inputs is not timed there. Those paths are timed in
+``shift``, and their hold in every mode. The timing views keep the scan
+ports' arcs, so that the top times its scan wiring in ``shift``.
 
 ``lane<i>_valid`` enables the clock gates of the merge's two pin slots for
 lane ``i``. Each gate drives 576 registers, so the tree builder puts it at

@@ -119,14 +119,12 @@ check-floorplan: $(CHECK_DEF)
 congestion: $(PLACED).odb
 	ODB=$< $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
 
-# scan chains, stitched on the placed level
+# scan chains, stitched on the placed level; the root Makefile decides when
 SCAN_CHAINS = $(REPO_ROOT)/views/scan/$(DESIGN_NAME).chains.tsv
-$(RESULTS_DIR)/3_7_scan.odb: $(PLACED).odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+.PHONY: do-scan
+do-scan:
 	SCAN_CHAINS=$(SCAN_CHAINS) $(TIME_CMD) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
 	  $(FLOW_SCRIPTS)/scan_stitch.tcl > $(LOG_DIR)/3_7_scan.log 2>&1
-
-.PHONY: scan
-scan: $(RESULTS_DIR)/3_7_scan.odb $(RESULTS_DIR)/3_7_scan.def
 
 # clock tree
 export LEVEL_SDC_FILE        = $(SDC_FILE)
@@ -143,10 +141,21 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# stage databases as DEF
-LAYOUT_STAGES = 3_7_scan 4_cts 5_1_grt 5_2_route 5_route
-.PHONY: layout-defs
-layout-defs: $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(RESULTS_DIR)/$(stage).odb),$(RESULTS_DIR)/$(stage).def))
+# ECO on the routed database: hold and setup repair against extracted
+# wires, then a detailed route of what changed
+export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 0
+.PHONY: do-eco
+do-eco:
+	$(TIME_CMD) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/eco.tcl > $(LOG_DIR)/5_4_eco.log 2>&1
+	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/5_4_eco.sdc
+
+# DEF of one stage's database, with no prerequisites, so that writing it
+# never starts a stage of the flow
+.PHONY: stage-def
+stage-def:
+	ODB=$(RESULTS_DIR)/$(STAGE).odb DEF=$(RESULTS_DIR)/$(STAGE).def $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
+	  $(FLOW_SCRIPTS)/write_def.tcl > $(LOG_DIR)/$(STAGE)_def.log 2>&1
 
 # constraints of each mode for the hand-off, resolved by the timer
 .PHONY: handoff-sdc

@@ -27,13 +27,18 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
-# the reserved metadata bits 63:52 are tied low (interface manual, metadata
-# format), and the registers are word-addressed, so byte address bits 1:0
-# are not decoded
+# the reserved metadata bits 63:52 and the port bits 7:6 are tied low
+# (interface manual, metadata format), and the registers are word-addressed,
+# so byte address bits 1:0 are not decoded
 [[allow]]
 what = "constant_output"
 names = ["vec_meta[52]", "vec_meta[53]", "vec_meta[54]", "vec_meta[55]", "vec_meta[56]", "vec_meta[57]", "vec_meta[58]", "vec_meta[59]", "vec_meta[60]", "vec_meta[61]", "vec_meta[62]", "vec_meta[63]"]
 reason = "reserved metadata bits, tied low by the metadata format"
+
+[[allow]]
+what = "constant_output"
+names = ["vec_meta[6]", "vec_meta[7]"]
+reason = "port bits of the metadata, zero from the lane; the merge fills them in"
 
 [[allow]]
 what = "unread_input"
@@ -58,6 +63,14 @@ name = ["hdr*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# registered at the lane's pins, with capture clocks off the mean arrival
+[[timing.port]]
+name = ["tenant_rsp_*", "cfg_*", "vec_credit", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -27,6 +27,18 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# the credit limit is the merge's only register, eight bits wide, and the
+# lanes leave the port bits of their metadata zero for the merge to fill in
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the merge's only register, the credit limit, takes write data bits 7:0"
+
+[[allow]]
+what = "unread_input"
+names = ["lane0_meta[6]", "lane0_meta[7]", "lane1_meta[6]", "lane1_meta[7]", "lane2_meta[6]", "lane2_meta[7]", "lane3_meta[6]", "lane3_meta[7]"]
+reason = "port bits 7:6 of a lane's metadata are zero; the merge writes the lane's number there"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/parser_merge_func.sdc"]
@@ -53,6 +65,14 @@ load_ff = 10.0
 name = ["lane*_valid"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# registers at the pins: the slots, the configuration and the test fabric
+[[timing.port]]
+name = ["lane*_data*", "lane*_meta*", "cfg_valid", "cfg_addr*", "cfg_wdata*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

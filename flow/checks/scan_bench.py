@@ -116,6 +116,24 @@ def read_ports(netlist, module):
     return ports
 
 
+def unstitched_flops(netlist, module):
+    """Return (scan flops, scan flops whose SI is their own D net) of the module."""
+    text = open(netlist).read()
+    start = re.search(rf"^\s*module\s+{re.escape(module)}\b", text, re.M)
+    if start is None:
+        return 0, 0
+    end = re.compile(r"^\s*endmodule\b", re.M).search(text, start.end())
+    body = text[start.end():end.start() if end else len(text)]
+    flops = 0
+    unstitched = 0
+    for match in re.finditer(r"^\s*SDF\w+\s+\S+\s*\((.*?)\);", body, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(1)))
+        flops += 1
+        if pins.get("SI") is not None and pins.get("SI") == pins.get("D"):
+            unstitched += 1
+    return flops, unstitched
+
+
 def level_chains(level, lists):
     """Return {scan bit: (length, parity, source)} for the level's scan_in bits."""
     table = {}
@@ -169,6 +187,11 @@ def main():
     if missing or extra:
         print(f"SCAN FAIL {args.level}: scan bits without a chain {missing}, chains beyond scan_in {extra}")
         return 1
+
+    # a flop whose SI still shares its D net was swapped but never stitched
+    flops, unstitched = unstitched_flops(args.netlist, args.level)
+    if unstitched:
+        print(f"scan bench {args.level}: {unstitched} of {flops} scan flops in {args.netlist} take SI from their own D net")
 
     bits = sorted(chains)
     lines = [

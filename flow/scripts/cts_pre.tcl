@@ -34,3 +34,20 @@ puts "cts: [llength $::memory_clocks] memory clock pins taken off for the tree"
 if {[env_var_exists_and_non_empty CTS_TRUNK_TCL]} {
   source $::env(CTS_TRUNK_TCL)
 }
+
+# Port buffers are kept through the repairs that follow: in the merge's
+# first routed run, timing repair had taken six of them out, and sign-off
+# requires a buffer between every port and its logic.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept port buffers kept"

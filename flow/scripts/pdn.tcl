@@ -34,7 +34,9 @@ if {$::env(DESIGN_NAME) ne "parser"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {parser_lane parser_merge} -halo 0
+  # The core straps on M5 and M6 stop 2.16 um short of the partitions: ending
+  # at the merge's side edges, among its pins, they left 14 router faults.
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {parser_lane parser_merge} -halo 2.16
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 

@@ -6,6 +6,14 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # the collars drive the macros from the test fabric
 set_case_analysis 1 [get_ports bist_mode]
 
+# With scan_en held at 0 the scan inputs of the registers select nothing,
+# so the chains carry no functional data: the equivalence proof of the
+# level's netlist with scan_en at 0 and the scan outputs taken off shows it.
+# Their setup is timed in shift alone; hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+set_false_path -setup -to [get_pins */SI]
+
 source [file join [file dirname [info script]] margins.sdc]
 
 # inputs come from the top's buffers

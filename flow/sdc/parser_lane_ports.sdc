@@ -13,12 +13,22 @@ set_output_delay {*}$core -min 0 [get_ports hdr_ready]
 
 # ports to registers of the top, three quarters of the period outside the lane
 set level_budget [expr {0.75 * $period}]
-set top_in [get_ports {tenant_rsp_* cfg_* vec_credit bist_mode bist_valid bist_write bist_addr* bist_data bist_clear}]
+set top_in [get_ports bist_mode]
 set top_out [get_ports {tenant_req_* vec_valid vec_data* vec_meta* bist_fail*}]
 set_input_delay {*}$core -max $level_budget $top_in
 set_input_delay {*}$core -min 0 $top_in
 set_output_delay {*}$core -max $level_budget $top_out
 set_output_delay {*}$core -min 0 $top_out
+
+# The tenant response, the configuration writes, the credit return and the
+# memory test fabric go straight into registers at the lane's pins. Their capture registers sit up to 30 ps off
+# the mean clock arrival, which took the whole quarter of the period in the
+# first routed runs, so they get 199.6 ps inside. The top and the merge
+# drive them from their own registers and keep 470 ps for the clock to
+# output and the wire.
+set registered_in [get_ports {tenant_rsp_* cfg_* vec_credit bist_valid bist_write bist_addr* bist_data bist_clear}]
+set_input_delay {*}$core -max 470 $registered_in
+set_input_delay {*}$core -min 0 $registered_in
 
 # scan pins, wired straight to the die's west pins
 set scan_in [get_ports {test_mode scan_en scan_in*}]

@@ -14,7 +14,7 @@ set_input_delay {*}$core -min 0 [get_ports vec_credit]
 # ports to registers of the lanes and the top, three quarters of the period
 # outside the merge
 set level_budget [expr {0.75 * $period}]
-set level_in [get_ports {lane*_data* lane*_meta* cfg_valid cfg_addr* cfg_wdata* bist_mode bist_valid bist_write bist_addr* bist_data bist_clear}]
+set level_in [get_ports bist_mode]
 set level_out [get_ports {lane*_credit free_valid free_port* cfg_outstanding* bist_fail*}]
 set_input_delay {*}$core -max $level_budget $level_in
 set_input_delay {*}$core -min 0 $level_in
@@ -29,6 +29,19 @@ set_output_delay {*}$core -min 0 $level_out
 set valid_budget 320
 set_input_delay {*}$core -max $valid_budget [get_ports lane*_valid]
 set_input_delay {*}$core -min 0 [get_ports lane*_valid]
+
+# The lanes' vector words go into the pin slots, whose clock-gated
+# registers are clocked up to 30 ps before the mean arrival. The lanes
+# drive them from output registers, so the merge takes 199.6 ps inside and
+# the top's wire from a lane's pin keeps 317.6 ps.
+set_input_delay {*}$core -max 470 [get_ports {lane*_data* lane*_meta*}]
+set_input_delay {*}$core -min 0 [get_ports {lane*_data* lane*_meta*}]
+
+# the configuration writes and the memory test fabric, registered at the
+# pins as in the lane
+set registered_in [get_ports {cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear}]
+set_input_delay {*}$core -max 470 $registered_in
+set_input_delay {*}$core -min 0 $registered_in
 
 # scan pins, wired straight to the die's west pins
 set scan_in [get_ports {test_mode scan_en scan_in*}]

@@ -1,7 +1,8 @@
 set period 689.6
 create_clock -name clk -period $period [get_ports clk]
 
-# the views are timed in functional mode
+# The views are timed in functional mode, with the scan ports' arcs kept,
+# so that the top times its scan wiring in shift.
 set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 
 source [file join [file dirname [info script]] margins.sdc]

@@ -1,0 +1,62 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# Timing on extracted wires against the level's own budgets: the flow's
+# extra hold margin at the partitions' input pins goes back to the
+# budget's 0.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+if {$::env(DESIGN_NAME) ne "parser"} {
+  set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+}
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc summary {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+extract $spef
+summary "routed"
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# repairs on the routed database, with fill taken out and global routes
+# kept up to date, then a detailed route of what changed
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+repair_timing -setup -setup_margin $setup_margin -few_cells
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract $spef
+summary "after the repair"
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
