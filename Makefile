@@ -55,7 +55,7 @@ images: $(addprefix image-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 define level_rules
-.PHONY: floorplan-$(1) place-$(1) image-$(1) congestion-$(1) check-floorplan-$(1) clean-layout-$(1)
+.PHONY: floorplan-$(1) place-$(1) image-$(1) image-routed-$(1) congestion-$(1) check-floorplan-$(1) clean-layout-$(1)
 
 build/$(1)/results/1_2_yosys.v: build/$(1)/synth/synth.v
 	mkdir -p $$(@D)
@@ -70,17 +70,22 @@ build/$(1)/results/1_2_yosys.sdc: $(FLOW_COPY)/sdc/margins.sdc $$(LEVEL_SDCS_$(1
 floorplan-$(1): build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc
 	$$(call flow,$(1)) floorplan
 
-place-$(1): build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc
-	$$(call flow,$(1)) place place_repair_timing placed defs
+place-$(1): build/$(1)/placed.def
+build/$(1)/placed.def: build/$(1)/results/3_6_place_repair_timing.odb
+	$$(call flow,$(1)) stage-def STAGE=3_6_place_repair_timing
+	cp build/$(1)/results/3_6_place_repair_timing.def $$@
 
 image-$(1): place-$(1)
-	$$(call flow,$(1)) image IMAGE=$(CURDIR)/doc/img/$(1).png
+	$$(call flow,$(1)) image IMAGE_DEF=$(CURDIR)/build/$(1)/placed.def IMAGE=$(CURDIR)/doc/img/$(1).png
+
+image-routed-$(1): final-$(1)
+	$$(call flow,$(1)) image IMAGE_DEF=$(CURDIR)/build/$(1)/results/6_final.def IMAGE=$(CURDIR)/doc/img/$(1)_routed.png
 
 congestion-$(1): place-$(1)
 	$$(call flow,$(1)) congestion
 
 check-floorplan-$(1): place-$(1)
-	$$(call flow,$(1)) check-floorplan
+	$$(call flow,$(1)) check-floorplan CHECK_DEF=$$(or $$(CHECK_DEF),$(CURDIR)/build/$(1)/placed.def)
 
 clean-layout-$(1):
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects \
@@ -90,7 +95,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
 # settings and scripts of the floorplan and placement
-FLOOR_INPUTS = $(FLOW_COPY)/common.mk $(addprefix $(FLOW_COPY)/scripts/,outline.tcl plan.tcl pins.tcl \
+FLOOR_INPUTS = $(FLOW_COPY)/settings.mk $(addprefix $(FLOW_COPY)/scripts/,outline.tcl plan.tcl pins.tcl \
   scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl place_report.tcl layer_rc.tcl)
 
 # the top merges the partitions' layouts into its GDS
@@ -147,7 +152,7 @@ define view_rules
 views-$(1): build/$(1)/views/done
 build/$(1)/views/done: $$(RESULTS_$(1))/6_final.gds $(FLOW_COPY)/scripts/abstract.tcl $(FLOW_COPY)/scripts/timing_view.tcl \
   $(FLOW_COPY)/sdc/$(1)_views.sdc
-	$$(call flow,$(1)) views
+	$$(call flow,$(1)) do-views
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
@@ -156,7 +161,10 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # partitions from their views. The top's synthesis reads the views too, which
 # make finds only when it starts after they exist (ci-layout does so).
 build/parser/results/3_6_place_repair_timing.odb: $(foreach partition,$(PARTITIONS),build/$(partition)/views/done)
-floorplan-parser_merge place-parser_merge: floorplan-parser_lane
+floorplan-parser_merge: floorplan-parser_lane
+build/parser_merge/results/3_6_place_repair_timing.odb: build/parser_lane/outline.tcl
+build/parser_lane/outline.tcl: build/parser_lane/results/3_6_place_repair_timing.odb
+	test -f $@
 floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 
 # Hand-off to chip integration: GDS, abstract, Liberty a corner, netlist,

@@ -23,13 +23,15 @@ CI_STEPS = \
   $(addprefix ci-function-,$(LEVELS)) \
   ci-layout \
   check-floorplan \
+  check-routed \
   $(addprefix ci-early-,$(LEVELS)) \
   $(addprefix ci-signoff-,$(LEVELS)) \
   xcheck \
   $(addprefix equiv-,$(LEVELS)) \
   $(addprefix equiv-final-,$(LEVELS)) \
   scan-shift \
-  mbist-netlist-final
+  mbist-netlist-final \
+  flat-timing
 
 # every level to GDS, its views and its hand-off, the partitions side by
 # side; the top starts in a make of its own, which then finds their views
@@ -55,3 +57,18 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%: place-%
 CI_LAYOUT_CHECKS ?= routing,slack,constrained,sdc,macros,placement,grid
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
 	signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$*-signoff
+
+# the floorplan, pin, macro, layer and scan-chain checks on the routed layouts
+.PHONY: check-routed
+check-routed:
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory check-floorplan-$(level) CHECK_DEF=$(CURDIR)/build/$(level)/results/6_final.def &&) true
+
+# Whole sign-off runs, one level at a time since each takes most of the
+# machine's memory, then the project's own checks that read their reports.
+.PHONY: signoff
+signoff: ci-layout
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory targets-check || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status

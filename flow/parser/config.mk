@@ -7,8 +7,6 @@ export MACROS              = fakeregfile_64x64
 export PARTITIONS          = parser_lane parser_merge
 export MAX_ROUTING_LAYER   = M7
 export NUM_CORES           = 8
-# every pin meets a partition pin or a register of the top region
-export DONT_BUFFER_PORTS   = 1
 
 include $(FLOW_ROOT)/common.mk
 

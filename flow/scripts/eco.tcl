@@ -1,14 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
-# Timing on extracted wires against the level's own budgets: the flow's
-# extra hold margin at the partitions' input pins goes back to the
-# budget's 0.
+# timing on extracted wires against the level's own budgets
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
-if {$::env(DESIGN_NAME) ne "parser"} {
-  set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-}
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
@@ -41,10 +36,17 @@ if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
 
 # repairs on the routed database, with fill taken out and global routes
 # kept up to date, then a detailed route of what changed
+# Port buffers may be resized now, but setup repair takes no buffer out,
+# so that every port keeps one.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
 detailed_placement
 check_placement
 global_route -end_incremental

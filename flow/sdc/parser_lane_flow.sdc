@@ -25,10 +25,3 @@ source [file join [file dirname [info script]] margins.sdc]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source [file join [file dirname [info script]] parser_lane_ports.sdc]
-
-# Hold at the pins: in the lane's first sign-off run the routed tree clocked
-# registers behind input pins up to 45 ps after the mean arrival, and 56
-# input paths missed hold by up to 24 ps at the slow corner. The flow
-# repairs input paths against a minimum delay 15 ps below the budget's 0; at
-# 30 ps the hold buffers cost the lane 32 ps and the merge 37 ps of setup.
-set_input_delay {*}$core -min -15 [all_inputs -no_clocks]

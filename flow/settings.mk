@@ -1,0 +1,84 @@
+export PLATFORM     = asap7
+export FLOW_VARIANT = base
+export FLOW_SCRIPTS = $(FLOW_ROOT)/scripts
+
+# corners
+export ASAP7_USE_VT  ?= LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call partition_views,slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call partition_views,fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call partition_views,typical.lib)
+export ADDITIONAL_LEFS += $(MACRO_LEFS) $(call partition_views,lef)
+
+MACRO_VIEWS = $(PLATFORM_HOME)/asap7
+MACRO_LEFS  = $(foreach macro,$(MACROS),$(MACRO_VIEWS)/lef/$(macro).lef)
+MACRO_LIBS  = $(foreach macro,$(MACROS),$(MACRO_VIEWS)/lib/NLDM/$(macro).lib)
+partition_views = $(foreach partition,$(PARTITIONS),$(WORK_HOME)/../$(partition)/views/$(partition).$(1))
+
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Outline. The north band, and with it the merge, is 58.32 um high so that
+# the reorder macros take no more than 60% of the merge's height: at 40.5 um
+# the lane buses crossing the merge overflowed M2, M4 and M6 at its macros.
+# The channel is a multiple of 0.432 um less 0.216 (see plan.tcl).
+export FLOORPLAN_UTILIZATION = 63
+export PARTITION_CHANNEL     = 10.584
+export PARTITION_MARGIN      = 1.08
+export TOP_MARGIN            = 2.16
+export NORTH_BAND_HEIGHT     = 58.32
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
+
+# pins
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_LENGTH    = 0.5
+
+# scan flops
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_HALO          = 2.16
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+
+# taps and grid
+export TAPCELL_TCL  = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL      = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON    = 0.10
+export GPL_TIMING_DRIVEN         = 1
+export GPL_ROUTABILITY_DRIVEN    = 1
+export SETUP_SLACK_MARGIN        = 0
+export HOLD_SLACK_MARGIN         = 10
+export TNS_END_PERCENT           = 100
+export SKIP_REPORT_METRICS       = 1
+export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree
+export LEVEL_SDC_FILE        = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL          = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLOCK_SLEW_LIMIT      = 60
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO margins on the routed database
+export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 0
+
+# final report and DEF: placement blockages are dropped
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
