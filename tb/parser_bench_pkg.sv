@@ -102,6 +102,7 @@ package parser_bench_pkg;
     parser_packet_t packet;
     int beats;
     int gap;
+    int beat_gap;
     bit [511:0] extra[$];
     bit [5:0] later_tenant;
     bit [13:0] later_length;
@@ -122,6 +123,7 @@ package parser_bench_pkg;
       packet.sequence_number = '0;
       this.beats = beats;
       gap = 0;
+      beat_gap = 0;
       for (int b = 2; b < beats; b++) begin
         filler = random.bits1024();
         extra.push_back(filler[511:0]);

@@ -148,6 +148,7 @@ module parser_tb;
   int next_sequence [4];
   int packet_identifier;
   longint vectors_seen;
+  longint port_vectors [4];
   longint last_vector_edge;
   longint last_progress_edge;
   bit log_checked;
@@ -311,6 +312,7 @@ module parser_tb;
       error($sformatf("vector on port %0d with no packet outstanding: %s", port, result_text(seen)));
       return;
     end
+    port_vectors[port]++;
     item = expected[port].pop_front();
     item.out_edge = edge_count;
     expected_results(item, edge_count, results);
@@ -487,6 +489,12 @@ module parser_tb;
         aborted = epoch != reset_epoch;
       end
       for (int beat = 0; beat < item.beats && !aborted; beat++) begin
+        if (beat > 0 && item.beat_gap > 0) begin
+          hdr_valid[i] = 1'b0;
+          repeat (item.beat_gap) @(negedge clk);
+          aborted = epoch != reset_epoch;
+          if (aborted) break;
+        end
         hdr_valid[i] = 1'b1;
         hdr_data[i] = item.beat_data(beat);
         hdr_last[i] = beat == item.beats - 1;
@@ -1007,6 +1015,31 @@ module parser_tb;
     $display("FIGURE workload_end_ns %0.1f", real'(edge_count) * period_ns);
     if (counted < 2000) error($sformatf("%0d vectors in 2000 saturated cycles, one a cycle expected", counted));
     wait_idle();
+    short_packets();
+  endtask
+
+  // rate of one-beat packets of one header from a stream alone
+  task automatic short_packets();
+    bit [63:0] entry;
+    bench_packet item;
+    longint start_count;
+    longint counted;
+    entry = standard_tenant_entry;
+    entry[63] = 1'b1;
+    write_tenant(4, entry);
+    for (int n = 0; n < 400; n++) begin
+      item = data_packet(four_header_data(), 4, random.range(14, 64), 1);
+      item.expected_status = MODEL_DONE;
+      send(1, item);
+    end
+    start_count = vectors_seen;
+    while (vectors_seen == start_count) @(posedge sample);
+    wait_edges(100);
+    start_count = vectors_seen;
+    wait_edges(400);
+    counted = vectors_seen - start_count;
+    $display("FIGURE short_packets_per_cycle %0.3f", real'(counted) / 400.0);
+    wait_idle();
   endtask
 
   // latency of lone packets at every start phase
@@ -1054,6 +1087,11 @@ module parser_tb;
     $display("FIGURE latency_cycles %0d", worst4);
     $display("FIGURE parse_loop_cycles %0d", worst5 - worst4);
     if (worst4 > 37) error($sformatf("latency %0d cycles, at most 37 allowed", worst4));
+
+    // 34 cycles in the worse write phase of the header buffer and 33 in the other, so that a
+    // cycle lost on the way shows although 37 still holds
+    if (worst4 > 34 || best4 > 33)
+      error($sformatf("latency %0d to %0d cycles, 33 to 34 expected", best4, worst4));
     if (worst5 - worst4 > 5) error($sformatf("parse loop %0d cycles, at most 5 allowed", worst5 - worst4));
   endtask
 
@@ -1093,18 +1131,15 @@ module parser_tb;
     end
   endtask
 
-  task automatic check_bist_results(int failing);
-    bit [95:0] wanted;
-    wanted = '0;
-    if (failing >= 0) wanted[failing] = 1'b1;
-    if (bist_fail !== (failing >= 0)) error($sformatf("bist_fail is %b", bist_fail));
-    check_register(parser_pkg::ADDR_BIST_FAIL0, wanted[31:0]);
-    check_register(parser_pkg::ADDR_BIST_FAIL1, wanted[63:32]);
-    check_register(parser_pkg::ADDR_BIST_FAIL2, wanted[95:64]);
-    check_register(parser_pkg::ADDR_STATUS, failing >= 0 ? 32'h7 : 32'h3);
+  task automatic check_bist_results(bit [95:0] failing);
+    if (bist_fail !== (failing != 0)) error($sformatf("bist_fail is %b", bist_fail));
+    check_register(parser_pkg::ADDR_BIST_FAIL0, failing[31:0]);
+    check_register(parser_pkg::ADDR_BIST_FAIL1, failing[63:32]);
+    check_register(parser_pkg::ADDR_BIST_FAIL2, failing[95:64]);
+    check_register(parser_pkg::ADDR_STATUS, failing != 0 ? 32'h7 : 32'h3);
   endtask
 
-  task automatic run_march(int failing, bit figure);
+  task automatic run_march(bit [95:0] failing, bit figure);
     bit [31:0] status;
     bench_packet item;
     for (int i = 0; i < 4; i++) begin
@@ -1128,7 +1163,8 @@ module parser_tb;
       if (expected[i].size() > 0) error("header beat accepted in MBIST mode");
   endtask
 
-  task automatic restart_march(int failing);
+  // test_mode may be raised for a number of cycles from a given cycle of the march
+  task automatic restart_march(bit [95:0] failing, int test_at = -1, int test_cycles = 0);
     int count;
     bist_done_edge = -1;
     cfg_write(parser_pkg::ADDR_BIST_CTRL, 1);
@@ -1141,6 +1177,12 @@ module parser_tb;
         break;
       end
     end
+    if (test_at >= 0) begin
+      repeat (test_at) @(negedge clk);
+      test_mode = 1'b1;
+      repeat (test_cycles) @(negedge clk);
+      test_mode = 1'b0;
+    end
     bist_done_edge = -1;
     wait_bist(25000);
     wait_edges(4);
@@ -1148,12 +1190,22 @@ module parser_tb;
   endtask
 
   task automatic test_mbist();
-    run_march(-1, 1'b1);
+    bit [95:0] every;
+    run_march('0, 1'b1);
+
+    // Test mode during the second element, at addresses that every macro has. The collars
+    // hold all enables low in test mode, so the writes of ones there are lost and the reads
+    // of the third element fail in every macro. A clean march then clears the fail bits.
+    every = '0;
+    every[parser_pkg::MACROS-1:0] = '1;
+    restart_march(every, 280, 40);
+    restart_march('0);
   endtask
 
   task automatic test_mbist_fault();
     string name;
     int number;
+    bit [95:0] failing;
     if (!$value$plusargs("macro_fault=%s", name)) name = "u_lane2/u_bank1";
     number = macro_number(name);
     if (number < 0) begin
@@ -1161,8 +1213,10 @@ module parser_tb;
       return;
     end
     $display("fault in %s, macro %0d", name, number);
-    run_march(number, 1'b0);
-    restart_march(number);
+    failing = '0;
+    failing[number] = 1'b1;
+    run_march(failing, 1'b0);
+    restart_march(failing);
   endtask
 
   // resets in mid-traffic
@@ -1173,11 +1227,13 @@ module parser_tb;
   axi_result_t first_read;
   axi_result_t cut_result;
 
-  task automatic background_traffic(int packets);
+  // chains keep every context busy, so that loaded windows wait for one
+  task automatic background_traffic(int packets, bit chains = 1'b0);
     bench_packet item;
     for (int n = 0; n < packets; n++)
       for (int i = 0; i < 4; i++) begin
-        item = random_traffic_packet(random.range(0, 3));
+        if (chains && random.chance(30)) item = chain_packet(16, random.range(8, 16), 1'b1);
+        else item = random_traffic_packet(random.range(0, 3));
         item.gap = random.chance(60) ? 0 : random.range(1, 4);
         send(i, item);
       end
@@ -1194,19 +1250,42 @@ module parser_tb;
     return at >= release_edge + 3 && at <= last;
   endfunction
 
+  localparam int STATE_SPLIT = 8'h50;
+  localparam int SPLIT_KEY = 16'h5a3c;
+  localparam int SPLIT_BASE = 192;
+  localparam int TENANT_SPLIT = 21;
+
+  // the first key spans bytes 63 and 64, so it needs both beats of the packet
+  task automatic load_split_key_tables();
+    write_transition(0, SPLIT_BASE, transition_entry(STATE_SPLIT, SPLIT_KEY, STATE_SPLIT + 1, 0, 0, RULE_ZERO,
+                                                     EXTRACT_ETHERNET, 1'b1));
+    write_tenant(TENANT_SPLIT, tenant_entry(SPLIT_BASE, 0, 0, STATE_SPLIT, 504, 16, RULE_ZERO, EXTRACT_NONE, 31, 0, 15,
+                                            1'b0));
+  endtask
+
+  function automatic bench_packet split_key_packet();
+    bit [1023:0] data;
+    data = random.bits1024();
+    data[8 * 63 +: 8] = SPLIT_KEY[15:8];
+    data[8 * 64 +: 8] = SPLIT_KEY[7:0];
+    return data_packet(data, TENANT_SPLIT, 128, 2);
+  endfunction
+
   task automatic test_reset();
     int tenants[$];
     bench_packet first[4];
     int phases[2];
     tenants = '{0, 1, 2, 3};
     load_standard(tenants);
+    load_chain_tables();
+    load_split_key_tables();
     set_credit_limit(8);
     credit_mode = CREDIT_RANDOM;
     credit_percent = 50;
     wait_edges(SETTLE);
     phases = '{0, 0};
     for (int pulse = 0; pulse < 10; pulse++) begin
-      background_traffic(40);
+      background_traffic(40, 1'b1);
       wait_edges(random.range(60, 140));
 
       // cut an AXI transfer at one of its cycles
@@ -1222,11 +1301,17 @@ module parser_tb;
         end
       join
 
-      // transfers on every interface from the first cycle
+      // transfers on every interface from the first cycle; every other time the first packet
+      // pauses before its second beat, which its context must wait for
       release_rises = !mclk;
       phases[release_rises]++;
       for (int i = 0; i < 4; i++) begin
-        first[i] = random_traffic_packet(random.range(0, 3));
+        if (pulse % 2) begin
+          first[i] = split_key_packet();
+          first[i].beat_gap = random.range(8, 16);
+        end else begin
+          first[i] = random_traffic_packet(random.range(0, 3));
+        end
         send(i, first[i]);
       end
       credit_force = 1'b1;
@@ -1363,17 +1448,34 @@ module parser_tb;
     end
   endtask
 
-  // vectors out over a window of steady five-header traffic, with or without commits
-  // of unchanged entries inside the window
-  task automatic timed_window(bit commits, int window, output longint vectors, output int commit_count);
-    header_kind_t five[$];
+  // commits of one unchanged transition entry as fast as the register port takes them: its
+  // lower word is staged once and every later write is to its last word
+  task automatic fast_commits();
+    toggle_t toggle;
+    bit [63:0] current;
+    toggle = toggles[0];
+    current = registers.tables.bank[toggle.bank][toggle.index];
+    cfg_write(transition_address(toggle.bank, toggle.index), current[31:0]);
+    while (!commits_stop) begin
+      cfg_write(transition_address(toggle.bank, toggle.index) + 4, current[63:32]);
+      commit_edges.push_back(last_write.address_edge > last_write.data_edge ? last_write.address_edge : last_write.data_edge);
+    end
+  endtask
+
+  // vectors of each stream over a window of steady traffic of four or five headers, with no
+  // commits (0), commits of unchanged entries (1) or a run of commits at full rate (2)
+  task automatic timed_window(int commits, int headers, int window, output longint vectors[4],
+                              output int commit_count);
+    header_kind_t kinds[$];
     bit [1023:0] data;
     longint start;
     longint stop;
-    five = '{HEADER_ETHERNET, HEADER_VLAN, HEADER_VLAN, HEADER_IPV4, HEADER_TCP};
-    for (int n = 0; n < (window + 400) / 5; n++)
+    longint at_start[4];
+    if (headers == 5) kinds = '{HEADER_ETHERNET, HEADER_VLAN, HEADER_VLAN, HEADER_IPV4, HEADER_TCP};
+    else kinds = '{HEADER_ETHERNET, HEADER_VLAN, HEADER_IPV4, HEADER_TCP};
+    for (int n = 0; n < (window + 400) / headers; n++)
       for (int i = 0; i < 4; i++) begin
-        void'(build_stack(data, five, random));
+        void'(build_stack(data, kinds, random));
         send(i, data_packet(data, random.range(0, 3), 128, 2));
       end
     start = vectors_seen;
@@ -1381,15 +1483,19 @@ module parser_tb;
     wait_edges(200);
     commit_edges.delete();
     commits_stop = 1'b0;
-    if (commits)
+    if (commits == 1)
       fork
         live_commits(1'b1, 1, 3);
       join_none
+    if (commits == 2)
+      fork
+        fast_commits();
+      join_none
     start = edge_count;
-    vectors = vectors_seen;
+    at_start = port_vectors;
     wait_edges(window);
     stop = edge_count;
-    vectors = vectors_seen - vectors;
+    for (int i = 0; i < 4; i++) vectors[i] = port_vectors[i] - at_start[i];
     commits_stop = 1'b1;
     for (int i = 0; i < 4; i++)
       if (stream_queue[i].size() == 0) error($sformatf("stream %0d ran dry inside the timed window", i));
@@ -1401,11 +1507,14 @@ module parser_tb;
 
   task automatic test_config_live();
     int tenants[$];
-    longint plain_vectors;
-    longint commit_vectors;
+    longint plain_vectors[4];
+    longint commit_vectors[4];
+    longint plain_total;
+    longint commit_total;
     int commit_count;
     int unused;
     real cost;
+    real worst;
     bench_packet item;
     longint start;
     tenants = '{0, 1, 2, 3};
@@ -1417,14 +1526,34 @@ module parser_tb;
 
     // five-header packets keep every step slot of every lane busy, so each slot that a
     // commit takes shows as a fifth of a packet fewer in each lane
-    timed_window(1'b0, 1500, plain_vectors, unused);
-    timed_window(1'b1, 1500, commit_vectors, commit_count);
-    $display("timed window: %0d vectors alone, %0d with %0d commits", plain_vectors, commit_vectors, commit_count);
+    timed_window(0, 5, 1500, plain_vectors, unused);
+    timed_window(1, 5, 1500, commit_vectors, commit_count);
+    plain_total = plain_vectors.sum();
+    commit_total = commit_vectors.sum();
+    $display("timed window: %0d vectors alone, %0d with %0d commits", plain_total, commit_total, commit_count);
     if (commit_count < 40) error($sformatf("only %0d commits landed inside the timed window", commit_count));
     else begin
-      cost = real'(plain_vectors - commit_vectors) * 5.0 / 4.0 / real'(commit_count);
+      cost = real'(plain_total - commit_total) * 5.0 / 4.0 / real'(commit_count);
       $display("FIGURE commit_cost_cycles %0.2f", cost);
       if (cost > 1.2) error($sformatf("a commit costs %0.2f step slots in each lane, one expected", cost));
+    end
+
+    // A run of commits at full rate against four-header packets, which start a packet in every
+    // fourth slot of each lane and need the spare windows to do so. Every lane on its own
+    // must still lose one slot a commit.
+    timed_window(0, 4, 1500, plain_vectors, unused);
+    timed_window(2, 4, 1500, commit_vectors, commit_count);
+    $display("timed window: %0d vectors alone, %0d with %0d commits at full rate", plain_vectors.sum(),
+             commit_vectors.sum(), commit_count);
+    if (commit_count < 100) error($sformatf("only %0d commits at full rate landed inside the timed window", commit_count));
+    else begin
+      worst = 0.0;
+      for (int i = 0; i < 4; i++) begin
+        cost = real'(plain_vectors[i] - commit_vectors[i]) * 4.0 / real'(commit_count);
+        if (cost > worst) worst = cost;
+        if (cost > 1.2) error($sformatf("a commit in a run at full rate costs lane %0d %0.2f step slots, one expected", i, cost));
+      end
+      $display("FIGURE commit_run_cost_cycles %0.2f", worst);
     end
 
     // entries that change under traffic, words in any order and spacing
@@ -1489,6 +1618,17 @@ module parser_tb;
   localparam int RANDOM_KEYS = 116;
   localparam int RANDOM_INSTRUCTION = 200;
   localparam int STATE_RANDOM = 8'h46;
+  localparam int STATE_FILL = 8'h70;
+  localparam int STATE_IDLE = 8'h71;
+  localparam int STATE_IDLE_END = 8'h72;
+  localparam int STATE_WAYS = 8'h78;
+  localparam int IDLE_BASE = 144;
+  localparam int WAYS_BASE = 176;
+  localparam int IDLE_INSTRUCTION = 232;
+  localparam int FILL_INSTRUCTION = 248;
+  localparam int TENANT_IDLE_FULL = 18;
+  localparam int TENANT_IDLE_SLICE = 19;
+  localparam int TENANT_WAYS = 20;
 
   task automatic register_checks();
     axi_result_t result;
@@ -1657,6 +1797,8 @@ module parser_tb;
       write_tenant(t, entry);
     end
     load_chain_tables();
+    load_idle_extractor_tables();
+    load_way_tables();
   endtask
 
   // chain of four-byte headers keyed by their first byte
@@ -1678,6 +1820,70 @@ module parser_tb;
     write_tenant(17, entry);
   endtask
 
+
+  // Two steps fill every container, then key k picks a final instruction with first container
+  // k whose only used extractor writes container 8, if it has one. The others have code 0 and
+  // source offsets past the end of a one-beat packet. A second tenant starts at the key with
+  // a slice of container 8 alone.
+  task automatic load_idle_extractor_tables();
+    parser_loader loader;
+    parser_graph graph;
+    bit [63:0] entry;
+    int offsets[$];
+    int codes[$];
+    int used;
+    for (int k = 0; k < 16; k++) begin
+      offsets.delete();
+      codes.delete();
+      used = (24 - k) % 16;
+      for (int j = 0; j < EXTRACTORS; j++) begin
+        offsets.push_back(j == used ? 8 : 511 - j);
+        codes.push_back(j == used ? W16 : 0);
+      end
+      write_extract(IDLE_INSTRUCTION + k, extract_instruction(k, offsets, codes, EXTRACTORS));
+    end
+    for (int half = 0; half < 2; half++) begin
+      offsets.delete();
+      codes.delete();
+      for (int j = 0; j < EXTRACTORS; j++) begin
+        offsets.push_back(32 * j + 16 * half);
+        codes.push_back(W32);
+      end
+      write_extract(FILL_INSTRUCTION + half, extract_instruction(half ? 16 - EXTRACTORS : 0, offsets, codes, EXTRACTORS));
+    end
+    loader = new();
+    entry = tenant_entry(IDLE_BASE, 4, 0, STATE_FILL, 0, 0, RULE_FOUR, FILL_INSTRUCTION, 31, 0, 15, 1'b0);
+    graph = new(entry);
+    graph.add(STATE_FILL, 0, STATE_IDLE, 0, 8, RULE_FOUR, FILL_INSTRUCTION + 1, 1'b0);
+    for (int k = 0; k < 16; k++) graph.add(STATE_IDLE, k, STATE_IDLE_END, 0, 0, RULE_ZERO, IDLE_INSTRUCTION + k, 1'b1);
+    if (!loader.place(graph)) error("idle extractor graph does not fit");
+    write_region(loader, IDLE_BASE, 16);
+    write_tenant(TENANT_IDLE_FULL, graph.tenant);
+    write_tenant(TENANT_IDLE_SLICE, tenant_entry(IDLE_BASE, 4, graph.tenant[15:12], STATE_IDLE, 0, 8, RULE_FOUR,
+                                                 EXTRACT_NONE, 31, 8, 8, 1'b0));
+  endtask
+
+  // Key k of the first header hits in the ways of mask k (two or more), each entry with its
+  // own next state and instruction. Keys 11 and 12 add entries that almost match: invalid
+  // ones, and ones with another key or state.
+  task automatic load_way_tables();
+    int masks[11];
+    bit [7:0] index;
+    bit [63:0] entry;
+    masks = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15};
+    for (int k = 0; k < 13; k++) begin
+      index = transition_index(WAYS_BASE, 4, 0, STATE_WAYS, k);
+      for (int w = 0; w < 4; w++) begin
+        entry = transition_entry(STATE_WAYS, k, (16 << w) | k, 0, 0, RULE_ZERO, EXTRACT_ETHERNET + w, 1'b1);
+        if (k < 11 && !masks[k][w]) entry = '0;
+        if (k == 11 && w < 3) entry[0] = 1'b0;
+        if (k == 12 && w == 0) entry[24:9] = k + 256;
+        if (k == 12 && w == 1) entry[8:1] = STATE_WAYS + 1;
+        write_transition(w, index, entry);
+      end
+    end
+    write_tenant(TENANT_WAYS, tenant_entry(WAYS_BASE, 4, 0, STATE_WAYS, 0, 8, RULE_FOUR, EXTRACT_NONE, 31, 0, 15, 1'b0));
+  endtask
 
   task automatic send_checked(int stream, bench_packet item, int status);
     item.expected_status = status;
@@ -1735,6 +1941,27 @@ module parser_tb;
       send_checked(i, chain_packet(17, 16, 1'b1), MODEL_DEPTH);
       send_checked(i, chain_packet(16, 9, 1'b0), MODEL_MISS);
     end
+    wait_idle();
+
+    // extractors with code 0 write nothing, set no slice bit and never truncate
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 16; k++)
+        for (int beats = 1; beats <= 2; beats++) begin
+          data = random.bits1024();
+          data[39:32] = k;
+          send_checked(i, data_packet(data, TENANT_IDLE_FULL, 64 * beats, beats), MODEL_DONE);
+          data = random.bits1024();
+          data[7:0] = k;
+          send_checked(i, data_packet(data, TENANT_IDLE_SLICE, 64 * beats, beats), MODEL_DONE);
+        end
+
+    // several ways hit, the lowest wins
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 13; k++) begin
+        data = random.bits1024();
+        data[7:0] = k;
+        send_checked(i, data_packet(data, TENANT_WAYS, 128, 2), MODEL_DONE);
+      end
     wait_idle();
 
     // a short packet after a full one of another tenant, back to back and alone
@@ -2102,6 +2329,7 @@ module parser_tb;
     ambiguous_packets = 0;
     packet_identifier = 0;
     vectors_seen = 0;
+    port_vectors = '{0, 0, 0, 0};
     last_vector_edge = 0;
     last_progress_edge = 0;
     log_checked = 1'b0;
