@@ -61,7 +61,7 @@ $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
 # the floorplan, pin, macro, layer and scan-chain checks on the routed layouts
 .PHONY: check-routed
 check-routed:
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory check-floorplan-$(level) CHECK_DEF=$(CURDIR)/build/$(level)/results/6_final.def &&) true
+	$(foreach level,$(LEVELS),CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-$(level) CHECK_DEF=$(CURDIR)/build/$(level)/results/6_final.def &&) true
 
 # Whole sign-off runs, one level at a time since each takes most of the
 # machine's memory, then the project's own checks that read their reports.

@@ -174,8 +174,8 @@ Lane
      - derivation
    * - ``hdr_valid``, ``hdr_last``, ``hdr_data``, ``hdr_tenant``,
        ``hdr_length``; ``hdr_ready``
-     - 360
-     - 360
+     - 360 (min -25)
+     - 360 (min -25)
      - 309.6
      - top's 300 plus 60 for its buffer and wire
    * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, ``bist_valid``,
@@ -221,10 +221,10 @@ Merge
      - inside (ps)
      - derivation
    * - ``vec_valid``, ``vec_data``, ``vec_meta``; ``vec_credit``
-     - 510
-     - 510
+     - 510 (min -15)
+     - 510 (min -15)
      - 159.6
-     - top's 450 plus 60 for its buffer and wire
+     - top's 450 plus 60 for its wire
    * - ``lane<i>_valid``
      - 320
      -
@@ -271,6 +271,14 @@ picoseconds. These ports are driven from registers at the other end, so the
 receiving side takes 199.6 ps (input delay 470 ps). The driving level keeps
 470 ps for its clock to output and the top's wire, and the wire from a
 lane's vector pins to the merge keeps 317.6 ps.
+
+The die's stream and vector pins meet the partitions' pins by straight wires
+that the top leaves unbuffered (there are no rows between the die's edge and
+the partitions). The top balances the partitions' trees within 15 ps of each
+other and of its own registers, so the lane and the merge time hold at these
+pins against a minimum delay below 0, -25 ps in the lane and -15 ps in the
+merge: with 0, the top missed hold there by up to 18.5 ps. At -25 ps the
+merge's hold buffers on its vector outputs cost 10 ps of their setup.
 
 In the functional and memory-test modes the scan inputs of the registers
 are not selected, so setup from ``scan_in``, to ``scan_out`` and to the

@@ -682,76 +682,50 @@ The configuration port of the merge lies on its south edge at the west end.
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
 
-The channel between the lane row and the north band is 12 um high. Its
-horizontal layers in the top are M2, M4 and M6.
+The channel between the lane row and the north band is 10.53 um high as
+built (at most 12 um). Its horizontal layers in the top are M2, M4 and M6.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - pitch (nm)
-     - tracks in 12 um
+     - tracks in 10.53 um
    * - M2
      - 36
-     - 333
+     - 292
    * - M4
      - 48
-     - 250
+     - 219
    * - M6
      - 64
-     - 187
+     - 164
    * - all
      -
-     - 770, about 560 usable
+     - 675, about 490 usable
 
 About 73% of the tracks are taken as usable, the rest going to the M2 rails
 of the channel's cell rows, the supply straps and vias, and routing
 efficiency. One lane's vector bus is 578 nets (512 data, 64 metadata, valid
-and credit), more than the 560 usable tracks, so no vector bus runs along the
-channel. Only narrow nets run along it. At its busiest point, east of lane
-0's connection to the top's west region, it carries the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - nets
-     - each
-     - at the busiest point
-   * - tenant request and response, lanes 1 to 3
-     - 77
-     - 231
-   * - MBIST fail bits, lanes 1 to 3
-     - 15
-     - 45
-   * - scan in and out, lanes 1 to 3
-     - 32
-     - 96
-   * - partition reset, lanes 1 to 3
-     - 1
-     - 3
-   * - merge: outstanding count, free report, fail bits, scan, reset
-     - 38
-     - 38
-   * - shared: configuration bus, MBIST fabric, ``scan_en``, ``test_mode``
-     - 64
-     - 64
-   * - total
-     -
-     - 477
-
-This fits in 560 tracks only because the configuration bus, the MBIST fabric
-and the two scan controls are one bus each, tapped by every partition.
-Separate copies for each partition would bring the total to about 670. The
-clock trunk also runs along the channel. The global route of the top with the
-partitions' abstracts (run DR-2) checks the channel for overflow.
+and credit), more than the channel holds, so no vector bus runs along the
+channel. Only narrow nets run along it: the tenant requests and responses,
+the MBIST fail bits, scan, the partition resets, and the configuration bus
+and MBIST fabric, which the top registers once for each partition. The
+clock trunk also runs along the channel. The global route of the top with
+the partitions' abstracts (run DR-2) finds no edge of the channel over the
+router's adjusted capacity, and its detailed route has no violation.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The top's clock runs as a trunk along the horizontal channel. Each
-partition's clock pin is at the middle of the edge that faces the channel,
-the north edge of a lane and the south edge of the merge. The top balances
-each partition's clock pin against that partition's own insertion delay.
+The top's clock runs as a trunk along the horizontal channel, from the west
+pin to the middle of the die, and from there as an H: one branch to the
+middle of each pair of lanes, and a tap at each partition's clock pin and at
+the root of the top's own registers. Repeaters stand at most 90 um apart.
+Each partition's clock pin is at the middle of the edge that faces the
+channel, the north edge of a lane and the south edge of the merge. The top
+balances each partition's clock pin against that partition's own insertion
+delay with delay buffers ahead of the earlier taps, to within about 15 ps.
 
 Power grid
 ~~~~~~~~~~
@@ -766,11 +740,14 @@ Partition budgets
 Every port between the top and a partition, except the partition's reset,
 is registered at both ends. Of the 689.6 ps period, a partition gets 25% at
 each end for the path between its register and its pin, and the top gets 50%
-for the wire between the two pins. A die port's inside share is the period
-less the delay outside the die and the 20 ps setup uncertainty. Where a die
-port runs straight to a partition, the top takes 60 ps of that share for its
-buffer and wire. The full table, with every port group of each level, is in
-Partition budgets.
+for the wire between the two pins. A receiving register that captures a
+port directly gets 199.6 ps instead, because such registers may be clocked
+30 ps from the mean arrival, and the clock gates' enables of the merge's pin
+slots get 349.6 ps. A die port's inside share is the period less the delay
+outside the die and the 20 ps setup uncertainty. Where a die port runs
+straight to a partition, the top takes 60 ps of that share for its wire, and
+the partition keeps hold in hand at the pin. The full table, with every port
+group of each level and the reasons, is in Partition budgets.
 
 .. list-table::
    :header-rows: 1

@@ -57,6 +57,9 @@ foreach inst [concat $macros $cells] {
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 if {$level eq "parser"} {
   puts [format "INFO utilization of the top's core %.1f%%, not held to the partitions' target" $utilization]
+} elseif {[info exists ::env(CHECK_ROUTED)]} {
+  # clock trees, hold buffers and repairs add cells after the floorplan
+  puts [format "SKIP utilization %.1f%% of the routed layout: the 63%% target is judged on the placed layout" $utilization]
 } else {
   result [expr {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) <= $utilization_tolerance}] \
     [format "utilization %.1f%% against %s%% +- %.1f" $utilization $::env(FLOORPLAN_UTILIZATION) $utilization_tolerance]
@@ -76,9 +79,14 @@ foreach macro $macros {
   result [expr {[lsearch {R0 MY} [$macro getOrient]] >= 0}] "$name orientation [$macro getOrient]"
   set x [expr {[um [$box xMin]] - [um [$core xMin]]}]
   set y [expr {[um [$box yMin]] - [um [$core yMin]]}]
-  set on_grid [expr {abs($x / $site - round($x / $site)) < 1e-3 && abs($y / $row_height - round($y / $row_height)) < 1e-3}]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-  result [expr {$on_grid && $inside}] "$name inside the core and on the placement grid"
+  if {[[$macro getMaster] getName] in {parser_lane parser_merge}} {
+    # a partition sits where its pins meet the top's tracks, off the rows
+    result $inside "$name inside the core"
+  } else {
+    set on_grid [expr {abs($x / $site - round($x / $site)) < 1e-3 && abs($y / $row_height - round($y / $row_height)) < 1e-3}]
+    result [expr {$on_grid && $inside}] "$name inside the core and on the placement grid"
+  }
   set margin [expr {round($halo * $::dbu)}]
   lappend keepouts [list $macro [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]

@@ -79,9 +79,9 @@ stage-def:
 
 # constraints of each mode for the hand-off, resolved by the timer
 .PHONY: handoff-sdc
-handoff-sdc: $(ROUTED).odb
+handoff-sdc:
 	for mode in func mbist shift; do \
-	  ODB=$< MODE_SDC=$(FLOW_ROOT)/sdc/$(DESIGN_NAME)_$$mode.sdc OUT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
+	  ODB=$(ROUTED).odb MODE_SDC=$(FLOW_ROOT)/sdc/$(DESIGN_NAME)_$$mode.sdc OUT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_mode_sdc.tcl \
 	    > $(LOG_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
 	done

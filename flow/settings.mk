@@ -76,9 +76,10 @@ export CLOCK_SLEW_LIMIT      = 60
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# ECO margins on the routed database
+# ECO margins on the routed database: the ECO's own extraction read the
+# lane 2.3 ps better than sign-off did
 export ECO_HOLD_MARGIN  = 5
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 5
 
 # final report and DEF: placement blockages are dropped
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

@@ -61,8 +61,8 @@ sdc = ["flow/sdc/parser_lane_shift.sdc"]
 [[timing.port]]
 name = ["hdr*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
+input_ns = [-0.025, 0.360]
+output_ns = [-0.025, 0.360]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

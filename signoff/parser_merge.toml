@@ -55,8 +55,8 @@ sdc = ["flow/sdc/parser_merge_shift.sdc"]
 [[timing.port]]
 name = ["vec_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
+input_ns = [-0.015, 0.510]
+output_ns = [-0.015, 0.510]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

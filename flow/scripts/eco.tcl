@@ -28,14 +28,7 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
-  puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
-}
 
-# repairs on the routed database, with fill taken out and global routes
-# kept up to date, then a detailed route of what changed
 # Port buffers may be resized now, but setup repair takes no buffer out,
 # so that every port keeps one.
 foreach inst [[ord::get_db_block] getInsts] {
@@ -45,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# slew on extracted wires: the lane's first whole run found 14 pins up to
+# 16 ps over the 320 ps limit at the slow corner
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
 detailed_placement

@@ -160,6 +160,15 @@ switch $::env(DESIGN_NAME) {
       set inst [$block findInst $name]
       lassign [dict get $plan $name] x y orientation
       place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+      # a snap past the core's edge is taken back by a track or two
+      set box [$inst getBBox]
+      set over_y [expr {max(0, [$box yMax] - [$core yMax])}]
+      set over_x [expr {max(0, [$box xMax] - [$core xMax])}]
+      if {$over_x > 0 || $over_y > 0} {
+        set x [expr {$over_x > 0 ? $x - [microns $over_x] - 0.128 : $x}]
+        set y [expr {$over_y > 0 ? $y - [microns $over_y] - 0.128 : $y}]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+      }
       $inst setPlacementStatus FIRM
       lassign [$inst getLocation] px py
       puts [format "%-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] [microns $px] [microns $py] $orientation]

@@ -4,11 +4,13 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and the lower straps, the same at every level
+# Rails and the lower straps, the same at every level. The M5 straps stand
+# 2.7 um apart: at 5.4 um the lane's cells between them read 1.3% of drop
+# on their M1 and M2 rails, over the 1% that a partition may take.
 proc cell_grid {grid} {
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}

@@ -30,3 +30,9 @@ source [file join [file dirname [info script]] margins.sdc]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source [file join [file dirname [info script]] parser_ports.sdc]
+
+# In shift, test_mode opens the AXI clock gate and the AXI registers run on
+# clk itself, with their inputs timed against clk's mean arrival; there they
+# missed hold by 60 ps. The flow times the functional mode alone, so those
+# inputs also get a hold check against clk here, for the repair to see it.
+set_input_delay {*}$core -min 0 -add_delay $axi_in

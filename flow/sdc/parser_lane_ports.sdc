@@ -3,13 +3,15 @@ source /opt/signoff/sdc.tcl
 set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
-# header stream, wired straight from the die's south pins, gets the top's
-# 300 ps outside the die and 60 ps for the top's port buffer and wire
+# The header stream, wired straight from the die's south pins, gets the
+# top's 300 ps outside the die and 60 ps for the top's wire. The lane keeps
+# 25 ps of hold in hand at these pins, as the merge does at its die pins,
+# since the top can buffer none of those wires.
 set stream_in [get_ports {hdr_valid hdr_last hdr_data* hdr_tenant* hdr_length*}]
 set_input_delay {*}$core -max 360 $stream_in
-set_input_delay {*}$core -min 0 $stream_in
+set_input_delay {*}$core -min -25 $stream_in
 set_output_delay {*}$core -max 360 [get_ports hdr_ready]
-set_output_delay {*}$core -min 0 [get_ports hdr_ready]
+set_output_delay {*}$core -min -25 [get_ports hdr_ready]
 
 # ports to registers of the top, three quarters of the period outside the lane
 set level_budget [expr {0.75 * $period}]

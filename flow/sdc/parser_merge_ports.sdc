@@ -3,13 +3,16 @@ source /opt/signoff/sdc.tcl
 set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
-# vector out and credit, wired straight to the die's north pins, get the
-# top's 450 ps outside the die and 60 ps for the top's port buffer and wire
+# Vector out and credit, wired straight to the die's north pins, get the
+# top's 450 ps outside the die and 60 ps for the top's wire. The top has no
+# room for hold buffers on those wires and balances the partitions' trees
+# within 15 ps of each other, so the merge keeps 15 ps of hold in hand at
+# these pins: at 0, the top missed hold by up to 18.5 ps there.
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
 set_output_delay {*}$core -max 510 $vector_out
-set_output_delay {*}$core -min 0 $vector_out
+set_output_delay {*}$core -min -15 $vector_out
 set_input_delay {*}$core -max 510 [get_ports vec_credit]
-set_input_delay {*}$core -min 0 [get_ports vec_credit]
+set_input_delay {*}$core -min -15 [get_ports vec_credit]
 
 # ports to registers of the lanes and the top, three quarters of the period
 # outside the merge

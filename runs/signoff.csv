@@ -1,0 +1,22 @@
+name,figure,value
+parser_lane,bench_bist_cycles,2599
+parser_lane,bench_commit_cost_cycles,1.07
+parser_lane,bench_commit_run_cost_cycles,1.09
+parser_lane,bench_latency_cycles,34
+parser_lane,bench_packets_per_cycle,1
+parser_lane,bench_parse_loop_cycles,5
+parser_lane,bench_short_packets_per_cycle,0.25
+parser_lane,bench_workload_end_ns,2228.1
+parser_lane,bench_workload_start_ns,848.9
+parser_lane,cell_area_um2,11471.1
+parser_lane,core_area_um2,30367.2
+parser_lane,die_area_um2,31146.4
+parser_lane,excepted_endpoints,34230
+parser_lane,exceptions,11
+parser_lane,hold_slack_ns,0.004749
+parser_lane,period_ns,0.6896
+parser_lane,power_mw,168.121
+parser_lane,setup_slack_ns,0.003779
+parser_lane,synth_cells,50958
+parser_lane,timed_endpoints,75751
+parser_lane,wire_length_um,628914
