@@ -207,6 +207,7 @@ targets-check:
 	  $(foreach entry,$(FLAT_INSTANCES),--instance $(subst :,=,$(entry))) \
 	  $(foreach level,$(CHECK_LEVELS),--report $(level)=$(TARGET_REPORT_DIR)/$(level)/report.json) \
 	  --top parser --slvt-pct $(TARGET_SLVT_PCT) --ir-top-pct 2 --ir-partition-pct 1 --ir-sum-pct 3 \
-	  --sdc-dir $(TARGET_SDC_DIR) --out $(CHECKS_BUILD)/targets
+	  --sdc-dir $(TARGET_SDC_DIR) --cts-log build/parser/logs/4_1_cts.log --spread-ps 30 \
+	  --out $(CHECKS_BUILD)/targets
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
