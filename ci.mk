@@ -31,7 +31,7 @@ CI_STEPS = \
   $(addprefix equiv-final-,$(LEVELS)) \
   scan-shift \
   mbist-netlist-final \
-  flat-timing
+  ci-flat-timing
 
 # every level to GDS, its views and its hand-off, the partitions side by
 # side; the top starts in a make of its own, which then finds their views
@@ -72,3 +72,8 @@ signoff: ci-layout
 	$(MAKE) --no-print-directory targets-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
+
+# flat timing beside the top's own slack from its layout checks above
+.PHONY: ci-flat-timing
+ci-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_HIER_REPORT=$(CI_OUT)/parser-signoff/report.json

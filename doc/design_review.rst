@@ -6,7 +6,7 @@ independently of its authors and with only the requirements and the plan as
 input. The cases covered ordinary operation, limits, errors and mode changes,
 and the area, pin, timing and power budgets. Cases SR-1 to SR-4 come from a
 second review made by reading the plan and the requirements, with nothing
-run. The design follows every fix below. The state of a row is set once its
+run, and SR-5 from the bench. The design follows every fix below but SR-5. The state of a row is set once its
 test or run exists.
 
 .. list-table::
@@ -214,6 +214,18 @@ test or run exists.
        542 at most, returns packet data (Interface, section Extraction).
      - ``test=errors``, source offsets 481 to 511 at every width.
      - test passes
+   * - SR-5
+     - medium
+     - The specification (Throughput) promises one one-beat packet every two
+       cycles from a lone stream. The lane's loader spends four cycles on
+       every packet whatever its beat count, so a lone stream of one-beat
+       packets gives 0.25 a cycle.
+     - Open: the loader's packet slot or the specification's figure must
+       change. Four saturated streams of four-header packets are not
+       affected (1.000 vectors a cycle).
+     - ``test=workload`` prints ``FIGURE short_packets_per_cycle`` (0.25)
+       without a check, so that a failing run does not stop the mutant runs.
+     - open
 
 Test weaknesses
 ---------------

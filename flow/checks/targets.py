@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--ir-partition-pct", type=float, required=True)
     parser.add_argument("--ir-sum-pct", type=float, required=True)
     parser.add_argument("--sdc-dir", required=True, type=Path)
+    parser.add_argument("--cts-log", required=True, type=Path, help="the top's clock tree log")
+    parser.add_argument("--spread-ps", type=float, required=True)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -160,6 +162,36 @@ def main():
                 say(f"{'top + ' + level:24} {rail:10} {total:7.3f} %  limit {args.ir_sum_pct} %")
                 if total > args.ir_sum_pct:
                     failures.append(f"IR sum {args.top} and {level} on {rail}: {total:.3f}% over {args.ir_sum_pct}%")
+
+    # insertion delay and skew across the levels: the top's trunk balances
+    # each partition's clock pin against that partition's own tree
+    say("")
+    say(f"clock insertion across levels: register groups within {args.spread_ps} ps at the slow corner")
+    rounds = []
+    if args.cts_log.is_file():
+        pattern = re.compile(r"^cts: round \d+, register groups at (.*), spread ([0-9.]+) ps$")
+        for line in args.cts_log.read_text().splitlines():
+            match = pattern.match(line)
+            if match:
+                rounds.append((match.group(1), float(match.group(2))))
+    if not rounds:
+        failures.append(f"insertion: no balance report in {args.cts_log}")
+    else:
+        groups, spread = rounds[-1]
+        say(f"  {groups}; spread {spread:.1f} ps ({args.cts_log})")
+        if spread > args.spread_ps:
+            failures.append(f"insertion: register groups spread {spread:.1f} ps, over {args.spread_ps} ps")
+    for entry in args.report:
+        level, path = entry.split("=")
+        path = Path(path)
+        if path.is_file():
+            figures = json.loads(path.read_text()).get("figures", {})
+            latency = figures.get("clock_latency_ns")
+            skew = figures.get("clock_skew_ns")
+            if latency is None or skew is None:
+                failures.append(f"insertion {level}: {path} has no clock_latency_ns or clock_skew_ns")
+            else:
+                say(f"  {level:14} own registers: latency {1000 * latency:.1f} ps, skew {1000 * skew:.1f} ps ({path})")
 
     # clock-pin slew, judged only where a constraint asks for it
     say("")

@@ -167,6 +167,7 @@ switch $::env(DESIGN_NAME) {
       if {$over_x > 0 || $over_y > 0} {
         set x [expr {$over_x > 0 ? $x - [microns $over_x] - 0.128 : $x}]
         set y [expr {$over_y > 0 ? $y - [microns $over_y] - 0.128 : $y}]
+        $inst setPlacementStatus PLACED
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
       }
       $inst setPlacementStatus FIRM
