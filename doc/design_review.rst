@@ -87,7 +87,9 @@ test or run exists.
        ``axi_clk`` cycle after each reset. Run DR-5: sign-off timing of the
        AXI4-Lite ports against ``axi_clk``, and the scan shift simulation
        with the phase register preloaded at random.
-     - test passes; AXI port timing and shift simulation open
+     - test passes; the shift simulation of the top's final netlist passes
+       from a random start state; AXI port timing at sign-off: see
+       runs/signoff-first-pass.rst
    * - DR-6
      - high
      - Keys and fields were read past the packet's data. With no length on
@@ -164,7 +166,11 @@ test or run exists.
        top, and ``scan_en`` has a buffer tree.
      - Run DR-11: shift simulation through every chain, and the floorplan
        and scan check that every chain's flops lie in one partition.
-     - open: chains not yet stitched at every level
+     - run passes: ``make scan-shift`` shifts every chain of the three final
+       netlists (16, 8 and 8 chains), and the floorplan check of the routed
+       layouts finds every chain inside its level, the partitions' chains on
+       the top's scan ports alone; the top's ``scan_en`` tree has 147
+       buffers (runs/signoff-first-pass.rst)
    * - SR-1
      - high
      - Registering ``axi_phase`` delays the gate's enable by one ``clk``
