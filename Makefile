@@ -26,10 +26,13 @@ LEVEL_SDCS_parser       = $(foreach mode,flow func mbist shift views ports parti
 # Clock gates come from the RTL only.
 FLOW_DONT_USE = $(filter-out SDF%,$(SYNTH_DONT_USE)) ICG*
 
+# The flow's stages run one at a time (-j1): its rules name some side
+# products, such as a stage's SDC, only as prerequisites, which a parallel
+# make looks for before the stage has written them.
 # The flow's own synthesis is skipped: the netlist and the constraints are
 # handed to it as 1_2_yosys.v and 1_2_yosys.sdc, and make -o keeps it from
 # remaking them.
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_COPY)/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1)/results \
