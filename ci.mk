@@ -46,9 +46,10 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 # mutants are drawn over the whole RTL at the top level
 CI_MUTANTS_parser = ,mutants
 
-# constraints and taps on the placed layout
-$(addprefix ci-early-,$(LEVELS)): ci-early-%: place-%
-	signoff run signoff/$*.toml --early build/$*/placed.def --out $(CI_OUT)/$*-early
+# constraints and taps on the placed layout with its scan chains, so that
+# the scan exceptions match their paths
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: scan-%
+	signoff run signoff/$*.toml --early build/$*/results/3_7_scan.def --out $(CI_OUT)/$*-early
 
 # The layout's own checks of the sign-off command on each routed level:
 # router violations and unrouted nets, slack in every mode and corner,

@@ -20,3 +20,24 @@ parser_lane,setup_slack_ns,0.003779
 parser_lane,synth_cells,50958
 parser_lane,timed_endpoints,75751
 parser_lane,wire_length_um,628914
+parser_merge,bench_bist_cycles,2599
+parser_merge,bench_commit_cost_cycles,1.07
+parser_merge,bench_commit_run_cost_cycles,1.09
+parser_merge,bench_latency_cycles,34
+parser_merge,bench_packets_per_cycle,1
+parser_merge,bench_parse_loop_cycles,5
+parser_merge,bench_short_packets_per_cycle,0.25
+parser_merge,bench_workload_end_ns,2228.1
+parser_merge,bench_workload_start_ns,848.9
+parser_merge,cell_area_um2,4716.44
+parser_merge,core_area_um2,9792.39
+parser_merge,die_area_um2,10295
+parser_merge,excepted_endpoints,15082
+parser_merge,exceptions,11
+parser_merge,hold_slack_ns,0.00638
+parser_merge,period_ns,0.6896
+parser_merge,power_mw,100.136
+parser_merge,setup_slack_ns,-0.009275
+parser_merge,synth_cells,16706
+parser_merge,timed_endpoints,34068
+parser_merge,wire_length_um,284447

@@ -8,5 +8,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,parser_lane,cts,0.2,0.0,-20.8,,,,runs/parser_lane-cts-memory-buffers.rst
 2026-12-24,parser_lane,grt,,,,,,,runs/parser_lane-grt-pin-tracks.rst
 2026-12-24,parser_lane,route,,,,67,0,,runs/parser_lane-grt-pin-tracks.rst
-2026-12-24,parser_merge,route,,,,46,1251,,runs/parser_merge-route-pin-escape.rst
-2026-12-24,parser_merge,route,,,,129,1268,,runs/parser_merge-route-pin-escape.rst
+2026-12-24,parser_merge,route,,,,46,1251,,runs/parser_merge-route-pin-access.rst
+2026-12-24,parser_merge,route,,,,129,1268,,runs/parser_merge-route-pin-access.rst
+2026-12-24,parser_lane,signoff,3.8,0.0,4.7,0,0,11471,runs/signoff-first-pass.rst
+2026-12-24,parser_merge,signoff,-9.3,-139.9,6.4,0,0,4716,runs/signoff-first-pass.rst

@@ -57,6 +57,12 @@ name = "shift"
 sdc = ["flow/sdc/parser_shift.sdc"]
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "mbist"]
+reason = "scan_en holds every scan input unselected in these modes, so the chains carry no functional data; the setup of scan paths is timed in shift"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]

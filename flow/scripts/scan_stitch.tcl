@@ -57,9 +57,24 @@ if {$count == 0} {
 # before the flop that its output reaches, so that it never ends a chain and
 # its output feeds that second stage alone.
 set rst_net [[$block findBTerm rst_n] getNet]
+set rst_nets [list $rst_net]
+if {$rst_net ne "NULL"} {
+  # the port's buffer (a hold cell at first) stands between rst_n and the
+  # first stage
+  for {set index 0} {$index < [llength $rst_nets]} {incr index} {
+    foreach iterm [[lindex $rst_nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend rst_nets [$term getNet] }
+        }
+      }
+    }
+  }
+}
 set first_stages [dict create]
 foreach flop $flops {
-  if {[[$flop findITerm D] getNet] eq $rst_net && $rst_net ne "NULL"} {
+  if {$rst_net ne "NULL" && [lsearch -exact $rst_nets [[$flop findITerm D] getNet]] >= 0} {
     set reached ""
     set net [[$flop findITerm QN] getNet]
     for {set depth 0} {$depth < 4 && $reached eq ""} {incr depth} {
