@@ -68,12 +68,6 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pin, taken only by its two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer's flops are scan cells, so rst_n reaches their scan muxes like any data input"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -83,6 +83,23 @@ set ::clock_tree_built $::env(FLAT_TREE)
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Each partition's own constraints for the mode, on its instance pins: the
+# top drives the partitions' mode pins from registered copies, which the
+# die pins' case analysis does not reach, and the partitions' scan-input
+# exceptions name their own pins.
+set partition_case [dict create \
+  func  {test_mode 0 scan_en 0 bist_mode 0} \
+  mbist {test_mode 0 scan_en 0 bist_mode 1} \
+  shift {test_mode 1 scan_en 1 bist_mode 0}]
+foreach instance $::env(FLAT_INSTANCES) {
+  dict for {pin value} [dict get $partition_case $mode] {
+    set_case_analysis $value [get_pins $instance/$pin]
+  }
+  if {$mode ne "shift"} {
+    set_false_path -setup -to [get_pins $instance/*/SI]
+  }
+}
+
 # slack, in ns
 foreach {kind delay} {setup max hold min} {
   figure ${kind}_wns_ns [format %.4f [expr {[sta::time_ui_sta [worst_slack -$delay]] * 1e9}]]
