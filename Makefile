@@ -74,7 +74,7 @@ floorplan-$(1): build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc
 	$$(call flow,$(1)) floorplan
 
 place-$(1): build/$(1)/placed.def
-build/$(1)/placed.def: build/$(1)/results/3_6_place_repair_timing.odb
+build/$(1)/placed.def: build/$(1)/results/3_6_place_repair_timing.odb $(FLOW_COPY)/scripts/write_def.tcl
 	$$(call flow,$(1)) stage-def STAGE=3_6_place_repair_timing
 	cp build/$(1)/results/3_6_place_repair_timing.def $$@
 
