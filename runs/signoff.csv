@@ -1,4 +1,26 @@
 name,figure,value
+parser,bench_bist_cycles,2599
+parser,bench_commit_cost_cycles,1.07
+parser,bench_commit_run_cost_cycles,1.09
+parser,bench_latency_cycles,34
+parser,bench_packets_per_cycle,1
+parser,bench_parse_loop_cycles,5
+parser,bench_short_packets_per_cycle,0.25
+parser,bench_workload_end_ns,2228.1
+parser,bench_workload_start_ns,848.9
+parser,cell_area_um2,1588.84
+parser,core_area_um2,172239
+parser,die_area_um2,176065
+parser,excepted_endpoints,3758
+parser,exceptions,14
+parser,hold_slack_ns,0.000701
+parser,max_delays_ns,0.6896
+parser,period_ns,0.6896
+parser,power_mw,788.14
+parser,setup_slack_ns,-0.006743
+parser,synth_cells,5391
+parser,timed_endpoints,23943
+parser,wire_length_um,404686
 parser_lane,bench_bist_cycles,2599
 parser_lane,bench_commit_cost_cycles,1.07
 parser_lane,bench_commit_run_cost_cycles,1.09
