@@ -59,7 +59,8 @@ test or run exists.
      - ``test=traffic`` with IHL 5 to 15 and IPv6 with a hop-by-hop header.
        Run DR-3: placed timing of the L0 to L4 loop at the slow corner,
        closing in five cycles.
-     - test passes; placed loop timing met (runs/first-placement.rst), routed timing open
+     - test passes; the loop meets setup in the lane's whole sign-off run
+       at every corner (+3.8 ps at SS, runs/signoff-first-pass.rst)
    * - DR-4
      - high
      - The extract instruction did not fit its 128-bit word. Offset (9 bits),
@@ -87,9 +88,10 @@ test or run exists.
        ``axi_clk`` cycle after each reset. Run DR-5: sign-off timing of the
        AXI4-Lite ports against ``axi_clk``, and the scan shift simulation
        with the phase register preloaded at random.
-     - test passes; the shift simulation of the top's final netlist passes
-       from a random start state; AXI port timing at sign-off: see
-       runs/signoff-first-pass.rst
+     - run passes: the top's whole sign-off run meets setup and hold on
+       every ``axi_clk`` path in func and mbist at every corner, and the
+       shift simulation of the top's final netlist passes from a random
+       start state (runs/signoff-first-pass.rst)
    * - DR-6
      - high
      - Keys and fields were read past the packet's data. With no length on

@@ -12,3 +12,4 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,parser_merge,route,,,,129,1268,,runs/parser_merge-route-pin-access.rst
 2026-12-24,parser_lane,signoff,3.8,0.0,4.7,0,0,11471,runs/signoff-first-pass.rst
 2026-12-24,parser_merge,signoff,-9.3,-139.9,6.4,0,0,4716,runs/signoff-first-pass.rst
+2026-12-24,parser,signoff,-6.7,-6.7,0.7,0,0,,runs/signoff-first-pass.rst
