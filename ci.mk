@@ -1,5 +1,5 @@
 CI_OUT = build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks
 
