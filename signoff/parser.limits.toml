@@ -81,3 +81,7 @@ max = 5
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"             # die outline, 2:1: partitions at 63% utilization, channels of at most 12 um, rows for the die pins' buffers
+max = 185000

@@ -27,3 +27,7 @@ fakeram7_64x256 = 3.0
 fakeram_256x64 = 3.0
 fakeram_256x128 = 4.0
 fakeregfile_64x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"             # lane outline at 63% utilization
+max = 31800

@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"             # merge outline at 63% utilization
+max = 10500
