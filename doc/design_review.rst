@@ -6,8 +6,10 @@ independently of its authors and with only the requirements and the plan as
 input. The cases covered ordinary operation, limits, errors and mode changes,
 and the area, pin, timing and power budgets. Cases SR-1 to SR-4 come from a
 second review made by reading the plan and the requirements, with nothing
-run, and SR-5 from the bench. The design follows every fix below but SR-5. The state of a row is set once its
-test or run exists.
+run, and SR-5 from the bench. Cases R3-1 to R3-4 come from reading the
+first whole sign-off pass, and FP-1 onwards from a review of the top's
+floorplan with rows for the die pins' buffers, made by a reviewer who had no
+part in it. The state of a row is set once its test or run exists.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +230,49 @@ test or run exists.
        cycles from a lone stream. The lane's loader spends four cycles on
        every packet whatever its beat count, so a lone stream of one-beat
        packets gives 0.25 a cycle.
-     - Open: the loader's packet slot or the specification's figure must
-       change. Four saturated streams of four-header packets are not
-       affected (1.000 vectors a cycle).
-     - ``test=workload`` prints ``FIGURE short_packets_per_cycle`` (0.25)
-       without a check, so that a failing run does not stop the mutant runs.
+     - The specification's figure is corrected to one packet every four
+       cycles from a lone stream, whatever its length. The plan's loader
+       fills a window register in two read cycles and the header buffer
+       reads only on odd cycles, so 0.25 follows from the plan. The RTL is
+       unchanged, and four saturated streams of four-header packets still
+       give 1.000 vectors a cycle.
+     - ``test=workload`` fails when a lone stream of one-beat packets gives
+       fewer than 99 vectors in a window of 400 cycles (see R3-2).
+     - test passes (0.250 a cycle)
+   * - R3-1
+     - medium
+     - The collar rule (in functional mode a collar adds at most one cell
+       level on each macro input and none on read data) had no check.
+       Measured on the routed netlists, synthesis splits the collar's
+       AND-OR into two cells in series on 419 of the lane's 2,050 checked
+       macro inputs and on 138 of the merge's 720. In the transition banks,
+       for example, ``bank_commit`` passes an AND2 with ``bist_mode`` before
+       the OAI21 that feeds each address bit, while the loop's own path from
+       key and context to the address has one level.
+     - A check of the rule on each level's final netlist in ``func`` mode
+       counts, on the worst functional path to each macro input, the cells
+       that take a test control and pass a single functional input, and
+       allows no cell with a test control on read data. Open: the lane's and
+       the merge's netlists must keep each collar's AND-OR in one cell.
+     - Run R3-1: ``make collar-check`` on the three final netlists. The lane
+       and the merge fail at two levels. The top passes with one level on
+       its 78 checked inputs, but one routed build of the top had two
+       levels on the tenant table's read enable. No read-data pin at any
+       level has a collar cell.
      - open
+   * - R3-2
+     - low
+     - SR-5 had no check. ``test=workload`` printed
+       ``short_packets_per_cycle`` and passed at any value, so a change that
+       slowed a lone stream of short packets went unseen.
+     - The bench holds the rate to the corrected figure, one packet every
+       four cycles. A vector that leaves a cycle late at the end of the
+       400-cycle window is not counted, so 99 of the window's 100 packet
+       times are enough.
+     - ``test=workload``. With the figure set to one packet every two cycles
+       in a copy of the bench, the run fails with 100 packets counted
+       against 199 required.
+     - test passes
 
 Test weaknesses
 ---------------
@@ -298,13 +337,9 @@ ports allow.
        at full rate in ``test=config_live`` costs lane 2 1.19 step slots a
        commit against 1.09 without it, inside the bound of 1.2.
 
-The throughput section of the specification gives a stream alone one
-one-beat packet every two cycles. The loader spends four cycles on every
-packet whatever its number of beats, and ``test=workload`` measures 0.25
-one-beat packets a cycle (``short_packets_per_cycle``). The bench prints
-this figure but does not hold it to the specification, because a failing
-run would stop every mutant check, and the difference stays open against
-the RTL or the specification.
+``test=workload`` holds a lone stream of one-beat packets to the
+specification's one packet every four cycles (``short_packets_per_cycle``,
+0.250), so a mutant that slows it is caught there.
 
 Macro faults are stuck-at-one bits. The MBIST fault run plants one in one
 macro, and the second march of ``test=mbist`` raises ``test_mode`` during

@@ -918,9 +918,12 @@ it in advance. A tenant request takes four cycles from the lane's request
 register to its context register (edges 1 to 5 of the latency table), so one
 outstanding request would just cover one packet every four cycles, and the
 other three absorb waits at dispatch. With shorter packets the header buffer
-sets the limit, since a two-beat packet needs four buffer cycles. A stream
-then stays at one two-beat packet every four cycles, or one one-beat packet
-every two.
+sets the limit. The loader fills a packet's window register in two read
+cycles, one for each 64-byte half, and the buffer reads only on odd cycles,
+so every packet holds the loader for four cycles whatever its length. For a
+one-beat packet the second read cycle loads zeros in place of a beat. A
+stream alone therefore carries one packet every four cycles, which is 0.25
+one-beat packets a cycle, and ``test=workload`` fails below that rate.
 
 Every commit to a transition bank or an extract instruction takes one step
 slot in each lane. With one such commit every *N* cycles a saturated lane

@@ -17,6 +17,10 @@ module parser_tb;
   localparam int CREDIT_STALL = 2;
   localparam int CREDIT_SLOW = 3;
 
+  // one-beat packets from a lone stream
+  localparam int SHORT_PACKET_CYCLES = 4;
+  localparam int SHORT_WINDOW = 400;
+
   // clock, reset and test pins
   real period_ns;
   logic clk;
@@ -1036,9 +1040,16 @@ module parser_tb;
     while (vectors_seen == start_count) @(posedge sample);
     wait_edges(100);
     start_count = vectors_seen;
-    wait_edges(400);
+    wait_edges(SHORT_WINDOW);
     counted = vectors_seen - start_count;
-    $display("FIGURE short_packets_per_cycle %0.3f", real'(counted) / 400.0);
+    if (stream_queue[1].size() == 0) error("stream 1 ran dry inside the short-packet window");
+    $display("FIGURE short_packets_per_cycle %0.3f", real'(counted) / real'(SHORT_WINDOW));
+
+    // A vector that leaves a cycle late at the end of the window is not
+    // counted, so one vector fewer than the window's packet times is allowed.
+    if (counted < SHORT_WINDOW / SHORT_PACKET_CYCLES - 1)
+      error($sformatf("%0d one-beat packets in %0d cycles, one every %0d cycles expected",
+                      counted, SHORT_WINDOW, SHORT_PACKET_CYCLES));
     wait_idle();
   endtask
 
