@@ -209,9 +209,39 @@ switch $level {
     set gap [um [expr {[[$merge getBBox] yMin] - $lane_top}]]
     result [expr {$gap > 0 && $gap <= $channel_limit}] [format "channel between the lanes and u_merge %.2f um" $gap]
     result [expr {abs($die_width / $die_height - 2.0) < 0.01}] [format "die %.2f x %.2f um, 2:1" $die_width $die_height]
-    # place_macro may keep the merge a track or two below the core's edge
+    # port rows between the die's edge and the partitions; place_macro may
+    # move a partition by a track or two
+    set rows $::env(PORT_ROWS_HEIGHT)
+    set above [expr {[um [[[lindex $lanes 0] getBBox] yMin]] - [um [$core yMin]]}]
+    result [expr {abs($above - $rows) <= 0.5}] [format "port rows under the lanes, %.3f um (%.2f planned)" $above $rows]
     set below [um [expr {[$core yMax] - [[$merge getBBox] yMax]}]]
-    result [expr {$below >= 0 && $below <= 0.5}] [format "u_merge on the north edge, %.3f um below it" $below]
+    result [expr {abs($below - $rows) <= 0.5}] [format "port rows over u_merge, %.3f um (%.2f planned)" $below $rows]
+
+    # every header and vector pin meets one buffer in the port rows, within
+    # a few sites of the pin's own x
+    set unbuffered {}
+    set far {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match hdr* $name] && ![string match vec_* $name]} {
+        continue
+      }
+      set iterms [[$bterm getNet] getITerms]
+      set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+      if {$inst eq "" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend unbuffered $name
+        continue
+      }
+      set box [$inst getBBox]
+      set dx [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - [centre_x $bterm])}]
+      set y [um [$box yMin]]
+      set in_rows [expr {$y < [um [$core yMin]] + $rows || $y >= [um [$core yMax]] - $rows}]
+      if {!$in_rows || $dx > 5.0} {
+        lappend far [format "%s (%s %.2f um across)" $name [$inst getName] $dx]
+      }
+    }
+    result [expr {[llength $unbuffered] == 0}] "header and vector pins each on one buffer ([llength $unbuffered] not: [lrange $unbuffered 0 5])"
+    result [expr {[llength $far] == 0}] "their buffers in the port rows within 5 um of the pin ([llength $far] not: [lrange $far 0 5])"
 
     # each stream under its own lane
     set strays 0

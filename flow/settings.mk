@@ -23,10 +23,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # the reorder macros take no more than 60% of the merge's height: at 40.5 um
 # the lane buses crossing the merge overflowed M2, M4 and M6 at its macros.
 # The channel is a multiple of 0.432 um less 0.216 (see plan.tcl).
+# The top keeps 20 rows between the die's south and north edges and the
+# partitions for the die pins' buffers; 12 of them lie outside the
+# partitions' halo.
 export FLOORPLAN_UTILIZATION = 63
 export PARTITION_CHANNEL     = 10.584
 export PARTITION_MARGIN      = 1.08
 export TOP_MARGIN            = 2.16
+export PORT_ROWS_HEIGHT      = 5.4
 export NORTH_BAND_HEIGHT     = 58.32
 export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
 
@@ -77,9 +81,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO margins on the routed database: the ECO's own extraction read the
-# lane 2.3 ps better than sign-off did
+# lane 2.3 ps and the merge's credit input 5.6 ps better than sign-off did
 export ECO_HOLD_MARGIN  = 5
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 10
 
 # final report and DEF: placement blockages are dropped
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

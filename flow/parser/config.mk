@@ -16,3 +16,18 @@ export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(WORK_HOME)/../$(part
 # own trunk, balanced against the partitions' trees
 export CTS_TRUNK_TCL   = $(FLOW_SCRIPTS)/cts_trunk.tcl
 export CTS_BALANCE_TCL = $(FLOW_SCRIPTS)/cts_balance.tcl
+
+# the die pins' buffers at their pins
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+
+# Hold is repaired by the ECO on extracted wires. With the partitions' margin
+# of 10 ps after the tree and at global routing, the vector outputs took two
+# hold buffers too many and missed setup by 88 ps before the ECO. Those
+# repairs still mend setup, and hold only where it misses by more than 200 ps.
+export HOLD_SLACK_MARGIN = -200
+
+# The ECO's own timing read vec_credit into the merge 9 ps better than
+# sign-off did, where the reference register's late clock and the merge's
+# early clock differ by both derates.
+export ECO_SETUP_MARGIN = 20

@@ -22,13 +22,15 @@ if {$::env(DESIGN_NAME) ne "parser"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   cell_grid core
 } else {
-  # top: M7 straps join the partitions' M6 pins to an M8 and M9 mesh over
-  # the whole die, whose M9 straps are the supply pins
+  # Top: M7 straps join the partitions' M6 pins to an M8 and M9 mesh over
+  # the whole die, whose M9 straps are the supply pins. At an M8 and M9
+  # pitch of 21.6 um the merge's current ran up to 8 um along M8 to the
+  # nearest M9 strap and dropped 8.9% there.
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   cell_grid core
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.0
 
   # V6 cuts at the default pitch break the via spacing rule, and so do V8
   # cuts in the gds check
@@ -38,8 +40,13 @@ if {$::env(DESIGN_NAME) ne "parser"} {
 
   # The core straps on M5 and M6 stop 2.16 um short of the partitions: ending
   # at the merge's side edges, among its pins, they left 14 router faults.
+  # Over the partitions M7 straps stand every 1.8 um, so that each M6 pin
+  # strap meets VDD and VSS straps at least every 1.8 um, with V6 and V7
+  # arrays at every crossing.
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {parser_lane parser_merge} -halo 2.16
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.352 -pitch 1.8 -offset 0.9
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partitions -layers {M7 M8}
 }
 
 # Memories: M5 straps at a fifth of the core pitch cross each macro. With the

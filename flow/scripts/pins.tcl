@@ -176,7 +176,7 @@ switch $::env(DESIGN_NAME) {
   }
 
   parser {
-    set band_bottom [expr {$die_height - $::env(TOP_MARGIN) - $::env(NORTH_BAND_HEIGHT)}]
+    set band_bottom [expr {$die_height - $::env(TOP_MARGIN) - $::env(PORT_ROWS_HEIGHT) - $::env(NORTH_BAND_HEIGHT)}]
     set lane_master [[ord::get_db] findMaster parser_lane]
     set merge_master [[ord::get_db] findMaster parser_merge]
     set lane_width [microns [$lane_master getWidth]]
@@ -205,16 +205,9 @@ switch $::env(DESIGN_NAME) {
       place_edge $name north [list [top_x $merge_x $orientation $merge_width $x]] $layer
     }
 
-    # Those nets are a short straight wire each, from the die's edge to the
-    # partition's pin. The top has no rows there, so a repair buffer would
-    # land far away in a channel.
-    foreach name [concat [ports hdr*] [ports vec_*]] {
-      set_dont_touch [get_nets -of_objects [get_ports $name]]
-    }
-
     # clock at the channel between the lane row and the north band, where
     # its trunk runs, the rest of the west edge beside the west top region
-    set lane_top [expr {$::env(TOP_MARGIN) + [microns [$lane_master getHeight]]}]
+    set lane_top [expr {$::env(TOP_MARGIN) + $::env(PORT_ROWS_HEIGHT) + [microns [$lane_master getHeight]]}]
     place_edge clk west [list [expr {($lane_top + $band_bottom) / 2}]] M4
     set west_group {}
     foreach bterm [$block getBTerms] {

@@ -55,11 +55,12 @@ proc netlist_area {} {
 }
 
 # The lane's height follows from its width, because the die is twice as wide
-# as it is high: four lanes and three channels across, and one lane, the
-# channel and the north band up.
+# as it is high: four lanes and three channels across, and the port rows, one
+# lane, the channel, the north band and the port rows again up.
 proc lane_outline {core_area} {
   set margin $::env(PARTITION_MARGIN)
-  set k [expr {2 * $margin + 0.5 * $::env(PARTITION_CHANNEL) - $::env(NORTH_BAND_HEIGHT) - $::env(TOP_MARGIN)}]
+  set k [expr {2 * $margin + 0.5 * $::env(PARTITION_CHANNEL) - $::env(NORTH_BAND_HEIGHT) - $::env(TOP_MARGIN) \
+    - 2 * $::env(PORT_ROWS_HEIGHT)}]
   set width [expr {(-$k + sqrt($k * $k + 8.0 * $core_area)) / 4.0}]
   set width [expr {[snap_up [expr {$width - $::pin_grid / 2}] $::pin_grid] + $::pin_grid / 2}]
   set height [snap_up [expr {max($core_area / $width, 2 * $width + $k)}] $::row_height]
@@ -74,17 +75,18 @@ proc merge_outline {core_area} {
 
 proc top_plan {lane_width lane_height merge_width merge_height} {
   set edge $::env(TOP_MARGIN)
+  set rows $::env(PORT_ROWS_HEIGHT)
   set channel $::env(PARTITION_CHANNEL)
   set die_width [expr {4 * $lane_width + 3 * $channel + 2 * $edge}]
   set die_height [snap_near [expr {$die_width / 2.0}] $::row_height]
   set plan [dict create die_width $die_width die_height $die_height]
   for {set i 0} {$i < 4} {incr i} {
-    dict set plan u_lane$i [list [expr {$edge + $i * ($lane_width + $channel)}] $edge \
+    dict set plan u_lane$i [list [expr {$edge + $i * ($lane_width + $channel)}] [expr {$edge + $rows}] \
       [lindex $::lane_orientations $i]]
   }
   set merge_x [snap_near [expr {($die_width - $merge_width) / 2.0}] $::pin_grid]
-  dict set plan u_merge [list $merge_x [expr {$die_height - $edge - $merge_height}] R0]
-  dict set plan band_channel [expr {$die_height - 2 * $edge - $lane_height - $merge_height}]
+  dict set plan u_merge [list $merge_x [expr {$die_height - $edge - $rows - $merge_height}] R0]
+  dict set plan band_channel [expr {$die_height - 2 * $edge - 2 * $rows - $lane_height - $merge_height}]
   return $plan
 }
 
