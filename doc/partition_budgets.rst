@@ -90,14 +90,23 @@ that partition's pin. The outside part is then only that register's
 clock-to-output and a short wire, so 25% of the period is given outside and
 the partition's reset fanout gets the remaining 75%.
 
-Ports that run straight from a die pin to a partition take the top's budget
-for that pin plus the top's part of the wire. The top buffers each such pin
-(``BUFx4_ASAP7_75t_R`` at SS takes 47 ps into 5 fF and 55 ps into 10 fF),
-and the partitions sit at the die's edge, so 60 ps covers the buffer and up
-to about 50 um of wire.
+Ports that run from a die pin to a partition take the top's budget for that
+pin plus the top's part of the path. The top places one buffer at each such
+pin, in rows of 5.4 um between the die's edge and the partitions, so the
+buffer's wire to the partition's pin is at most 5.4 um long. A
+``BUFx4_ASAP7_75t_R`` at SS takes 47 ps into 5 fF and 55 ps into 10 fF, so
+60 ps covers the buffer and its wire. The top repairs hold on these wires in
+its port rows, and the partitions take a minimum delay of 0 there.
 
-Minimum delays are 0 on every port. A level thus closes hold at its own pins
-without credit for the clock-to-output of the register on the other side.
+Minimum delays are 0 on ports that a level's neighbour drives from a port of
+its own or through the top's logic. Where the far end drives a port straight
+from a register, the minimum is 20 ps, in functional, memory-test and shift
+mode alike. An ``SDFHx1`` takes 25 ps from its clock to its output at FF with
+the 5% early derate, so the far end always brings at least 20 ps. The top's
+own run checks hold at these pins with the partitions' views, which carry the
+hold requirement that the 20 ps leaves. At a minimum of 0 the merge padded its
+configuration inputs with three ``BUFx4`` (123 ps at SS) and then missed
+setup by 9.3 ps at ``cfg_addr[6]``.
 
 Top
 ---
@@ -174,13 +183,13 @@ Lane
      - derivation
    * - ``hdr_valid``, ``hdr_last``, ``hdr_data``, ``hdr_tenant``,
        ``hdr_length``; ``hdr_ready``
-     - 360 (min -25)
-     - 360 (min -25)
+     - 360 (min 0)
+     - 360 (min 0)
      - 309.6
      - top's 300 plus 60 for its buffer and wire
    * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, ``bist_valid``,
        ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``
-     - 470
+     - 470 (min 20)
      -
      - 199.6
      - registered at the pins, see below
@@ -201,7 +210,7 @@ Lane
      - 497.2
      - 25% outside, reset register at the pin
    * - every pin but ``clk`` in ``shift``
-     - 7500
+     - 7500 (min 0, or 20 on the registered inputs above)
      - 7500
      - 2480
      - 75% of the shift clock outside
@@ -221,10 +230,10 @@ Merge
      - inside (ps)
      - derivation
    * - ``vec_valid``, ``vec_data``, ``vec_meta``; ``vec_credit``
-     - 510 (min -15)
-     - 510 (min -15)
+     - 510 (min 0)
+     - 510 (min 0)
      - 159.6
-     - top's 450 plus 60 for its wire
+     - top's 450 plus 60 for its buffer and wire
    * - ``lane<i>_valid``
      - 320
      -
@@ -233,7 +242,7 @@ Merge
    * - ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``, ``cfg_addr``,
        ``cfg_wdata``, ``bist_valid``, ``bist_write``, ``bist_addr``,
        ``bist_data``, ``bist_clear``
-     - 470
+     - 470 (min 20)
      -
      - 199.6
      - registered at the pins, see below
@@ -254,7 +263,7 @@ Merge
      - 497.2
      - 25% outside, reset register at the pin
    * - every pin but ``clk`` in ``shift``
-     - 7500
+     - 7500 (min 0, or 20 on the registered inputs above)
      - 7500
      - 2480
      - 75% of the shift clock outside
@@ -272,13 +281,13 @@ receiving side takes 199.6 ps (input delay 470 ps). The driving level keeps
 470 ps for its clock to output and the top's wire, and the wire from a
 lane's vector pins to the merge keeps 317.6 ps.
 
-The die's stream and vector pins meet the partitions' pins by straight wires
-that the top leaves unbuffered (there are no rows between the die's edge and
-the partitions). The top balances the partitions' trees within 15 ps of each
-other and of its own registers, so the lane and the merge time hold at these
-pins against a minimum delay below 0, -25 ps in the lane and -15 ps in the
-merge: with 0, the top missed hold there by up to 18.5 ps. At -25 ps the
-merge's hold buffers on its vector outputs cost 10 ps of their setup.
+The die's stream and vector pins reach the partitions' pins through the
+top's port buffers. Before the top had port rows, these were bare wires that
+the top could not repair, and the lane and the merge timed hold at these pins
+against minimum delays of -25 ps and -15 ps. The merge's hold buffers on its
+vector outputs then cost their setup, and the top missed setup at the die's
+vector pins by 6.9 ps. Both minimums are now 0, and the top pads what its own
+timing with the partitions' views asks for.
 
 In the functional and memory-test modes the scan inputs of the registers
 are not selected, so setup from ``scan_in``, to ``scan_out`` and to the

@@ -3,15 +3,15 @@ source /opt/signoff/sdc.tcl
 set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
-# The header stream, wired straight from the die's south pins, gets the
-# top's 300 ps outside the die and 60 ps for the top's wire. The lane keeps
-# 25 ps of hold in hand at these pins, as the merge does at its die pins,
-# since the top can buffer none of those wires.
+# The header stream comes from the die's south pins through the top's port
+# buffers, and gets the top's 300 ps outside the die and 60 ps for the
+# buffer and its wire. The top repairs hold between its pins and the lane's
+# in its port rows, so the lane pads nothing beyond a minimum of 0.
 set stream_in [get_ports {hdr_valid hdr_last hdr_data* hdr_tenant* hdr_length*}]
 set_input_delay {*}$core -max 360 $stream_in
-set_input_delay {*}$core -min -25 $stream_in
+set_input_delay {*}$core -min 0 $stream_in
 set_output_delay {*}$core -max 360 [get_ports hdr_ready]
-set_output_delay {*}$core -min -25 [get_ports hdr_ready]
+set_output_delay {*}$core -min 0 [get_ports hdr_ready]
 
 # ports to registers of the top, three quarters of the period outside the lane
 set level_budget [expr {0.75 * $period}]
@@ -30,7 +30,10 @@ set_output_delay {*}$core -min 0 $top_out
 # output and the wire.
 set registered_in [get_ports {tenant_rsp_* cfg_* vec_credit bist_valid bist_write bist_addr* bist_data bist_clear}]
 set_input_delay {*}$core -max 470 $registered_in
-set_input_delay {*}$core -min 0 $registered_in
+# The far end launches these from a register, which takes at least 20 ps
+# from its clock to its output at FF, so the lane pads hold from there. The
+# top's own run checks hold at these pins against the lane's views.
+set_input_delay {*}$core -min 20 $registered_in
 
 # scan pins, wired straight to the die's west pins
 set scan_in [get_ports {test_mode scan_en scan_in*}]

@@ -17,6 +17,17 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk]
 set level_budget [expr {0.75 * $period}]
 set_input_delay {*}$shift -max $level_budget [all_inputs -no_clocks]
-set_input_delay {*}$shift -min 0 [all_inputs -no_clocks]
+
+# Ports that the far end drives from a register keep the functional
+# minimum of 20 ps, since the same register drives them in shift.
+set registered [get_ports {tenant_rsp_* cfg_* vec_credit bist_valid bist_write bist_addr* bist_data bist_clear}]
+set unregistered {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $registered $port] < 0} {
+    lappend unregistered $port
+  }
+}
+set_input_delay {*}$shift -min 0 $unregistered
+set_input_delay {*}$shift -min 20 $registered
 set_output_delay {*}$shift -max $level_budget [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]

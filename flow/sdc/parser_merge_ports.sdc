@@ -3,16 +3,16 @@ source /opt/signoff/sdc.tcl
 set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
-# Vector out and credit, wired straight to the die's north pins, get the
-# top's 450 ps outside the die and 60 ps for the top's wire. The top has no
-# room for hold buffers on those wires and balances the partitions' trees
-# within 15 ps of each other, so the merge keeps 15 ps of hold in hand at
-# these pins: at 0, the top missed hold by up to 18.5 ps there.
+# Vector out and credit reach the die's north pins through the top's port
+# buffers, and get the top's 450 ps outside the die and 60 ps for the
+# buffer and its wire. The top repairs hold there in its port rows. With
+# the merge's hold padding of 15 ps on these pins, the top missed setup at
+# the die's vector pins by 6.9 ps after its ECO.
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
 set_output_delay {*}$core -max 510 $vector_out
-set_output_delay {*}$core -min -15 $vector_out
+set_output_delay {*}$core -min 0 $vector_out
 set_input_delay {*}$core -max 510 [get_ports vec_credit]
-set_input_delay {*}$core -min -15 [get_ports vec_credit]
+set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # ports to registers of the lanes and the top, three quarters of the period
 # outside the merge
@@ -38,13 +38,18 @@ set_input_delay {*}$core -min 0 [get_ports lane*_valid]
 # drive them from output registers, so the merge takes 199.6 ps inside and
 # the top's wire from a lane's pin keeps 317.6 ps.
 set_input_delay {*}$core -max 470 [get_ports {lane*_data* lane*_meta*}]
-set_input_delay {*}$core -min 0 [get_ports {lane*_data* lane*_meta*}]
+set_input_delay {*}$core -min 20 [get_ports {lane*_data* lane*_meta*}]
 
 # the configuration writes and the memory test fabric, registered at the
 # pins as in the lane
 set registered_in [get_ports {cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear}]
 set_input_delay {*}$core -max 470 $registered_in
-set_input_delay {*}$core -min 0 $registered_in
+# The far end launches these from a register, which takes at least 20 ps
+# from its clock to its output at FF. At a minimum of 0 the hold repair put
+# three BUFx4 (123 ps at SS) after the merge's cfg_addr buffer, and its
+# setup then missed by 9.3 ps. The top's own run checks hold at these pins
+# against the partitions' views.
+set_input_delay {*}$core -min 20 $registered_in
 
 # scan pins, wired straight to the die's west pins
 set scan_in [get_ports {test_mode scan_en scan_in*}]
