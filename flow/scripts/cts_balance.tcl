@@ -1,13 +1,17 @@
 # Top only. The partitions' registers lie behind their own trees, whose
-# insertion delay comes from each partition's clock tree report. Delay
-# buffers go ahead of the earliest tap, the top's root or a partition's,
-# until every register group sees the clock within 15 ps of the others.
+# insertion delay is the mean clock arrival at their registers on the routed
+# and extracted partition at the slow corner, as its timing view was
+# written. Delay buffers go ahead of the earliest tap, the top's root or a
+# partition's, until every register group sees the clock within 15 ps of
+# the others. The estimate from a partition's own tree stage read the merge
+# 21 ps early against the top's registers in flat timing at SS.
 set block [ord::get_db_block]
 
-proc late_arrival {pin_name} {
+# midway between the early and the late arrival, as the partitions' figure
+proc mean_arrival {pin_name} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}
-  if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    return $late
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
   }
   return ""
 }
@@ -15,21 +19,20 @@ proc late_arrival {pin_name} {
 set insertion [dict create]
 foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_merge} {
   set partition [[[$block findInst $name] getMaster] getName]
-  set report $::env(WORK_HOME)/../$partition/logs/4_1_cts.log
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  if {![regexp {Latency ([0-9.]+) - ([0-9.]+) ps} $text -> low high]} {
-    utl::error FLW 950 "no insertion delay in $report"
+  set file $::env(WORK_HOME)/../$partition/views/$partition.slow.latency
+  if {![file exists $file]} {
+    utl::error FLW 950 "no insertion delay of $partition in $file"
   }
-  dict set insertion $name [expr {($low + $high) / 2.0}]
+  set channel [open $file]
+  dict set insertion $name [string trim [read $channel]]
+  close $channel
 }
 
 proc group_arrivals {insertion} {
   set block [ord::get_db_block]
   set arrivals [dict create]
   dict for {name delay} $insertion {
-    dict set arrivals $name [expr {[late_arrival $name/clk] + $delay}]
+    dict set arrivals $name [expr {[mean_arrival $name/clk] + $delay}]
   }
   set total 0.0
   set count 0
@@ -38,7 +41,7 @@ proc group_arrivals {insertion} {
     if {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]]} {
       set clock_pin [$inst findITerm CLK]
       if {$clock_pin eq "NULL"} { continue }
-      set arrival [late_arrival [$inst getName]/CLK]
+      set arrival [mean_arrival [$inst getName]/CLK]
       if {$arrival ne ""} {
         set total [expr {$total + $arrival}]
         incr count

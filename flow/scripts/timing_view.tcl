@@ -17,4 +17,9 @@ read_spef $::env(SPEF)
 # the top's clock tree brings its own source latency
 set_clock_latency -source 0 [all_clocks]
 
+# mean clock arrival at the registers, which the top's tree balances against
+set latency [open [file rootname $::env(LIBERTY)].latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(LIBERTY)
