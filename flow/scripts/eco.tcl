@@ -39,9 +39,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# slew on extracted wires: the lane's first whole run found 14 pins up to
-# 16 ps over the 320 ps limit at the slow corner
+# Slew on extracted wires, with the test pins free. The flow's constraints
+# hold test_mode and scan_en at 0, so the timer gives their fanout no slew
+# and no repair sees it, while sign-off reads slew there in every mode: the
+# lane's whole run found 14 pins up to 0.336 ns against 0.32 ns at SS on
+# such a net, an INVx1 driving 13 inverters.
+set test_pins [get_ports -quiet {test_mode scan_en}]
+unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
 detailed_placement
