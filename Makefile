@@ -170,26 +170,74 @@ build/parser_lane/outline.tcl: build/parser_lane/results/3_6_place_repair_timing
 	test -f $@
 floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 
-# Hand-off to chip integration: GDS, abstract, Liberty a corner, netlist,
-# parasitics, and the constraints of each mode as the timer resolved them.
+# Hand-off to chip integration: GDS (the top's with the partitions merged
+# in), abstract, Liberty a corner in functional mode, the final netlist and
+# the copy of it that the equivalence proof read, parasitics, the constraints
+# of each mode as the timer resolved them, the port budgets and the scan
+# chains. The top adds the MBIST list and its chains at the die's ports.
+# The kit's extraction rules hold a single model, so the layout is extracted
+# once and the same SPEF serves the slow, typical and fast corners. The
+# corners differ in their Liberty alone.
 HANDOFF = build/handoff
+HANDOFF_NEEDS_parser = mbist-list scan-list
+HANDOFF_LISTS_parser = views/mbist/mbist_list.tsv views/scan/chains.tsv
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(LEVELS))
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): views-$(1)
+handoff-$(1): views-$(1) $(HANDOFF_NEEDS_$(1))
+	@test -f $$(EQUIV_FINAL_BUILD)/$(1)/in/net.v || { echo "handoff-$(1): no netlist from make equiv-final-$(1)"; exit 1; }
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/results/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp build/$(1)/results/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $$(EQUIV_FINAL_BUILD)/$(1)/in/net.v $(HANDOFF)/$(1)/$(1).equiv.v
 	cp build/$(1)/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).typical.lib \
 	  build/$(1)/views/$(1).fast.lib $(HANDOFF)/$(1)/
 	$$(call flow,$(1)) handoff-sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1)
+	cp doc/partition_budgets.rst views/scan/$(1).chains.tsv $(HANDOFF_LISTS_$(1)) $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
 	@echo "hand-off of $(1) in $(HANDOFF)/$(1)"
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# MBIST list and scan chains from the final netlists, and the hand-off check
+FINAL_NETLISTS = $(foreach level,$(LEVELS),--netlist $(level)=build/$(level)/results/6_final.v)
+KIT_LEF_DIR    = $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: mbist-list scan-list scan-list-check handoff-check
+mbist-list:
+	@python3 flow/checks/mbist_list.py $(FINAL_NETLISTS) --lef-dir $(KIT_LEF_DIR) --out views/mbist/mbist_list.tsv
+
+scan-list-check:
+	@python3 flow/checks/scan_list_check.py $(FINAL_NETLISTS) --chains views/scan --lef-dir $(KIT_LEF_DIR)
+
+scan-list:
+	@python3 flow/checks/scan_list_check.py $(FINAL_NETLISTS) --chains views/scan --lef-dir $(KIT_LEF_DIR) \
+	  --summary views/scan/chains.tsv
+
+handoff-check:
+	@python3 flow/checks/handoff_check.py --handoff $(HANDOFF) $(LEVELS)
+
+# Collar rule on each level's routed netlist in functional mode, the
+# partitions' pins read from their slow views at the top. A level that fails
+# passes only while signoff/pending lists it as collar-check/LEVEL, and a
+# listed level that passes fails until its row is removed.
+COLLAR_LIBS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).slow.lib)
+collar_check_sh = python3 flow/checks/collar_check.py --level $(1) --netlist build/$(1)/results/6_final.v \
+  --sdc flow/sdc/$(1)_func.sdc $(addprefix --liberty ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(COLLAR_LIBS_$(1)))
+collar_pending = $(shell grep -s '^collar-check/$(1) ' signoff/pending | cut -d' ' -f1)
+collar_judge_sh = if $(call collar_check_sh,$(1)); then \
+	  if test -n "$(call collar_pending,$(1))"; then echo "collar-check $(1): FAIL, passes but signoff/pending lists it: remove the row"; false; fi; \
+	elif test -n "$(call collar_pending,$(1))"; then echo "collar-check $(1): OPEN, listed in signoff/pending"; \
+	else echo "collar-check $(1): FAIL"; false; fi
+
+.PHONY: collar-check $(addprefix collar-check-,$(LEVELS))
+collar-check:
+	@status=0; $(foreach level,$(LEVELS),{ $(call collar_judge_sh,$(level)); } || status=1;) exit $$status
+
+$(addprefix collar-check-,$(LEVELS)): collar-check-%:
+	@$(call collar_judge_sh,$*)
 
 include tools/sim.mk
 include tools/checks.mk

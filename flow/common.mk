@@ -77,7 +77,8 @@ stage-def:
 	ODB=$(RESULTS_DIR)/$(STAGE).odb DEF=$(RESULTS_DIR)/$(STAGE).def $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
 	  $(FLOW_SCRIPTS)/write_def.tcl > $(LOG_DIR)/$(STAGE)_def.log 2>&1
 
-# constraints of each mode for the hand-off, resolved by the timer
+# constraints of each mode for the hand-off, resolved by the timer, and the
+# level's port budgets as written
 .PHONY: handoff-sdc
 handoff-sdc:
 	for mode in func mbist shift; do \
@@ -85,3 +86,4 @@ handoff-sdc:
 	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_mode_sdc.tcl \
 	    > $(LOG_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
 	done
+	cp $(FLOW_ROOT)/sdc/$(DESIGN_NAME)_ports.sdc $(HANDOFF_DIR)/
