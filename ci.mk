@@ -29,15 +29,25 @@ CI_STEPS = \
   xcheck \
   $(addprefix equiv-,$(LEVELS)) \
   $(addprefix equiv-final-,$(LEVELS)) \
+  ci-handoff \
+  collar-check \
   scan-shift \
   mbist-netlist-final \
   ci-flat-timing
 
-# every level to GDS, its views and its hand-off, the partitions side by
-# side; the top starts in a make of its own, which then finds their views
+# every level to GDS and its views, the partitions side by side; the top
+# starts in a make of its own, which then finds their views
 ci-layout:
 	$(MAKE) --no-print-directory -j2 views-parser_lane views-parser_merge
+	$(MAKE) --no-print-directory views-parser
+
+# the hand-off of every level, once the final netlists are proven, with its
+# own check and the scan chain lists against the final netlists
+.PHONY: ci-handoff
+ci-handoff:
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory scan-list-check
 
 # function checks of the sign-off command on the RTL and the bench
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
@@ -71,6 +81,7 @@ signoff: ci-layout
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory targets-check || status=1; \
+	$(MAKE) --no-print-directory collar-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
