@@ -24,8 +24,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # the lane buses crossing the merge overflowed M2, M4 and M6 at its macros.
 # The channel is a multiple of 0.432 um less 0.216 (see plan.tcl).
 # The top keeps 20 rows between the die's south and north edges and the
-# partitions for the die pins' buffers; 12 of them lie outside the
-# partitions' halo.
+# partitions for the die pins' buffers; 11 or 12 of them lie outside the
+# partitions' halo, as the partitions land on the top's tracks.
 export FLOORPLAN_UTILIZATION = 63
 export PARTITION_CHANNEL     = 10.584
 export PARTITION_MARGIN      = 1.08

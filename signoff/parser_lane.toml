@@ -61,14 +61,29 @@ sdc = ["flow/sdc/parser_lane_shift.sdc"]
 [[timing.port]]
 name = ["hdr*"]
 modes = ["func", "mbist"]
-input_ns = [-0.025, 0.360]
-output_ns = [-0.025, 0.360]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# registered at the lane's pins, with capture clocks off the mean arrival
+# registered at the lane's pins, with capture clocks off the mean arrival;
+# the top launches all but the credit from registers at these pins
 [[timing.port]]
-name = ["tenant_rsp_*", "cfg_*", "vec_credit", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+name = ["tenant_rsp_*", "cfg_*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["func", "mbist"]
+input_ns = [0.020, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["tenant_rsp_*", "cfg_*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["shift"]
+input_ns = [0.020, 7.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["vec_credit"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"

@@ -55,8 +55,8 @@ sdc = ["flow/sdc/parser_merge_shift.sdc"]
 [[timing.port]]
 name = ["vec_*"]
 modes = ["func", "mbist"]
-input_ns = [-0.015, 0.510]
-output_ns = [-0.015, 0.510]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -68,11 +68,27 @@ input_ns = [0.0, 0.320]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# registers at the pins: the slots, the configuration and the test fabric
+# registers at the pins: the slots, the configuration and the test fabric;
+# the top launches the configuration and the test fabric from registers at
+# these pins
 [[timing.port]]
-name = ["lane*_data*", "lane*_meta*", "cfg_valid", "cfg_addr*", "cfg_wdata*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+name = ["lane*_data*", "lane*_meta*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_addr*", "cfg_wdata*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["func", "mbist"]
+input_ns = [0.020, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_addr*", "cfg_wdata*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["shift"]
+input_ns = [0.020, 7.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -72,22 +72,49 @@ proc delay_tap {tap count} {
   }
 }
 
+# The delay of one buffer of the chain is measured on the buffers already
+# placed, and each gap takes the nearest whole number of them. Counting a
+# fixed 20 ps a buffer, with the remainder dropped, overshot the first round
+# (the buffers took 23 to 42 ps) and then stopped at a spread of 18.4 ps.
+proc chain_delay {guess} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_delay_* $name]} { continue }
+    set in [mean_arrival $name/A]
+    set out [mean_arrival $name/Y]
+    if {$in ne "" && $out ne ""} {
+      set total [expr {$total + $out - $in}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : $guess}]
+}
+
 set ::delay_index 0
-set buffer_delay 20.0
-for {set round 0} {$round < 6} {incr round} {
+set buffer_delay 25.0
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set arrivals [group_arrivals $insertion]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-  puts [format "cts: round %d, register groups at %s, spread %.1f ps" $round \
-    [join [lmap {name time} $arrivals {format "%s %.1f" $name $time}] ", "] $spread]
+  set buffer_delay [chain_delay $buffer_delay]
+  puts [format "cts: round %d, register groups at %s, spread %.1f ps, %.1f ps a delay buffer" $round \
+    [join [lmap {name time} $arrivals {format "%s %.1f" $name $time}] ", "] $spread $buffer_delay]
   if {$spread <= 15.0} { break }
+  set added 0
   dict for {name time} $arrivals {
-    set count [expr {int(($latest - $time) / $buffer_delay)}]
+    set count [expr {int(round(($latest - $time) / $buffer_delay))}]
     if {$count > 0} {
       delay_tap [dict get $::taps $name] $count
+      incr added $count
     }
   }
+  if {!$added} { break }
+}
+if {$spread > 15.0} {
+  utl::warn FLW 951 [format "register groups spread over %.1f ps, more than 15 ps" $spread]
 }
 global_connect
 detailed_placement

@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# The stages set the flow's dont-use list themselves; without it the repair
+# below turned top port buffers into HB1xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # timing on extracted wires against the level's own budgets
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)

@@ -25,12 +25,13 @@ if {$::env(DESIGN_NAME) ne "parser"} {
   # Top: M7 straps join the partitions' M6 pins to an M8 and M9 mesh over
   # the whole die, whose M9 straps are the supply pins. At an M8 and M9
   # pitch of 21.6 um the merge's current ran up to 8 um along M8 to the
-  # nearest M9 strap and dropped 8.9% there.
+  # nearest M9 strap and dropped 8.9% there; with M9 every 10.8 um VSS still
+  # dropped 2.0% at the merge.
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   cell_grid core
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.0
 
   # V6 cuts at the default pitch break the via spacing rule, and so do V8
   # cuts in the gds check

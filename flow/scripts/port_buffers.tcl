@@ -17,11 +17,11 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [[$bterm getNet] getITerms]
   if {[llength $iterms] != 1} {
-    utl::error FLW 920 "[$bterm getName] meets [llength $iterms] cell pins, not one buffer"
+    utl::error FLW 922 "[$bterm getName] meets [llength $iterms] cell pins, not one buffer"
   }
   set buffer [[lindex $iterms 0] getInst]
   if {[[$buffer getMaster] getType] eq "BLOCK"} {
-    utl::error FLW 921 "[$bterm getName] runs straight to [$buffer getName], with no buffer"
+    utl::error FLW 923 "[$bterm getName] runs straight to [$buffer getName], with no buffer"
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]

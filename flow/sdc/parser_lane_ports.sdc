@@ -30,10 +30,15 @@ set_output_delay {*}$core -min 0 $top_out
 # output and the wire.
 set registered_in [get_ports {tenant_rsp_* cfg_* vec_credit bist_valid bist_write bist_addr* bist_data bist_clear}]
 set_input_delay {*}$core -max 470 $registered_in
-# The far end launches these from a register, which takes at least 20 ps
-# from its clock to its output at FF, so the lane pads hold from there. The
-# top's own run checks hold at these pins against the lane's views.
-set_input_delay {*}$core -min 20 $registered_in
+
+# The top launches all but vec_credit from registers at the lane's pins,
+# which take at least 20 ps from their clock to the pin at FF. The credit
+# comes from the merge, whose clock group stands up to 29 ps from the lanes'
+# at SS, so it gets no such credit. The top's own run checks hold at these
+# pins against the lane's views.
+set top_registered [get_ports {tenant_rsp_* cfg_* bist_valid bist_write bist_addr* bist_data bist_clear}]
+set_input_delay {*}$core -min 20 $top_registered
+set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # scan pins, wired straight to the die's west pins
 set scan_in [get_ports {test_mode scan_en scan_in*}]

@@ -38,17 +38,20 @@ set_input_delay {*}$core -min 0 [get_ports lane*_valid]
 # drive them from output registers, so the merge takes 199.6 ps inside and
 # the top's wire from a lane's pin keeps 317.6 ps.
 set_input_delay {*}$core -max 470 [get_ports {lane*_data* lane*_meta*}]
-set_input_delay {*}$core -min 20 [get_ports {lane*_data* lane*_meta*}]
+# The lanes' output registers launch these, but the lanes' clock groups
+# stand up to 29 ps from the merge's at SS, so no minimum is credited.
+set_input_delay {*}$core -min 0 [get_ports {lane*_data* lane*_meta*}]
 
 # the configuration writes and the memory test fabric, registered at the
 # pins as in the lane
 set registered_in [get_ports {cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear}]
 set_input_delay {*}$core -max 470 $registered_in
-# The far end launches these from a register, which takes at least 20 ps
-# from its clock to its output at FF. At a minimum of 0 the hold repair put
-# three BUFx4 (123 ps at SS) after the merge's cfg_addr buffer, and its
-# setup then missed by 9.3 ps. The top's own run checks hold at these pins
-# against the partitions' views.
+# The top launches these from registers placed at the partition's pins,
+# which take at least 20 ps from their clock to the pin at FF (23.1 ps seen
+# in flat timing). At a minimum of 0 the hold repair put three BUFx4 (123 ps
+# at SS) after the merge's cfg_addr buffer, and its setup then missed by
+# 9.3 ps. The top's own run checks hold at these pins against the
+# partitions' views.
 set_input_delay {*}$core -min 20 $registered_in
 
 # scan pins, wired straight to the die's west pins

@@ -20,7 +20,7 @@ set_input_delay {*}$shift -max $level_budget [all_inputs -no_clocks]
 
 # Ports that the far end drives from a register keep the functional
 # minimum of 20 ps, since the same register drives them in shift.
-set registered [get_ports {lane*_data* lane*_meta* cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear}]
+set registered [get_ports {cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear}]
 set unregistered {}
 foreach port [all_inputs -no_clocks] {
   if {[lsearch -exact $registered $port] < 0} {

@@ -16,11 +16,8 @@ set_output_delay {*}$core -min 0 [get_ports hdr*_ready]
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
 set_output_delay {*}$core -max 450 $vector_out
 set_output_delay {*}$core -min 0 $vector_out
-# Stage 0 returns credits from a register, so vec_credit changes no sooner
-# than 20 ps after the clock. At a minimum of 0 the credit's window into the
-# merge closed at SS: the hold padding that 0 asked for cost 17 ps of setup.
 set_input_delay {*}$core -max 450 [get_ports vec_credit]
-set_input_delay {*}$core -min 20 [get_ports vec_credit]
+set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # AXI4-Lite, half of axi_clk (one period of clk) outside
 set axi_budget $period

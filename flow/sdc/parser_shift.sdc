@@ -21,9 +21,7 @@ set shift [at_mean_arrival clk]
 set pin_budget [expr {0.5 * $period}]
 set timed_in [delete_from_list [all_inputs -no_clocks] [get_ports rst_n]]
 set_input_delay {*}$shift -max $pin_budget $timed_in
-# stage 0 drives vec_credit from a register in every mode, as in func
-set_input_delay {*}$shift -min 0 [delete_from_list $timed_in [get_ports vec_credit]]
-set_input_delay {*}$shift -min 20 [get_ports vec_credit]
+set_input_delay {*}$shift -min 0 $timed_in
 set_output_delay {*}$shift -max $pin_budget [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
 
