@@ -253,7 +253,10 @@ part in it. The state of a row is set once its test or run exists.
        counts, on the worst functional path to each macro input, the cells
        that take a test control and pass a single functional input, and
        allows no cell with a test control on read data. Open: the lane's and
-       the merge's netlists must keep each collar's AND-OR in one cell.
+       the merge's netlists must keep each collar's AND-OR in one cell. A
+       trial in synthesis (run collar levels) met the rule on the
+       synthesized netlists but cost the parse loop's bank address 11 to
+       30 ps and failed again on two of eight seeds, and was not taken.
      - Run R3-1: ``make collar-check`` on the three final netlists. The lane
        and the merge fail at two levels. The top passes with one level on
        its 78 checked inputs, but one routed build of the top had two
@@ -273,6 +276,99 @@ part in it. The state of a row is set once its test or run exists.
        in a copy of the bench, the run fails with 100 packets counted
        against 199 required.
      - test passes
+
+   * - R3-3
+     - low
+     - The specification did not say at which stage the 63% utilization
+       target holds. The first routed merge stood at 74.9% and the lane at
+       68.4%, with no account of what added the merge's 12 points.
+     - The target holds at the floorplan, where each partition's core is
+       sized from its synthesized cells with scan flops counted and its
+       macros. What placement, the trees and repair add on top is reported
+       by cell kind in run record utilization after the floorplan.
+     - ``make check-floorplan`` on the placed layout; run utilization
+     - closed
+   * - R3-4
+     - low
+     - CI took 61 minutes on a clean clone, against a bound of 180.
+     - The layout flow and every check run at full size as before; the
+       hand-off, the collar check and the top's views were added. The time
+       of each trial on a clean clone is recorded with its commit.
+     - run two-builds (trial on a clean clone)
+     - closed
+   * - FP-1
+     - high
+     - With M9 every 10.8 um the top's VSS dropped 2.003% at the merge's
+       middle (14.0 mV, 2% allowed), with the partitions' currents of the
+       first whole runs.
+     - M9 every 5.4 um over the whole die; the top routes no signal above
+       M7.
+     - top's whole run (``ir``); run parser IR grid
+     - see run
+   * - FP-2
+     - high
+     - ``vec_credit`` into the merge missed setup at SS by 6.2 ps in flat
+       timing with the sign-off extraction. The die's input delay counts
+       from a top register whose clock runs through the trunk and nine delay
+       buffers ahead of the merge's tap, so about 650 ps of insertion takes
+       the 5% derate on both sides with no common path.
+     - The trunk is balanced to the nearest whole delay buffer by the
+       buffers' measured delay, which shortens the delay chains (FP-5). The
+       budget's 60 ps for the top's buffer and wire holds (39 ps used).
+     - flat timing after the whole runs
+     - see run
+   * - FP-3
+     - medium
+     - Both levels padded hold on the same header wires, and the top's ECO
+       turned 1,149 port buffers into HB1xp67 delay cells, which the flow's
+       own dont-use list bars. From die pin to lane pin the top took up to
+       93.6 ps at SS against the 60 ps of its budget.
+     - The ECO now keeps the flow's dont-use list. Each level still pads
+       what its own timing asks for; the top's own run with the lane's
+       views times the whole path and meets it.
+     - top's whole run (``slack``), flat timing
+     - closed
+   * - FP-4
+     - medium
+     - The 20 ps minimum on registered inputs rests on the far end's clock
+       to output, but the lanes' clock groups stood up to 29 ps from the
+       merge's, so the lanes' vector words and the lanes' credit reached
+       the merge and the lanes 6.2 ps before the receiver's mean clock at
+       SS.
+     - The 20 ps minimum stays only on inputs that the top launches from
+       registers at the partition's pins (configuration, test fabric and
+       tenant responses, at least 23.1 ps at FF); the lanes' vector words
+       and the credits take 0.
+     - partitions' whole runs (``sdc``, ``slack``), flat timing
+     - closed
+   * - FP-5
+     - medium
+     - The trunk balance stopped at a spread of 18.4 ps without a message,
+       since it took 20 ps a delay buffer and dropped the remainder, while
+       the buffers took 23 to 42 ps. Every group ended 23 to 41 ps later
+       than needed.
+     - Each gap takes the nearest whole number of buffers at their measured
+       delay, and a spread over 15 ps is reported. The tree stage reached
+       8.6 ps in one round.
+     - tree stage log; flat timing's clock figures
+     - closed
+   * - FP-6
+     - low
+     - The die leaves 1,749 um² under the 185,000 um² goal, so a 2% growth
+       of the lane's cell area (one step of its outline) would break it.
+     - None. The RTL is frozen, and the outline follows the synthesized
+       area, so the goal is checked on every run.
+     - ``goals`` in the top's whole run
+     - accepted
+   * - FP-7
+     - low
+     - The merge lands 0.138 um above its planned place, so 11 port rows,
+       not 12, lie outside its halo. The port buffer's message numbers
+       repeated the tap script's.
+     - The settings say 11 or 12 rows, and the port buffer script has
+       numbers of its own.
+     - ``make check-routed`` prints the rows over the merge
+     - closed
 
 Test weaknesses
 ---------------

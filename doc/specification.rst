@@ -569,21 +569,25 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle. The four lanes stand in a row along the south
-edge, each above its own stream's pins. A north band holds the merge on the
-north edge, under the vector pins, between the top's two regions. The
-outline below is an estimate and is recomputed from the areas of the first
-synthesis.
+edge, each above its own stream's pins. A north band holds the merge near
+the north edge, under the vector pins, between the top's two regions. Rows
+of 5.4 um lie between the die's south edge and the lanes, and between the
+merge and the north edge, and hold a buffer for each header, vector and
+credit pin of the die. The outline is recomputed from the synthesized
+areas on every run.
 
 .. code-block:: text
 
                          north edge: vec_*
     +-----------------+-------------------------+-----------------+
+    |                 | port rows, 5.4 um       |                 |
     | top, west       | u_merge                 | top, east       |
     | AXI, test,      | reorder macros in a row | repeaters,      |
     | MBIST, tenants  | output flops at pins    | decap           |
     +-----------------+-------------------------+-----------------+
     | u_lane0     | u_lane1     | u_lane2     | u_lane3           |
     | header buffer south, banks around the loop, vectors north   |
+    | port rows, 5.4 um                                           |
     +-------------------------------------------------------------+
       south edge: hdr0_* to hdr3_*, each stream under its lane
     west edge: clk, rst_n, axi_*, test pins
@@ -594,7 +598,11 @@ Outline
 Each partition's core is sized from its synthesized cell area, scan flops
 counted, plus its macro area, at the 63% utilization target. The floorplan
 script reads both from the netlist, so the outline follows the RTL. The
-figures below come from the first full-size floorplans, at ``EXTRACTORS`` 10.
+target holds at the floorplan. Placement, the clock trees and timing repair
+add cells on top of it (hold buffers most of all), so the routed
+utilization is higher, as the run record utilization after the floorplan
+shows by cell kind. The figures below come from the floorplans of commit
+``c6c2f48``, at ``EXTRACTORS`` 10.
 
 .. list-table::
    :header-rows: 1
@@ -606,28 +614,30 @@ figures below come from the first full-size floorplans, at ``EXTRACTORS`` 10.
      - die (um)
      - utilization at floorplan
    * - lane
-     - 51,295
-     - 9,897
+     - 50,973
+     - 9,893
      - 9,198 (2 x 1,556 + 4 x 702 + 1,404 + 8 x 234)
-     - 139.32 x 223.56
+     - 142.34 x 218.70
      - 62.9%
    * - merge
-     - 16,737
-     - 3,642
+     - 16,715
+     - 3,641
      - 2,528 (9 x 281)
-     - 176.58 x 58.32
+     - 176.53 x 58.32
      - 63.0%
    * - top
-     - 5,394
-     - 946
+     - 5,315
+     - 947
      - 234 and the five partitions
-     - 593.35 x 296.73
+     - 605.45 x 302.67
      - not sized by utilization
 
-The lanes set the die's width: four lanes of 139.32 um, three channels of
-10.58 um and 2.16 um of margin at each side make 593.35 um, and the 2:1 ratio
-makes the die 296.73 um high. Above the lanes (223.56 um) and a 10.53 um
-channel, the north band is 58.32 um high. A band of 40 um, as first planned
+The lanes set the die's width: four lanes of 142.34 um, three channels of
+10.58 um and 2.16 um of margin at each side make 605.45 um, and the 2:1 ratio
+makes the die 302.67 um high (183,251 um², 185,000 allowed). The lane's
+height follows from its width, since the margins, two port rows of 5.4 um,
+the lane (218.70 um), a 10.67 um channel and the north band of 58.32 um fill
+the die's height. A band of 40 um, as first planned
 for the 33.6 um reorder macros, overflowed by 23,324 tracks in a trial global
 route of the merge, because the 578-bit lane buses had to cross a row of
 macros that filled 88% of its height. At 58.32 um the overflow fell to 58.
@@ -642,20 +652,20 @@ of cells fill a small part of it.
      - y (um)
      - orientation
    * - ``u_lane0``, ``u_lane1``
-     - 2.16, 152.06
-     - 2.16 to 225.72
+     - 2.16, 155.09
+     - 7.56 to 226.26
      - R0
    * - ``u_lane2``, ``u_lane3``
-     - 301.97, 451.87
-     - 2.16 to 225.72
+     - 308.02, 460.94
+     - 7.56 to 226.26
      - MY, so that their vector ports face the merge
    * - ``u_merge``
-     - 208.22 to 384.80
-     - 236.25 to 294.57
+     - 214.27 to 390.80
+     - 236.93 to 295.25
      - R0
    * - die
-     - 0 to 593.35
-     - 0 to 296.73
+     - 0 to 605.45
+     - 0 to 302.67
      -
 
 Placement
@@ -682,7 +692,7 @@ The configuration port of the merge lies on its south edge at the west end.
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
 
-The channel between the lane row and the north band is 10.53 um high as
+The channel between the lane row and the north band is 10.67 um high as
 built (at most 12 um). Its horizontal layers in the top are M2, M4 and M6.
 
 .. list-table::
@@ -723,16 +733,30 @@ pin to the middle of the die, and from there as an H: one branch to the
 middle of each pair of lanes, and a tap at each partition's clock pin and at
 the root of the top's own registers. Repeaters stand at most 90 um apart.
 Each partition's clock pin is at the middle of the edge that faces the
-channel, the north edge of a lane and the south edge of the merge. The top
-balances each partition's clock pin against that partition's own insertion
-delay with delay buffers ahead of the earlier taps, to within about 15 ps.
+channel, the north edge of a lane and the south edge of the merge.
+
+Each partition's insertion delay is the mean clock arrival at its
+registers, midway between early and late, on its routed and extracted
+layout at SS. It is written beside the partition's timing views (lane
+272.7 ps, merge 207.5 ps, commit ``c6c2f48``). The top adds that figure to
+the arrival at the partition's clock pin, takes the mean arrival at its own
+registers, and puts delay buffers ahead of every tap but the latest, the
+nearest whole number of them at their measured delay, until the groups lie
+within 15 ps. The tree stage reached 8.6 ps at SS. Flat timing reads the
+spread at both corners on the routed die (run timing between levels).
 
 Power grid
 ~~~~~~~~~~
 
 Partitions route on M1 to M6 and bring their supply out as M6 straps. The
-top routes signals on M1 to M7 and lays an M8 and M9 mesh over the whole die,
-joined to the partitions' M6 straps.
+top routes signals on M1 to M7 and lays an M8 and M9 mesh over the whole die:
+1.6 um straps on M8 and M9, each every 5.4 um, the M9 straps being the
+supply pins. Over the partitions, M7 straps of 0.544 um stand every 1.8 um
+and meet every M6 pin strap of a partition with V6 arrays. Sign-off draws a
+partition's current from the nodes at its middle, so the partition-facing
+grid was sized from that current (143 mA for the merge, 240 mA for a lane
+at 0.7 V). With M8 and M9 every 21.6 um the merge's current ran 8 um along
+M8 to the nearest M9 strap and dropped 8.9% (run parser IR grid).
 
 Partition budgets
 -----------------
@@ -744,9 +768,9 @@ for the wire between the two pins. A receiving register that captures a
 port directly gets 199.6 ps instead, because such registers may be clocked
 30 ps from the mean arrival, and the clock gates' enables of the merge's pin
 slots get 349.6 ps. A die port's inside share is the period less the delay
-outside the die and the 20 ps setup uncertainty. Where a die port runs
-straight to a partition, the top takes 60 ps of that share for its wire, and
-the partition keeps hold in hand at the pin. The full table, with every port
+outside the die and the 20 ps setup uncertainty. Where a die port runs to a
+partition, the top takes 60 ps of that share for its port buffer and wire,
+and repairs hold there in its port rows. The full table, with every port
 group of each level and the reasons, is in Partition budgets.
 
 .. list-table::
@@ -1095,3 +1119,7 @@ Targets
    * - static IR drop
      - 2% top, 1% each partition
      - sign-off
+   * - collars
+     - at most one cell level on each macro input in functional mode, none
+       on read data
+     - ``make collar-check`` on the final netlists
