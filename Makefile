@@ -142,9 +142,11 @@ $$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/
 	$$(call flow,$(1)) stage-def STAGE=5_route
 
 final-$(1): $$(RESULTS_$(1))/6_final.gds
-$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb $(FLOW_COPY)/scripts/final_pre.tcl $$(GDS_INPUTS_$(1))
+$$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb $(FLOW_COPY)/scripts/final_pre.tcl $$(GDS_INPUTS_$(1)) \
+  $(if $(GDS_INPUTS_$(1)),$(FLOW_COPY)/scripts/gds_cells.py)
 	$$(call flow,$(1)) do-finish
 	$$(call flow,$(1)) do-gds
+	$(if $(GDS_INPUTS_$(1)),$$(call flow,$(1)) do-gds-cells)
 	echo "$(1) routed to $$@" > build/$(1)/ROUTED
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))

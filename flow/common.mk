@@ -53,6 +53,12 @@ check-floorplan:
 congestion:
 	ODB=$(PLACED).odb $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/congestion.tcl > $(LOG_DIR)/congestion.log 2>&1
 
+# a top's GDS with each merged cell drawn once, from its own source
+.PHONY: do-gds-cells
+do-gds-cells:
+	$(LAYOUT_VIEWER) -zz -rd gds=$(RESULTS_DIR)/6_final.gds -rd sources="$(GDS_FILES)" \
+	  -r $(FLOW_SCRIPTS)/gds_cells.py > $(LOG_DIR)/6_2_gds_cells.log 2>&1
+
 # scan chains, stitched on the placed level; the root Makefile decides when
 SCAN_CHAINS = $(REPO_ROOT)/views/scan/$(DESIGN_NAME).chains.tsv
 .PHONY: do-scan

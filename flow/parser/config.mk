@@ -31,3 +31,7 @@ export HOLD_SLACK_MARGIN = -200
 # sign-off did, where the reference register's late clock and the merge's
 # early clock differ by both derates.
 export ECO_SETUP_MARGIN = 20
+
+# Sign-off read hold at the die's header pins 5.2 ps worse than the ECO's
+# own timing did (-0.2 ps at FF with a margin of 5 ps).
+export ECO_HOLD_MARGIN = 10

@@ -43,9 +43,11 @@ if {$::env(DESIGN_NAME) ne "parser"} {
   # at the merge's side edges, among its pins, they left 14 router faults.
   # Over the partitions M7 straps stand every 1.8 um, so that each M6 pin
   # strap meets VDD and VSS straps at least every 1.8 um, with V6 and V7
-  # arrays at every crossing.
+  # arrays at every crossing. They run on past the partition's edge: trimmed
+  # to the last via, the VSS straps ended on the lane's northmost M6 pin and
+  # left 124 markers of M6.AUX.3 there.
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {parser_lane parser_merge} -halo 2.16
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.352 -pitch 1.8 -offset 0.9
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.352 -pitch 1.8 -offset 0.9 -extend_to_boundary
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partitions -layers {M7 M8}
 }
