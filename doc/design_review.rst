@@ -323,11 +323,14 @@ part in it. The state of a row is set once its test or run exists.
        turned 1,149 port buffers into HB1xp67 delay cells, which the flow's
        own dont-use list bars. From die pin to lane pin the top took up to
        93.6 ps at SS against the 60 ps of its budget.
-     - The ECO now keeps the flow's dont-use list. Each level still pads
-       what its own timing asks for; the top's own run with the lane's
-       views times the whole path and meets it.
+     - The ECO now keeps the flow's dont-use list. The stock placement
+       repair stage takes no dont-use list, so 844 of the top's input
+       buffers are still HB1xp67 after it (a characterized cell, barred by
+       the list only as a small drive). Each level still pads what its own
+       timing asks for; the top's own run with the lane's views times the
+       whole path and meets it.
      - top's whole run (``slack``), flat timing
-     - closed
+     - open: HB1xp67 at the top's input pins
    * - FP-4
      - medium
      - The 20 ps minimum on registered inputs rests on the far end's clock
