@@ -8,19 +8,19 @@ parser,bench_parse_loop_cycles,5
 parser,bench_short_packets_per_cycle,0.25
 parser,bench_workload_end_ns,2228.1
 parser,bench_workload_start_ns,848.9
-parser,cell_area_um2,1588.84
-parser,core_area_um2,172239
-parser,die_area_um2,176065
+parser,cell_area_um2,1776.86
+parser,core_area_um2,179347
+parser,die_area_um2,183251
 parser,excepted_endpoints,3758
 parser,exceptions,14
-parser,hold_slack_ns,0.000701
+parser,hold_slack_ns,0.004712
 parser,max_delays_ns,0.6896
 parser,period_ns,0.6896
-parser,power_mw,788.14
-parser,setup_slack_ns,-0.006743
-parser,synth_cells,5391
+parser,power_mw,788.591
+parser,setup_slack_ns,0.003553
+parser,synth_cells,5309
 parser,timed_endpoints,23943
-parser,wire_length_um,404686
+parser,wire_length_um,421450
 parser_lane,bench_bist_cycles,2599
 parser_lane,bench_commit_cost_cycles,1.07
 parser_lane,bench_commit_run_cost_cycles,1.09
@@ -30,18 +30,18 @@ parser_lane,bench_parse_loop_cycles,5
 parser_lane,bench_short_packets_per_cycle,0.25
 parser_lane,bench_workload_end_ns,2228.1
 parser_lane,bench_workload_start_ns,848.9
-parser_lane,cell_area_um2,11471.1
-parser_lane,core_area_um2,30367.2
-parser_lane,die_area_um2,31146.4
+parser_lane,cell_area_um2,11318.9
+parser_lane,core_area_um2,30355.4
+parser_lane,die_area_um2,31130.6
 parser_lane,excepted_endpoints,34230
 parser_lane,exceptions,11
-parser_lane,hold_slack_ns,0.004749
+parser_lane,hold_slack_ns,0.006959
 parser_lane,period_ns,0.6896
-parser_lane,power_mw,168.121
-parser_lane,setup_slack_ns,0.003779
+parser_lane,power_mw,167.99
+parser_lane,setup_slack_ns,0.003659
 parser_lane,synth_cells,50958
 parser_lane,timed_endpoints,75751
-parser_lane,wire_length_um,628914
+parser_lane,wire_length_um,625456
 parser_merge,bench_bist_cycles,2599
 parser_merge,bench_commit_cost_cycles,1.07
 parser_merge,bench_commit_run_cost_cycles,1.09
@@ -51,15 +51,15 @@ parser_merge,bench_parse_loop_cycles,5
 parser_merge,bench_short_packets_per_cycle,0.25
 parser_merge,bench_workload_end_ns,2228.1
 parser_merge,bench_workload_start_ns,848.9
-parser_merge,cell_area_um2,4716.44
+parser_merge,cell_area_um2,4632.56
 parser_merge,core_area_um2,9792.39
 parser_merge,die_area_um2,10295
 parser_merge,excepted_endpoints,15082
 parser_merge,exceptions,11
-parser_merge,hold_slack_ns,0.00638
+parser_merge,hold_slack_ns,0.005583
 parser_merge,period_ns,0.6896
-parser_merge,power_mw,100.136
-parser_merge,setup_slack_ns,-0.009275
+parser_merge,power_mw,99.9571
+parser_merge,setup_slack_ns,0.003784
 parser_merge,synth_cells,16706
 parser_merge,timed_endpoints,34068
-parser_merge,wire_length_um,284447
+parser_merge,wire_length_um,281251

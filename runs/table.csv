@@ -13,3 +13,7 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,parser_lane,signoff,3.8,0.0,4.7,0,0,11471,runs/signoff-first-pass.rst
 2026-12-24,parser_merge,signoff,-9.3,-139.9,6.4,0,0,4716,runs/signoff-first-pass.rst
 2026-12-24,parser,signoff,-6.7,-6.7,0.7,0,0,,runs/signoff-first-pass.rst
+2026-12-24,parser,route,8.9,0.0,5.1,0,0,,runs/parser-port-rows.rst
+2026-12-25,parser_lane,signoff,3.7,0.0,7.0,0,0,11319,runs/signoff-closure.rst
+2026-12-25,parser_merge,signoff,3.8,0.0,5.6,0,0,4633,runs/signoff-closure.rst
+2026-12-25,parser,signoff,3.6,0.0,4.7,0,0,,runs/signoff-closure.rst
