@@ -107,4 +107,19 @@ group, late edge, in ``func``:
 
 Every port register pair between levels lies in two of these groups, and
 within a group the registers spread by at most 34.4 ps (lane) and 22.7 ps
-(merge) at SS, as the partitions' own port skew checks allow.
+(merge) at SS. These figures come from flat timing on the flow's own
+extraction of commit ``c6c2f48``.
+
+Result
+------
+
+With these changes every level reads ``SIGNOFF PASS`` (run signoff
+closure), and the top's own run meets ``vec_credit`` (+3.6 ps at SS) and the
+vector outputs (+4.7 ps hold at FF). Flat timing on the flow's extraction
+meets every mode and corner (setup +2.2 ps at SS, hold +5.5 ps at FF). Flat
+timing on the sign-off extraction of every level still reads setup -17.9 ps
+at SS at ``vec_credit`` and hold -2.5 ps at FF in shift (-1.3 ps in func) at
+the merge's vector outputs, both listed in ``signoff/pending``. The credit's
+window loses the derate on both clock branches, which no budget carries;
+closing it needs a register for the credit at the top's pin or a budget for
+that derate, neither of which was tried.

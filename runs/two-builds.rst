@@ -46,3 +46,7 @@ layouts and final netlists of the two builds are identical:
 The GDS files differ in their header's date alone, which the partitions'
 sign-off runs record. A partition's whole run therefore counts for the top's
 ``levels`` check only while its GDS is not written again.
+
+That trial passed all 24 steps of ``make ci`` in 74 minutes (user time 272
+minutes), while the whole sign-off runs of the same build ran beside it on
+the same machine; the first pass's trial took 61 minutes alone.

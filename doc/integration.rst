@@ -1,0 +1,790 @@
+Integration notes
+=================
+
+The parser is handed to chip integration as one hard block, ``parser``,
+which is placed once in each of the chip's four pipes. A copy contains its
+four lanes and the merge as hardened partitions, routes its signals on M1 to
+M7 and brings its supply out on an M8 and M9 mesh. The chip connects each
+copy to the pipe's ingress arbiters on the south edge, to match-action
+stage 0 on the north edge, and to the clock, reset, register fabric and test
+controller on the west edge. The behaviour at the ports is given in the
+Interface manual. These notes give what the chip must provide around a copy
+and how to use the views that ``make handoff`` writes.
+
+The layout figures below were read from the routed layouts of commit
+``c98cdc1``, whose partitions equal those of commit ``c6c2f48``: the top's
+final DEF and floorplan log, its abstract and timing
+views, and the mean clock arrival written beside each level's views. The
+timing, clock, power and IR-drop figures come from the whole sign-off runs of
+commit ``c98cdc1`` at each level. Coordinates are in um with the origin at
+the die's south-west corner, and they move whenever the outline changes.
+
+Outline
+-------
+
+The die is a 2:1 rectangle whose core lies 2.16 um inside every edge. The
+four lanes stand in a row along the south side of the core, 10.584 um apart,
+and the merge sits in the north band between the top's own regions
+(Specification, section Floorplan). Rows for the buffers of the die pins lie
+between the core's south edge and the lanes, and between the merge and the
+core's north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 605.448 x 302.67 um
+   * - core
+     - 601.128 x 298.35 um
+   * - lanes ``u_lane0`` to ``u_lane3``
+     - 142.344 x 218.70 um each, at x = 2.16, 155.088, 308.016 and 460.944,
+       y = 7.56, with ``u_lane2`` and ``u_lane3`` mirrored (MY)
+   * - merge ``u_merge``
+     - 176.526 x 58.32 um at x = 214.272, y = 236.928
+   * - channel between the lane row and the north band
+     - 10.668 um
+   * - port rows
+     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.262 um over the merge
+       (y = 295.248 to 300.51)
+   * - signal layers
+     - M1 to M7 at the top, M1 to M6 inside the partitions
+   * - supply layers
+     - M8 and M9 mesh, pins on M9
+
+Pin map
+-------
+
+Every signal pin is a rectangle 0.5 um deep at the die edge and as wide as a
+wire of its layer (0.024 um on M4 and M5, 0.032 um on M6). The floorplan
+scripts place the pins by the rules below, so edges, order and layers stay
+when the outline changes, while the coordinates follow the partitions.
+
+* Each stream's pins lie straight below its own lane's pins, on the same M5
+  track. In lanes 0 and 1 the order from west to east is ``hdr<i>_data[0]``
+  to ``[255]``, ``hdr<i>_last``, ``hdr<i>_length[0]`` to ``[13]``,
+  ``hdr<i>_ready``, ``hdr<i>_tenant[0]`` to ``[5]``, ``hdr<i>_valid`` and
+  ``hdr<i>_data[256]`` to ``[511]``. Lanes 2 and 3 are mirrored, so their
+  order runs from east to west.
+* The vector port lies straight above the merge's pins on M5, from west to
+  east ``vec_data[0]`` to ``[511]``, ``vec_meta[0]`` to ``[63]``,
+  ``vec_valid`` and ``vec_credit``.
+* ``clk`` stands alone on the west edge on M4, level with the middle of the
+  channel between the lane row and the north band, where the clock trunk
+  starts.
+* The other west pins are sorted by name and bit from south to north and
+  spread evenly from the foot of the north band to the core's north edge,
+  alternately on M4 and M6.
+* The east edge has no pins.
+
+Each of the 2,718 stream, vector and credit pins meets exactly one buffer of
+the top, which stands in the port row at the pin, centred on its track, and
+whose other side runs to the partition's pin on the same track. The chip therefore
+sees a standard cell at each of these pins and never a partition's pin. The
+581 outputs (``hdr<i>_ready``, ``vec_valid``, ``vec_data``, ``vec_meta``) and
+the 2,137 inputs each meet one buffer of the top, mostly ``BUFx2``; the
+stock placement repair turned some input buffers into ``HB1xp67`` delay
+cells, and the top's hold repair added a second buffer in the port rows on
+many stream inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span
+     - spacing within a group
+   * - south
+     - 2,140
+     - M5
+     - x = 3.372 to 602.076
+     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.262 um on average
+   * - north
+     - 578
+     - M5
+     - x = 215.484 to 389.580
+     - 0.288 or 0.336 um (6 or 7 M5 tracks), 0.302 um on average
+   * - west
+     - 282
+     - M4 and M6 alternately, ``clk`` on M4
+     - y = 231.516 (``clk``), 236.892 to 300.396
+     - 0.180 to 0.276 um, 0.227 um on average
+   * - east
+     - 0
+     -
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+     - span
+   * - south
+     - stream 0 (``hdr0_*``), controls at 70.428 to 76.236
+     - 535
+     - x = 3.372 to 143.292
+   * - south
+     - stream 1 (``hdr1_*``), controls at 223.356 to 229.164
+     - 535
+     - x = 156.300 to 296.220
+   * - south
+     - stream 2 (``hdr2_*``), controls at 376.284 to 382.092
+     - 535
+     - x = 309.228 to 449.148
+   * - south
+     - stream 3 (``hdr3_*``), controls at 529.212 to 535.020
+     - 535
+     - x = 462.156 to 602.076
+   * - north
+     - ``vec_data``, ``vec_meta``, ``vec_valid``, ``vec_credit``
+     - 578
+     - x = 215.484 to 389.580
+   * - west
+     - ``clk``
+     - 1
+     - y = 231.516
+   * - west
+     - AXI4-Lite (``axi_*``) with ``axi_phase``
+     - 115
+     - y = 236.892 to 262.764
+   * - west
+     - ``bist_done``, ``bist_fail``, ``bist_mode``, ``rst_n``, ``scan_en``
+     - 5
+     - y = 262.992 to 263.888
+   * - west
+     - ``scan_in[0]`` to ``[79]``
+     - 80
+     - y = 264.108 to 282.000
+   * - west
+     - ``scan_out[0]`` to ``[79]``
+     - 80
+     - y = 282.252 to 300.176
+   * - west
+     - ``test_mode``
+     - 1
+     - y = 300.396
+
+Abutment
+--------
+
+The top's abstract obstructs M1 to M9 and the threshold-voltage implant
+layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) over the whole outline, as read
+from the abstract itself. No chip wire can therefore cross a copy, and nets
+between pipes must run around the copies.
+
+The south edge abuts the pipe's ingress arbiters, whose stream pins must meet
+the parser's on the same M5 tracks. The north edge faces stage 0 across the
+pipe's spine. The west edge needs room for the wiring of its 282 pins, which
+lie within 72 um of the north-west corner. The east edge has no pins, so it
+is the only edge at which two copies can abut, one of them mirrored (MY) so
+that both west edges stay free. Four copies can thus form two abutted pairs
+at most.
+
+The supply straps of the top stop 2.151 um inside the south and north edges.
+The outermost straps on both sides are VSS, with the strap edge 6.36 um from
+the west edge and 3.488 um from the east edge. Two copies abutted at their
+east edges therefore put VSS beside VSS, 6.976 um apart, and the 5.4 um
+strap pitch does not continue across the joint.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - provided by the chip
+     - inside the parser
+   * - ``clk``
+     - 689.6 ps (1.45 GHz at SS, 0.63 V, 100 C) in ``func`` and ``mbist``,
+       10 ns in ``shift``
+     - every register of every level, 20 ps setup and 8 ps hold uncertainty
+   * - AXI4-Lite master clock
+     - ``clk`` divided by two in the chip's clock controller, with its phase
+       on ``axi_phase``
+     - ``axi_clk``, a clock gate in the top generated from ``clk`` (edges 1,
+       2 and 5, 1379.2 ps)
+
+``axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of the
+master's divided clock, and it must alternate in every cycle, reset
+included. The parser registers it and opens its clock gate on exactly those
+edges, so ``axi_clk`` rises together with the master's clock after any reset
+(Specification, section Clocks). The master's clock must come from the same
+source as ``clk`` and be timed with it, since the parser has no asynchronous
+crossing. In ``shift``, ``test_mode`` holds the gate open and ``axi_clk``
+equals ``clk``.
+
+The top's clock trunk runs from the ``clk`` pin along the channel and taps
+each partition's clock pin. Each partition's mean clock arrival at its own
+registers, on its routed and extracted layout, is written beside its views
+(``LEVEL.CORNER.latency``), and the trunk is balanced against the slow
+figures, so that the registers of every level meet the clock together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS
+     - TT
+     - FF
+   * - lane, from its clock pin
+     - 272.9 ps
+     - 204.0 ps
+     - 164.4 ps
+   * - merge, from its clock pin
+     - 207.6 ps
+     - 152.5 ps
+     - 121.2 ps
+
+Every port delay of the parser counts from the mean clock arrival at its own
+registers, not from the ``clk`` pin (Partition budgets). In the top's whole
+sign-off run these arrivals, counted from the ``clk`` pin in ``func``, were as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 604.2 ps
+     - 449.0 ps
+     - 359.8 ps
+   * - ``axi_clk``
+     - 729.6 ps
+     - 541.0 ps
+     - 432.5 ps
+
+The same run read a spread of at most 3.3 ps between the ``clk`` port
+registers and their mean at SS (34.5 ps allowed), 2.0 ps for ``axi_clk``
+(69.0 ps allowed), and a clock slew of at most 32.3 ps at TT (60 ps
+allowed). In ``shift`` the mean arrival at SS is 612.3 ps.
+
+The budgets below hold only when the chip's registers on the other side of a
+port (arbiters, stage 0, the AXI4-Lite master, the test controller) are
+clocked at the same arrival. Any skew between the two comes out of the
+outside budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max and min
+     - driver or load
+   * - ``hdr<i>_valid``, ``_last``, ``_data``, ``_tenant``, ``_length``
+     - ``clk``
+     - 300 ps, 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``hdr<i>_ready``
+     - ``clk``
+     - 300 ps, 0
+     - 5 fF
+   * - ``vec_valid``, ``vec_data``, ``vec_meta``
+     - ``clk``
+     - 450 ps, 0
+     - 10 fF
+   * - ``vec_credit``
+     - ``clk``
+     - 450 ps, 0
+     - ``BUFx4_ASAP7_75t_R``
+   * - AXI4-Lite inputs and outputs
+     - ``axi_clk``
+     - 689.6 ps, 0
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - ``axi_phase``, ``bist_mode``, ``test_mode``, ``scan_en``,
+       ``scan_in``, and ``bist_done``, ``bist_fail``, ``scan_out``
+     - ``clk``
+     - 344.8 ps, 0
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+   * - every pin but ``rst_n``, in ``shift``
+     - ``clk`` at 10 ns
+     - 5 ns, 0
+     - ``BUFx4_ASAP7_75t_R``, 5 fF (10 fF on the vector)
+   * - ``rst_n``
+     - none
+     - at most 689.6 ps from the pin to the synchronizer, no hold check
+     - ``BUFx4_ASAP7_75t_R``
+
+Inside the die, the top keeps 60 ps of each stream and vector budget for its
+port buffer and wire, and the partitions take the rest (Partition budgets,
+section Top).
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. The top synchronizes it and sends a
+registered synchronous reset to every level, so the whole parser enters and
+leaves reset on one cycle, four ``clk`` edges after ``rst_n`` changes, or five
+when the change falls close to an edge. The chip resets a copy as follows.
+
+#. Keep ``clk`` running and ``axi_phase`` alternating for the whole reset,
+   because the registers are reset synchronously and those of the AXI4-Lite
+   slave only on ``axi_clk`` edges.
+#. Hold ``rst_n`` low for at least 16 ``clk`` cycles (eight ``axi_clk``
+   cycles). ``bist_mode`` may change only in reset.
+#. Release ``rst_n``. The parser accepts no transfer before the fourth rising
+   edge of ``clk`` after ``rst_n`` rises, and every ready output that the
+   protocol allows is high by the tenth.
+#. Write ``CREDIT_LIMIT``, the length rules and the widths again before
+   traffic, because a reset returns them to zero. The tenant table, the
+   transition banks and the extract instructions keep their contents, except
+   after a march.
+
+While the parser is in reset, ``hdr<i>_ready``, ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and
+``vec_valid`` are low, and ``vec_credit`` is ignored. Packets in flight are
+lost without a vector (Specification, section Reset in traffic). The parser
+keeps no packet boundary or credit count across its reset, so its neighbours
+must not keep theirs either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - during and after the parser's reset
+   * - ingress arbiters
+     - Reset together with the parser, and send no beat before every one of
+       them and the parser has left reset. The parser takes the next beat on
+       each stream as the first beat of a packet, so an arbiter must restart
+       at a packet boundary.
+   * - match-action stage 0
+     - Its vector buffer and credit logic are reset together with the parser.
+       It returns no credit for a vector received before the reset, because
+       the parser's outstanding count restarts at zero.
+   * - AXI4-Lite master
+     - Holds no transaction to the parser open across its reset, or is reset
+       with it. A transaction open when reset starts gets no response.
+
+Credits with stage 0
+~~~~~~~~~~~~~~~~~~~~
+
+The vector port has no ready. Stage 0 must take a vector in every cycle in
+which ``vec_valid`` is high, and it returns one credit in each cycle in which
+it drives ``vec_credit`` high. The parser counts the vectors sent minus the
+credits returned and sends only while that count is below ``CREDIT_LIMIT``,
+which software sets to stage 0's buffer depth (at most 255).
+
+* ``CREDIT_LIMIT`` is 0 after reset, so no vector leaves until it is
+  written. A stream then stalls once its 32 reorder entries are taken and
+  its lane's buffers are full.
+* A credit returned with nothing outstanding is ignored. A credit and a
+  vector in the same cycle leave the count unchanged.
+* A write of ``CREDIT_LIMIT`` takes effect at most eight ``clk`` cycles after
+  its write response. With more vectors outstanding than the new limit,
+  sending stops until enough credits have returned.
+* ``CREDIT_OUTSTANDING`` reads the count at any time.
+
+The register addresses and fields are in Interface, section Register map,
+and the port rules in Interface, section Vector out.
+
+Supply and power
+----------------
+
+The supply pins are the top's M9 straps, which run north to south over the
+core. Each VDD strap lies 2.6 um east of a VSS strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - centres
+     - extent
+   * - ``VDD``
+     - 110
+     - 1.6 um
+     - x = 9.76 to 598.36, every 5.4 um
+     - y = 2.151 to 300.519
+   * - ``VSS``
+     - 111
+     - 1.6 um
+     - x = 7.16 to 601.16, every 5.4 um
+     - y = 2.151 to 300.519
+
+Below them the top's M8 straps, also 1.6 um wide and 5.4 um apart for each
+net, run east to west over the whole core (VDD at y = 9.76 to 295.96, VSS at
+y = 7.16 to 298.76). Over the partitions, M7 straps of 0.544 um every 1.8 um
+meet every M6 pin strap of the partition below.
+
+The static IR-drop target is 3% a rail, measured from ideal supplies at the
+M9 straps. The specification gives all of it to the parser's own levels, 2%
+to the top's grid and 1% to each partition's grid, since their drops add
+(Specification, section Power and IR drop). No part of the 3% is left for the
+chip's grid, so any drop between the chip's supply and the M9 straps comes
+on top of the parser's and must be budgeted by the chip. Each partition's run
+feeds the partition from its own M6 pin straps, and the top's run feeds the
+die from the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - lane
+     - 0.63% (4.43 mV)
+     - 0.65% (4.52 mV)
+     - 1%
+   * - merge
+     - 0.69% (4.81 mV)
+     - 0.73% (5.08 mV)
+     - 1%
+   * - top
+     - 1.77% (12.4 mV)
+     - 1.59% (11.1 mV, at ``u_merge``)
+     - 2%
+
+Every level meets its share. Added worst to worst, the top and a partition
+come to at most 2.44% on ``VDD`` and 2.31% on ``VSS``, against the 3% of a
+rail. The project's own target check, which adds each partition's drop to the
+top's, was not run on these layouts.
+
+The top's whole sign-off run gives 788.5 mW at TT (0.70 V, 25 C), with the
+activity of the bench's sustained workload (``test=workload``, four streams
+saturated, 1.000 packets a cycle) in a run of 3,591 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - lane, from its own run
+     - 168.0 mW each, 672.0 mW for four
+   * - merge, from its own run
+     - 100.0 mW
+   * - top logic and tenant table
+     - 16.6 mW
+   * - parser
+     - 788.5 mW
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The macros' power comes from the kit's Liberty and the
+specification's figure for each macro, so the power and the IR drop are
+estimates.
+
+Test
+----
+
+The test pins are listed in Interface, section Test and MBIST. The chip's
+test controller sets the mode with three pins, of which ``bist_mode`` is
+static.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+   * - ``func``
+     - 689.6 ps
+     - 0
+     - 0
+     - 0
+   * - ``mbist``
+     - 689.6 ps
+     - 0
+     - 0
+     - 1
+   * - ``shift``
+     - 10 ns (100 MHz)
+     - 1
+     - 1
+     - 0
+
+MBIST
+~~~~~
+
+One controller in the top runs March C- on all 70 macros in parallel at the
+core clock. The MBIST list, views/mbist/mbist_list.tsv in the repository
+(also in the top's hand-off folder), gives for each macro its instance,
+partition, macro type, words, bits and size, its collar, its fail bit, and
+the register, address and bit at which that fail bit is read. ``make
+mbist-list`` writes it from the final netlists. The march is run as follows.
+
+#. Reset the parser as under Reset, with ``bist_mode`` at 1 and
+   ``test_mode`` and ``scan_en`` at 0.
+#. Release ``rst_n``. The march starts in the first cycle after reset. In
+   this mode ``hdr<i>_ready`` and ``vec_valid`` stay low, and the AXI4-Lite
+   slave works.
+#. Wait for ``bist_done``, or poll ``STATUS`` (0x0008) until bit 1 reads 1.
+   The march took 2,599 ``clk`` cycles from the release of ``rst_n`` to
+   ``bist_done`` on the RTL (bench ``test=mbist``) in the whole sign-off run
+   of commit ``c98cdc1``, against the specification's limit of 20,000. At
+   1.45 GHz that is 1.79 us. The same run passed ``test=mbist`` on the
+   synthesized and final netlists of every level.
+#. Read ``bist_fail`` while ``bist_done`` is high, or ``STATUS`` bit 2. The
+   fail bit of each macro is in ``BIST_FAIL0`` (0x0024), ``BIST_FAIL1``
+   (0x0028) and ``BIST_FAIL2`` (0x002C), numbered as in Interface, section
+   Test and MBIST, and listed in the MBIST list.
+#. To run the march again, write 1 to ``BIST_CTRL`` (0x0020). This clears
+   the fail bits and lowers ``bist_done``.
+#. Return to functional mode through a reset with ``bist_mode`` at 0, and
+   write every table again, because the macros keep the march's last data.
+
+``test_mode`` must stay low during a march, since the collars hold every
+macro's enables low while it is high.
+
+Scan
+~~~~
+
+Every level is full scan. Each of the 80 chains stays inside its own level
+and has its own ``scan_in`` and ``scan_out`` pin. ``scan_in``, ``scan_out``
+and ``scan_en`` are not registered in the top. Two kinds of list describe the
+chains, both in views/scan/ of the repository and in the hand-off folders.
+The chain list of each level, LEVEL.chains.tsv, gives every flop's chain,
+position and inversion, and ends each chain with its ``scan_out`` port. The
+chain list of the die, chains.tsv, gives one line for each of the 80 chains:
+its partition and instance, its number within the level, its ``scan_in`` and
+``scan_out`` pins, its length, whether ``scan_out`` is inverted, and its first
+and last flop. ``make scan-list`` writes it from the final netlists and the
+chain lists of the levels, and ``make scan-list-check`` traces every chain
+through the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flops a chain
+     - chains with an inverted ``scan_out``
+   * - lane *i*
+     - 16
+     - 16\ *i* to 16\ *i* + 15
+     - 1,067 or 1,068
+     - 5
+   * - merge
+     - 8
+     - 64 to 71
+     - 940 or 941
+     - 5
+   * - top
+     - 8
+     - 72 to 79
+     - 214 or 215
+     - 4
+
+A lane's chain *c* is on bit 16\ *i* + *c* in each of the four copies. The
+chains are stitched from each flop's inverted output to the next scan input,
+so data inverts at every stage. A chain with an odd number of flops delivers
+its data inverted at ``scan_out``, and the inversion column of the chain list
+gives the same for every flop.
+
+Shifting is done with ``test_mode`` and ``scan_en`` at 1, ``bist_mode`` at 0
+and ``clk`` at 100 MHz. A full load takes 1,068 shift cycles, 10.68 us. The
+collars hold the macros' enables low, so the macros take no part in the
+chains and keep their contents. ``make scan-shift`` shifts every chain of the
+three final netlists at 100 MHz from a random start state with ``rst_n``
+held high. The constraints time shift only, and no mode covers a capture
+cycle (``test_mode`` at 1, ``scan_en`` at 0), so capture timing was not
+checked.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level to build/handoff/LEVEL/,
+for ``parser_lane``, ``parser_merge`` and ``parser``. ``make
+handoff-parser`` writes one level. Each target first brings that level's
+views up to date, so a level whose layout is out of date is rebuilt through
+the layout flow before its views are written. ``make handoff-check`` checks
+that every file below is present and matches the manifest, that the abstract
+and the Liberty models have exactly the netlist's ports, that the proven
+netlist is the final one, and that the parasitics, constraints and GDS belong
+to the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - LEVEL.gds
+     - final layout, in the top's case with the partitions' layouts
+   * - LEVEL.lef
+     - abstract with outline and pins, obstructed over the whole outline on
+       M1 to M6 in a partition and M1 to M9 at the top, and on the
+       threshold-voltage implant layers
+   * - LEVEL.slow.lib, LEVEL.typical.lib, LEVEL.fast.lib
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), in ``func``
+   * - LEVEL.v
+     - final netlist with scan chains
+   * - LEVEL.equiv.v
+     - the final netlist as the equivalence proof read it, with ``scan_out``
+       taken off the ports and without fill and tap cells
+   * - LEVEL.spef
+     - parasitics extracted from the final layout, for every corner, since
+       the kit's extraction rules hold a single model
+   * - LEVEL_func.sdc, LEVEL_mbist.sdc, LEVEL_shift.sdc
+     - constraints of each mode, written out by the timer with propagated
+       clocks
+   * - LEVEL_ports.sdc
+     - the level's port budgets as written, before the timer resolves them
+   * - partition_budgets.rst
+     - the Partition budgets manual
+   * - LEVEL.chains.tsv
+     - the level's chain list
+   * - mbist_list.tsv, chains.tsv
+     - at the top only, the MBIST list and the chain list of the die
+   * - MANIFEST.sha256
+     - checksum of every file above
+
+The hand-off folders in the build were last written from an earlier build
+of the layouts than the one these notes describe, and the top's abstract
+there still has M9 straps every 10.8 um. The chain list of the die
+(views/scan/chains.tsv, copied into the top's folder) comes from the same
+earlier build and names other first and last flops for the merge's and the
+top's chains, although every length and inversion agrees with the current
+chain lists. Both must be written again (``make scan-list``, then ``make
+handoff``) before they are handed over.
+
+The kit's memory macros have no layout, so every GDS holds them as empty
+cells under their own names. The top's netlist and parasitics stop at the
+partitions' pins, and a flat timing run reads the partitions' own netlists
+and parasitics beside them.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written from the routed layout with propagated clocks and
+no source latency. They are meant for timing the chip in ``func``, and they
+leave the following out or treat it as noted.
+
+* Clock latency is inside the model. Every clock-to-output arc and every
+  setup and hold table counts from the ``clk`` pin and includes the level's
+  own clock tree, whose minimum and maximum insertion delays are given as
+  clock-tree arcs of ``clk``. The chip must not add that delay again as a
+  latency on the pin, and balances its own tree at the pin against those
+  arcs. For a rising ``clk`` with an input transition of 0, the top's slow
+  model gives 546 ps as the minimum and 703 ps as the maximum.
+* The models hold no input driver, so the chip's drivers and loads are
+  added by the chip's timer as for any cell.
+* The models were written with the 5% OCV derate of cells and nets in force.
+  It is contained in the setup and hold tables of the inputs, but not in the
+  clock-to-output arcs or the clock-tree arcs. The chip's own cell-delay
+  derate must therefore be applied to the models as to any cell, and no
+  derate to their checks.
+* The memory macros have typical views only. Every level's constraints
+  derate them by 10% (0.90 early, 1.10 late) at SS and FF in place of slow
+  and fast views. The ports are registered inside the parser, so the paths
+  through the macros lie inside the levels, where each level closed them
+  against the derated views. Those results are estimates.
+* The constraints that the models are written from leave out the functional
+  mode's exclusion of setup on scan paths (from ``scan_in``, to ``scan_out``
+  and into the registers' scan inputs). The models therefore time those
+  paths at 689.6 ps. The top's slow model states a minimum period of
+  803.4 ps on ``clk`` (typical 551.3 ps, fast 492.9 ps), set by a shift path
+  into the scan input of a register in the top. The partitions' slow models
+  state 681.1 ps (lane) and 669.0 ps (merge), below the period. The chip must
+  exclude setup on the parser's scan paths in ``func`` as the parser's own
+  constraints do, and must not read the slow model's minimum period as a
+  limit on ``clk``.
+* Only ``func`` is modelled (``test_mode``, ``scan_en`` and ``bist_mode`` at
+  0). ``mbist`` and ``shift`` are timed from the netlists, the parasitics and
+  the constraints of those modes in the hand-off.
+
+Sign-off results
+----------------
+
+The whole sign-off runs of commit ``c98cdc1`` read ``SIGNOFF PASS`` at every
+level. Each level was timed with extracted parasitics and the 5% derate in
+every mode at SS, TT and FF, the top with the partitions' timing views in
+place of their netlists. The table gives the worst slack of each level,
+register and port checks together, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup SS
+     - hold SS
+     - setup TT
+     - hold TT
+     - setup FF
+     - hold FF
+   * - lane, ``func`` and ``mbist``
+     - 3.7
+     - 15.1
+     - 63.5
+     - 12.9
+     - 80.1
+     - 7.0
+   * - lane, ``shift``
+     - 2,049.3
+     - 15.1
+     - 2,160.4
+     - 12.9
+     - 2,219.8
+     - 7.0
+   * - merge, ``func`` and ``mbist``
+     - 3.8
+     - 11.0
+     - 44.8
+     - 11.1
+     - 65.3
+     - 5.6
+   * - merge, ``shift``
+     - 2,166.6
+     - 11.0
+     - 2,259.4
+     - 11.1
+     - 2,313.0
+     - 5.6
+   * - top, ``func`` and ``mbist``
+     - 3.6
+     - 14.7
+     - 58.0
+     - 15.6
+     - 87.6
+     - 4.7
+   * - top, ``shift``
+     - 592.1
+     - 20.5
+     - 625.6
+     - 15.6
+     - 642.7
+     - 9.0
+
+The worst setup path of the top is ``vec_credit`` to the merge's credit
+register at SS.
+
+Open items
+----------
+
+Each open item stands in signoff/pending with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - flat timing, setup at SS
+     - -17.9 ps in ``func`` and ``mbist`` on the sign-off extraction of every
+       level, ``vec_credit`` to the merge's credit register; the top's own
+       run reads +3.6 ps
+   * - flat timing, hold at FF
+     - -1.3 ps in ``func`` and ``mbist`` and -2.5 ps in ``shift`` on the
+       sign-off extraction, the merge's vector outputs to the die pins; the
+       top's own run reads +4.7 ps
+   * - collar rule, lane
+     - 419 of 2,050 macro inputs behind two collar cell levels in ``func``,
+       read data behind none
+   * - collar rule, merge
+     - 138 of 720 macro inputs behind two collar cell levels in ``func``,
+       read data behind none
+
+Both flat timing items lie at die pins (``vec_credit`` and ``vec_data``), so
+they bear on the chip's budgets at those pins: the chip should hold
+``vec_credit`` to 17.9 ps less than its 450 ps outside the die, and the
+vector outputs' hold to 2.5 ps more than 0, until they close.
