@@ -738,7 +738,7 @@ channel, the north edge of a lane and the south edge of the merge.
 Each partition's insertion delay is the mean clock arrival at its
 registers, midway between early and late, on its routed and extracted
 layout at SS. It is written beside the partition's timing views (lane
-272.7 ps, merge 207.5 ps, commit ``c6c2f48``). The top adds that figure to
+272.9 ps, merge 207.6 ps, commit ``c98cdc1``). The top adds that figure to
 the arrival at the partition's clock pin, takes the mean arrival at its own
 registers, and puts delay buffers ahead of every tap but the latest, the
 nearest whole number of them at their measured delay, until the groups lie
