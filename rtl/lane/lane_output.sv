@@ -116,7 +116,9 @@ module lane_output (
   // port and reserved bits are zero
   assign vec_meta = {12'd0, meta[49:6], 2'b00, meta[5:0]};
 
-  // vector buffer, macro m holds containers 2m and 2m+1
+  // vector buffer, macro m holds containers 2m and 2m+1. The read enables
+  // leave bist_mode out: the collar selects the fabric's enable in memory
+  // test, and a second gate ahead of it broke the collar rule.
   for (genvar c = 0; c < 16; c++) begin : container
     assign write_mask[c*32 +: 32] = {32{vector_mask[c]}};
   end
@@ -126,7 +128,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[63:0]),
     .we(vector_write & (|vector_mask[1:0])),
@@ -146,7 +148,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[127:64]),
     .we(vector_write & (|vector_mask[3:2])),
@@ -166,7 +168,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[191:128]),
     .we(vector_write & (|vector_mask[5:4])),
@@ -186,7 +188,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[255:192]),
     .we(vector_write & (|vector_mask[7:6])),
@@ -206,7 +208,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[319:256]),
     .we(vector_write & (|vector_mask[9:8])),
@@ -226,7 +228,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[383:320]),
     .we(vector_write & (|vector_mask[11:10])),
@@ -246,7 +248,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[447:384]),
     .we(vector_write & (|vector_mask[13:12])),
@@ -266,7 +268,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(issue),
+    .re(~queue_empty & (credits != 2'd0)),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[511:448]),
     .we(vector_write & (|vector_mask[15:14])),
