@@ -23,6 +23,15 @@ link_design $top
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Each memory wrapper keeps its boundary, so that its collar's mux stays
+# one cell in front of its macro: without it, synthesis folded the test
+# select into the select shared by the four transition banks (and the nine
+# reorder macros), and the macros' inputs saw two gated cells in series.
+foreach collar [get_cells -hierarchical -quiet *.u_collar] {
+  regsub {\.u_collar$} [get_full_name $collar] {} wrapper
+  set_dont_touch [get_cells $wrapper]
+}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # port delays count from the mean clock arrival at the registers once the
