@@ -229,11 +229,17 @@ Merge
      - output delay (ps)
      - inside (ps)
      - derivation
-   * - ``vec_valid``, ``vec_data``, ``vec_meta``; ``vec_credit``
-     - 510 (min 0)
+   * - ``vec_valid``, ``vec_data``, ``vec_meta``
+     -
      - 510 (min 0)
      - 159.6
      - top's 450 plus 60 for its buffer and wire
+   * - ``vec_credit``
+     - 540 (min 0)
+     -
+     - 129.6
+     - top's 450 plus 90 for its buffer, its wire and the derate on the
+       top's trunk, see below
    * - ``lane<i>_valid``
      - 320
      -
@@ -288,6 +294,13 @@ against minimum delays of -25 ps and -15 ps. The merge's hold buffers on its
 vector outputs then cost their setup, and the top missed setup at the die's
 vector pins by 6.9 ps. Both minimums are now 0, and the top pads what its own
 timing with the partitions' views asks for.
+
+``vec_credit`` is timed at the die from a top register's clock, so flat
+timing takes the 5% derate of both sides on the whole insertion delay
+(about 650 ps at SS), with no reconvergence credit, where the merge alone
+counts it on its own 230 ps. With 510 ps the merge met the pin by 6.1 ps
+and flat timing missed it by 17.9 ps at SS (run timing between levels). The
+merge now keeps 30 ps more of the window for the top.
 
 In the functional and memory-test modes the scan inputs of the registers
 are not selected, so setup from ``scan_in``, to ``scan_out`` and to the

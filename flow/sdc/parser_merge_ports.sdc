@@ -11,7 +11,12 @@ set core [at_mean_arrival clk]
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
 set_output_delay {*}$core -max 510 $vector_out
 set_output_delay {*}$core -min 0 $vector_out
-set_input_delay {*}$core -max 510 [get_ports vec_credit]
+# vec_credit gets 30 ps less inside than the vector outputs. The die's
+# input delay counts from a top register's clock, so flat timing takes the
+# 5% derate on the whole insertion (about 650 ps) on both sides with no
+# reconvergence credit, where the merge alone counts from its own 230 ps:
+# with 510 the merge met it by 6.1 ps and flat timing missed it by 17.9 ps.
+set_input_delay {*}$core -max 540 [get_ports vec_credit]
 set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # ports to registers of the lanes and the top, three quarters of the period
