@@ -169,7 +169,7 @@ def main():
     say(f"clock insertion across levels: register groups within {args.spread_ps} ps at the slow corner")
     rounds = []
     if args.cts_log.is_file():
-        pattern = re.compile(r"^cts: round \d+, register groups at (.*), spread ([0-9.]+) ps(?:, [0-9.]+ ps a delay buffer)?$")
+        pattern = re.compile(r"^cts: (?:round \d+|after \d+ trims), register groups at (.*), spread ([0-9.]+) ps(?:, [0-9.]+ ps a delay buffer)?$")
         for line in args.cts_log.read_text().splitlines():
             match = pattern.match(line)
             if match:
