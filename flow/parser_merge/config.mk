@@ -12,5 +12,5 @@ include $(FLOW_ROOT)/common.mk
 # lane 1 and 2 inputs line up with the pins of the lane as floorplanned
 $(RESULTS_DIR)/2_1_floorplan.odb: $(wildcard $(WORK_HOME)/../parser_lane/outline.tcl)
 
-# memory pins entered along M4
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pin_access.tcl
+# memory pins entered along M4, and the collars kept from global routing on
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre_merge.tcl
