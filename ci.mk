@@ -76,10 +76,12 @@ check-routed:
 
 # Whole sign-off runs, one level at a time since each takes most of the
 # machine's memory, then the project's own checks that read their reports.
+# A release gives SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: ci-layout
 	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory targets-check || status=1; \
 	$(MAKE) --no-print-directory collar-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

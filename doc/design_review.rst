@@ -252,17 +252,23 @@ part in it. The state of a row is set once its test or run exists.
      - A check of the rule on each level's final netlist in ``func`` mode
        counts, on the worst functional path to each macro input, the cells
        that take a test control and pass a single functional input, and
-       allows no cell with a test control on read data. Open: the lane's and
-       the merge's netlists must keep each collar's AND-OR in one cell. A
-       trial in synthesis (run collar levels) met the rule on the
-       synthesized netlists but cost the parse loop's bank address 11 to
-       30 ps and failed again on two of eight seeds, and was not taken.
-     - Run R3-1: ``make collar-check`` on the three final netlists. The lane
-       and the merge fail at two levels. The top passes with one level on
-       its 78 checked inputs, but one routed build of the top had two
-       levels on the tenant table's read enable. No read-data pin at any
-       level has a collar cell.
-     - open
+       allows no cell with a test control on read data. Synthesis keeps
+       each memory wrapper's boundary, so that the test select can no longer
+       be folded into a select that several macros share; the read enables
+       of the lane's vector buffer and the merge's reorder buffer no longer
+       carry ``bist_mode`` ahead of their collar (an RTL change for this
+       finding); and from global routing on the layout keeps the cell in
+       front of each macro input, since the repair there had split the
+       collar cell of two bank address bits into an AND2 and an OR2. The
+       earlier trial that kept the wrappers' nets is in run collar levels.
+     - Run R3-1: ``make collar-check`` on the three final netlists. Before:
+       the lane and the merge failed with 419 and 138 inputs at two levels.
+       After: every level passes, with one level at most on the lane's
+       2,050, the merge's 720 and the top's 78 checked inputs, and no cell
+       on any read-data pin. The lane's routed setup slack at SS went from
+       +3.7 to +17.4 ps on the layout with wrappers kept. The check was seen
+       failing on spliced netlists and on the first pass's netlists.
+     - closed
    * - R3-2
      - low
      - SR-5 had no check. ``test=workload`` printed
