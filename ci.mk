@@ -87,7 +87,13 @@ signoff: ci-layout
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
-# flat timing beside the top's own slack from its layout checks above
+# Flat timing on the netlists and parasitics of the layout checks above,
+# beside the top's own slack from them. The flow's own extraction reads the
+# die pins a few picoseconds apart from sign-off's, which is the judge.
+ci_flat_inputs = FLAT_NETLIST_$(1)=$(CI_OUT)/$(1)-signoff/layout/final.v \
+  FLAT_SPEF_$(1)_slow=$(CI_OUT)/$(1)-signoff/parasitics/SS.spef \
+  FLAT_SPEF_$(1)_fast=$(CI_OUT)/$(1)-signoff/parasitics/FF.spef
 .PHONY: ci-flat-timing
 ci-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_HIER_REPORT=$(CI_OUT)/parser-signoff/report.json
+	$(MAKE) --no-print-directory flat-timing FLAT_HIER_REPORT=$(CI_OUT)/parser-signoff/report.json \
+	  $(foreach level,$(LEVELS),$(call ci_flat_inputs,$(level)))
