@@ -266,7 +266,7 @@ part in it. The state of a row is set once its test or run exists.
        After: every level passes, with one level at most on the lane's
        2,050, the merge's 720 and the top's 78 checked inputs, and no cell
        on any read-data pin. The lane's routed setup slack at SS went from
-       +3.7 to +17.4 ps on the layout with wrappers kept. The check was seen
+       +3.7 to +17.3 ps (run collar levels). The check was seen
        failing on spliced netlists and on the first pass's netlists.
      - closed
    * - R3-2
@@ -330,7 +330,7 @@ part in it. The state of a row is set once its test or run exists.
        own dont-use list bars. From die pin to lane pin the top took up to
        93.6 ps at SS against the 60 ps of its budget.
      - The ECO now keeps the flow's dont-use list. The stock placement
-       repair stage takes no dont-use list, so 844 of the top's input
+       repair stage takes no dont-use list, so 914 of the top's input
        buffers are still HB1xp67 after it (a characterized cell, barred by
        the list only as a small drive). Each level still pads what its own
        timing asks for; the top's own run with the lane's views times the
@@ -365,6 +365,9 @@ part in it. The state of a row is set once its test or run exists.
      - low
      - The die leaves 1,749 um² under the 185,000 um² goal, so a 2% growth
        of the lane's cell area (one step of its outline) would break it.
+       With the memory wrappers kept in synthesis the lane's cells grew by
+       1.0% (9,893 to 9,994 um²), its outline by one step of 0.432 um, and
+       the die to 184,266 um², 734 um² under the goal.
      - None. The RTL is frozen, and the outline follows the synthesized
        area, so the goal is checked on every run.
      - ``goals`` in the top's whole run

@@ -12,8 +12,7 @@ Interface manual. These notes give what the chip must provide around a copy
 and how to use the views that ``make handoff`` writes.
 
 The layout figures below were read from the routed layouts of commit
-``c98cdc1``, whose partitions equal those of commit ``c6c2f48``: the top's
-final DEF and floorplan log, its abstract and timing
+``619ea37``: the top's final DEF and floorplan log, its abstract and timing
 views, and the mean clock arrival written beside each level's views. The
 timing, clock, power and IR-drop figures come from the whole sign-off runs of
 commit ``c98cdc1`` at each level. Coordinates are in um with the origin at
@@ -35,19 +34,19 @@ core's north edge.
    * - item
      - figure
    * - die
-     - 605.448 x 302.67 um
+     - 607.176 x 303.48 um
    * - core
-     - 601.128 x 298.35 um
+     - 602.856 x 299.16 um
    * - lanes ``u_lane0`` to ``u_lane3``
-     - 142.344 x 218.70 um each, at x = 2.16, 155.088, 308.016 and 460.944,
+     - 142.776 x 219.78 um each, at x = 2.16, 155.52, 308.88 and 462.24,
        y = 7.56, with ``u_lane2`` and ``u_lane3`` mirrored (MY)
    * - merge ``u_merge``
-     - 176.526 x 58.32 um at x = 214.272, y = 236.928
+     - 176.688 x 58.32 um at x = 215.136, y = 237.696
    * - channel between the lane row and the north band
-     - 10.668 um
+     - 10.356 um
    * - port rows
-     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.262 um over the merge
-       (y = 295.248 to 300.51)
+     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.304 um over the merge
+       (y = 296.016 to 301.32)
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
@@ -83,10 +82,12 @@ the top, which stands in the port row at the pin, centred on its track, and
 whose other side runs to the partition's pin on the same track. The chip therefore
 sees a standard cell at each of these pins and never a partition's pin. The
 581 outputs (``hdr<i>_ready``, ``vec_valid``, ``vec_data``, ``vec_meta``) and
-the 2,137 inputs each meet one buffer of the top, mostly ``BUFx2``; the
+the 2,137 inputs each meet one buffer of the top, mostly ``BUFx2``. The
 stock placement repair turned some input buffers into ``HB1xp67`` delay
-cells, and the top's hold repair added a second buffer in the port rows on
-many stream inputs.
+cells, of which 914 remain in the final layout. The top's hold repair added
+a second buffer in the port rows on 11 stream data inputs and on
+``vec_credit``, and the slew repair after global routing one on 11
+``hdr<i>_length`` inputs.
 
 .. list-table::
    :header-rows: 1
@@ -99,18 +100,18 @@ many stream inputs.
    * - south
      - 2,140
      - M5
-     - x = 3.372 to 602.076
-     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.262 um on average
+     - x = 3.372 to 603.804
+     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.263 um on average
    * - north
      - 578
      - M5
-     - x = 215.484 to 389.580
+     - x = 216.348 to 390.588
      - 0.288 or 0.336 um (6 or 7 M5 tracks), 0.302 um on average
    * - west
      - 282
      - M4 and M6 alternately, ``clk`` on M4
-     - y = 231.516 (``clk``), 236.892 to 300.396
-     - 0.180 to 0.276 um, 0.227 um on average
+     - y = 232.476 (``clk``), 237.708 to 301.212
+     - 0.172 to 0.276 um, 0.227 um on average
    * - east
      - 0
      -
@@ -125,49 +126,49 @@ many stream inputs.
      - pins
      - span
    * - south
-     - stream 0 (``hdr0_*``), controls at 70.428 to 76.236
+     - stream 0 (``hdr0_*``), controls at 70.668 to 76.428
      - 535
-     - x = 3.372 to 143.292
+     - x = 3.372 to 143.724
    * - south
-     - stream 1 (``hdr1_*``), controls at 223.356 to 229.164
+     - stream 1 (``hdr1_*``), controls at 224.028 to 229.788
      - 535
-     - x = 156.300 to 296.220
+     - x = 156.732 to 297.084
    * - south
-     - stream 2 (``hdr2_*``), controls at 376.284 to 382.092
+     - stream 2 (``hdr2_*``), controls at 377.388 to 383.148
      - 535
-     - x = 309.228 to 449.148
+     - x = 310.092 to 450.444
    * - south
-     - stream 3 (``hdr3_*``), controls at 529.212 to 535.020
+     - stream 3 (``hdr3_*``), controls at 530.748 to 536.508
      - 535
-     - x = 462.156 to 602.076
+     - x = 463.452 to 603.804
    * - north
      - ``vec_data``, ``vec_meta``, ``vec_valid``, ``vec_credit``
      - 578
-     - x = 215.484 to 389.580
+     - x = 216.348 to 390.588
    * - west
      - ``clk``
      - 1
-     - y = 231.516
+     - y = 232.476
    * - west
      - AXI4-Lite (``axi_*``) with ``axi_phase``
      - 115
-     - y = 236.892 to 262.764
+     - y = 237.708 to 263.580
    * - west
      - ``bist_done``, ``bist_fail``, ``bist_mode``, ``rst_n``, ``scan_en``
      - 5
-     - y = 262.992 to 263.888
+     - y = 263.760 to 264.720
    * - west
      - ``scan_in[0]`` to ``[79]``
      - 80
-     - y = 264.108 to 282.000
+     - y = 264.924 to 282.832
    * - west
      - ``scan_out[0]`` to ``[79]``
      - 80
-     - y = 282.252 to 300.176
+     - y = 283.068 to 301.008
    * - west
      - ``test_mode``
      - 1
-     - y = 300.396
+     - y = 301.212
 
 Abutment
 --------
@@ -186,10 +187,11 @@ that both west edges stay free. Four copies can thus form two abutted pairs
 at most.
 
 The supply straps of the top stop 2.151 um inside the south and north edges.
-The outermost straps on both sides are VSS, with the strap edge 6.36 um from
-the west edge and 3.488 um from the east edge. Two copies abutted at their
-east edges therefore put VSS beside VSS, 6.976 um apart, and the 5.4 um
-strap pitch does not continue across the joint.
+The outermost strap is VSS on the west side, with its edge 6.36 um from the
+west edge, and VDD on the east side, with its edge 2.616 um from the east
+edge. Two copies abutted at their east edges therefore put VDD beside VDD,
+5.232 um apart, and the 5.4 um strap pitch does not continue across the
+joint.
 
 Clocks
 ------
@@ -222,8 +224,8 @@ equals ``clk``.
 The top's clock trunk runs from the ``clk`` pin along the channel and taps
 each partition's clock pin. Each partition's mean clock arrival at its own
 registers, on its routed and extracted layout, is written beside its views
-(``LEVEL.CORNER.latency``), and the trunk is balanced against the slow
-figures, so that the registers of every level meet the clock together.
+(``LEVEL.CORNER.latency``), and the trunk is balanced against the SS and
+FF figures, so that the registers of every level meet the clock together.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +235,13 @@ figures, so that the registers of every level meet the clock together.
      - TT
      - FF
    * - lane, from its clock pin
-     - 272.9 ps
-     - 204.0 ps
-     - 164.4 ps
+     - 272.0 ps
+     - 203.6 ps
+     - 164.2 ps
    * - merge, from its clock pin
-     - 207.6 ps
-     - 152.5 ps
-     - 121.2 ps
+     - 209.6 ps
+     - 153.4 ps
+     - 121.3 ps
 
 Every port delay of the parser counts from the mean clock arrival at its own
 registers, not from the ``clk`` pin (Partition budgets). In the top's whole
@@ -400,15 +402,15 @@ core. Each VDD strap lies 2.6 um east of a VSS strap.
      - centres
      - extent
    * - ``VDD``
-     - 110
+     - 111
      - 1.6 um
-     - x = 9.76 to 598.36, every 5.4 um
-     - y = 2.151 to 300.519
+     - x = 9.76 to 603.76, every 5.4 um
+     - y = 2.151 to 301.329
    * - ``VSS``
      - 111
      - 1.6 um
      - x = 7.16 to 601.16, every 5.4 um
-     - y = 2.151 to 300.519
+     - y = 2.151 to 301.329
 
 Below them the top's M8 straps, also 1.6 um wide and 5.4 um apart for each
 net, run east to west over the whole core (VDD at y = 9.76 to 295.96, VSS at
@@ -642,12 +644,12 @@ to the level.
 
 The hand-off folders in the build were last written from an earlier build
 of the layouts than the one these notes describe, and the top's abstract
-there still has M9 straps every 10.8 um. The chain list of the die
-(views/scan/chains.tsv, copied into the top's folder) comes from the same
-earlier build and names other first and last flops for the merge's and the
-top's chains, although every length and inversion agrees with the current
-chain lists. Both must be written again (``make scan-list``, then ``make
-handoff``) before they are handed over.
+there still has M9 straps every 10.8 um. The copy of the chain list of the
+die in the top's folder comes from the same earlier build and names another
+first or last flop for every chain, although every length and inversion
+agrees with the current chain lists in views/scan/ of the repository. The
+folders must be written again (``make handoff``) before they are handed
+over.
 
 The kit's memory macros have no layout, so every GDS holds them as empty
 cells under their own names. The top's netlist and parasitics stop at the
@@ -667,7 +669,7 @@ leave the following out or treat it as noted.
   clock-tree arcs of ``clk``. The chip must not add that delay again as a
   latency on the pin, and balances its own tree at the pin against those
   arcs. For a rising ``clk`` with an input transition of 0, the top's slow
-  model gives 546 ps as the minimum and 703 ps as the maximum.
+  model gives 539 ps as the minimum and 707 ps as the maximum.
 * The models hold no input driver, so the chip's drivers and loads are
   added by the chip's timer as for any cell.
 * The models were written with the 5% OCV derate of cells and nets in force.
@@ -684,9 +686,9 @@ leave the following out or treat it as noted.
   mode's exclusion of setup on scan paths (from ``scan_in``, to ``scan_out``
   and into the registers' scan inputs). The models therefore time those
   paths at 689.6 ps. The top's slow model states a minimum period of
-  803.4 ps on ``clk`` (typical 551.3 ps, fast 492.9 ps), set by a shift path
+  856.6 ps on ``clk`` (typical 583.4 ps, fast 499.7 ps), set by a shift path
   into the scan input of a register in the top. The partitions' slow models
-  state 681.1 ps (lane) and 669.0 ps (merge), below the period. The chip must
+  state 679.2 ps (lane) and 642.4 ps (merge), below the period. The chip must
   exclude setup on the parser's scan paths in ``func`` as the parser's own
   constraints do, and must not read the slow model's minimum period as a
   limit on ``clk``.

@@ -602,7 +602,7 @@ target holds at the floorplan. Placement, the clock trees and timing repair
 add cells on top of it (hold buffers most of all), so the routed
 utilization is higher, as the run record utilization after the floorplan
 shows by cell kind. The figures below come from the floorplans of commit
-``c6c2f48``, at ``EXTRACTORS`` 10.
+``619ea37``, at ``EXTRACTORS`` 10.
 
 .. list-table::
    :header-rows: 1
@@ -614,29 +614,29 @@ shows by cell kind. The figures below come from the floorplans of commit
      - die (um)
      - utilization at floorplan
    * - lane
-     - 50,973
-     - 9,893
+     - 51,856
+     - 9,994
      - 9,198 (2 x 1,556 + 4 x 702 + 1,404 + 8 x 234)
-     - 142.34 x 218.70
-     - 62.9%
+     - 142.78 x 219.78
+     - 62.7%
    * - merge
-     - 16,715
-     - 3,641
+     - 16,841
+     - 3,647
      - 2,528 (9 x 281)
-     - 176.53 x 58.32
-     - 63.0%
+     - 176.69 x 58.32
+     - 63.3%
    * - top
-     - 5,315
-     - 947
+     - 5,523
+     - 950
      - 234 and the five partitions
-     - 605.45 x 302.67
+     - 607.18 x 303.48
      - not sized by utilization
 
-The lanes set the die's width: four lanes of 142.34 um, three channels of
-10.58 um and 2.16 um of margin at each side make 605.45 um, and the 2:1 ratio
-makes the die 302.67 um high (183,251 um², 185,000 allowed). The lane's
+The lanes set the die's width: four lanes of 142.78 um, three channels of
+10.58 um and 2.16 um of margin at each side make 607.18 um, and the 2:1 ratio
+makes the die 303.48 um high (184,266 um², 185,000 allowed). The lane's
 height follows from its width, since the margins, two port rows of 5.4 um,
-the lane (218.70 um), a 10.67 um channel and the north band of 58.32 um fill
+the lane (219.78 um), a 10.36 um channel and the north band of 58.32 um fill
 the die's height. A band of 40 um, as first planned
 for the 33.6 um reorder macros, overflowed by 23,324 tracks in a trial global
 route of the merge, because the 578-bit lane buses had to cross a row of
@@ -652,20 +652,20 @@ of cells fill a small part of it.
      - y (um)
      - orientation
    * - ``u_lane0``, ``u_lane1``
-     - 2.16, 155.09
-     - 7.56 to 226.26
+     - 2.16, 155.52
+     - 7.56 to 227.34
      - R0
    * - ``u_lane2``, ``u_lane3``
-     - 308.02, 460.94
-     - 7.56 to 226.26
+     - 308.88, 462.24
+     - 7.56 to 227.34
      - MY, so that their vector ports face the merge
    * - ``u_merge``
-     - 214.27 to 390.80
-     - 236.93 to 295.25
+     - 215.14 to 391.82
+     - 237.70 to 296.02
      - R0
    * - die
-     - 0 to 605.45
-     - 0 to 302.67
+     - 0 to 607.18
+     - 0 to 303.48
      -
 
 Placement
@@ -692,7 +692,7 @@ The configuration port of the merge lies on its south edge at the west end.
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
 
-The channel between the lane row and the north band is 10.67 um high as
+The channel between the lane row and the north band is 10.36 um high as
 built (at most 12 um). Its horizontal layers in the top are M2, M4 and M6.
 
 .. list-table::
@@ -737,13 +737,22 @@ channel, the north edge of a lane and the south edge of the merge.
 
 Each partition's insertion delay is the mean clock arrival at its
 registers, midway between early and late, on its routed and extracted
-layout at SS. It is written beside the partition's timing views (lane
-272.9 ps, merge 207.6 ps, commit ``c98cdc1``). The top adds that figure to
-the arrival at the partition's clock pin, takes the mean arrival at its own
-registers, and puts delay buffers ahead of every tap but the latest, the
-nearest whole number of them at their measured delay, until the groups lie
-within 15 ps. The tree stage reached 8.6 ps at SS. Flat timing reads the
-spread at both corners on the routed die (run timing between levels).
+layout, at SS and at FF. It is written beside the partition's timing views
+(lane 272.0 and 164.2 ps, merge 209.6 and 121.3 ps at SS and FF, commit
+``619ea37``). The top adds that figure to the arrival at the partition's
+clock pin and takes the mean arrival at its own registers. It first puts
+delay buffers ahead of every tap but the latest, the nearest whole number
+of them at their measured delay, until the groups lie within 15 ps at SS.
+A delay chain is all cell delay, while a partition's tree has more wire, so
+the groups then scale differently to FF. The tap and delay buffers of each
+group may then take another threshold voltage of the same footprint, and
+up to two more buffers, chosen so that the worst corner's gap to the mean
+of the four lanes is smallest. The lanes decide that mean, because they
+hold most of the registers, and flat timing counts the die pins from a
+register at the mean arrival of all registers while the top's own timing
+counts them from its own registers: the top's registers must match the
+lanes at both corners for the two to agree. The tree stage reached 7.6 ps
+of spread at SS and 7.0 ps at FF (run flat timing closure).
 
 Power grid
 ~~~~~~~~~~

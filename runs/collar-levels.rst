@@ -1,5 +1,5 @@
-Collar levels in synthesis (trial, not taken)
-=============================================
+Collar levels in synthesis and layout
+=====================================
 
 ``make collar-check`` on the routed netlists of the first pass::
 
@@ -57,3 +57,44 @@ The trial was not taken: the parse loop through the banks is the lane's
 critical recurrence, whose routed setup slack stands at a few picoseconds,
 and the result depends on the seed. The rule stays open for the lane and
 the merge in ``signoff/pending``, with their counts.
+
+The fix taken
+-------------
+
+A second trial kept each memory wrapper's boundary instead (``set_dont_touch``
+on the wrapper instance that holds a ``u_collar``), so that synthesis cannot
+fold the test select into a select that several macros share, and took
+``bist_mode`` out of the read enables of the lane's vector buffer and the
+merge's reorder buffer, which carried it ahead of their collar. On the
+synthesized netlists over four seeds each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - inputs over one level
+     - bank or reorder address slack in synthesis (ps), seeds 0 to 3
+   * - lane
+     - 0 at every seed
+     - +5.1, +10.5, -12.9, -8.2 (before: -31.8, -27.2, -1.4 on three seeds)
+   * - merge
+     - 0 at every seed
+     - +103.2 and up
+
+The wrapper boundary alone, without the RTL change, left the merge with 9
+inputs over at seed 0. Both are taken (commits ``997ff37`` and ``75288a7``).
+In the first layout with them, the lane's repair at global routing split the
+collar cell of two ``u_bank0`` address bits into an AND2 and an OR2 (``make
+collar-check``: 2 inputs over). From global routing on, the layout now keeps
+the first cell in front of each macro input as it is (``collar_keep.tcl``,
+2,074 cells in the lane, 1,296 in the merge). On the routed netlists of
+that build::
+
+  COLLAR PASS parser_lane: at most 1 collar level on 2050 macro inputs, none on 1388 read-data pins
+  COLLAR PASS parser_merge: at most 1 collar level on 720 macro inputs, none on 576 read-data pins
+  COLLAR PASS parser: at most 1 collar level on 78 macro inputs, none on 64 read-data pins
+
+The lane's setup slack in sign-off's timing (``--only slack``) went from
++3.7 ps to +17.3 ps at SS, hold +7.1 ps; the merge's from +3.8 to +5.3 ps,
+hold +5.7 ps. The lane has 51,856 synthesized cells (50,973 before) and its
+die grew from 142.34 to 142.78 um in width.
