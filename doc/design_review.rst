@@ -330,8 +330,9 @@ part in it. The state of a row is set once its test or run exists.
        own dont-use list bars. From die pin to lane pin the top took up to
        93.6 ps at SS against the 60 ps of its budget.
      - The ECO now keeps the flow's dont-use list. The stock placement
-       repair stage takes no dont-use list, so 914 of the top's input
-       buffers are still HB1xp67 after it (a characterized cell, barred by
+       repair stage takes no dont-use list and leaves HB1xp67 cells at the
+       die pins, of which 914 of the top's input buffers remain in the
+       routed layout of commit ``619ea37`` (a characterized cell, barred by
        the list only as a small drive). Each level still pads what its own
        timing asks for; the top's own run with the lane's views times the
        whole path and meets it.
