@@ -423,6 +423,13 @@ ports allow.
      - The release logic and the lane's readout never read in MBIST mode,
        so the term is zero there. In shift the case is that of the
        extract-instruction macro above.
+   * - top
+     - A read enable of a vector-buffer macro is held high (lane 1's
+       ``u_vector7``, ``re`` stuck at 1 in ``lane_output``).
+     - The extra reads change only the lane's ``vec_data`` in cycles where
+       its ``vec_valid`` is low, and the merge takes a lane's words only
+       with its valid, so nothing changes at the parser's ports. Before the
+       read enables left ``bist_mode`` out, the same line was not drawn.
    * - lane, top
      - The vector slots never run out (``lane_output``, ``&busy`` stuck at
        0 or one of its busy bits stuck at 0).
