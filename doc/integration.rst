@@ -15,8 +15,9 @@ The layout figures below were read from the routed layouts of commit
 ``619ea37``: the top's final DEF and floorplan log, its abstract and timing
 views, and the mean clock arrival written beside each level's views. The
 timing, clock, power and IR-drop figures come from the whole sign-off runs of
-commit ``c98cdc1`` at each level. Coordinates are in um with the origin at
-the die's south-west corner, and they move whenever the outline changes.
+commit ``619ea37`` at each level, made on a clean checkout (logs in
+runs/signoff/). Coordinates are in um with the origin at the die's
+south-west corner, and they move whenever the outline changes.
 
 Outline
 -------
@@ -256,18 +257,18 @@ follows.
      - TT
      - FF
    * - ``clk``
-     - 604.2 ps
-     - 449.0 ps
-     - 359.8 ps
+     - 592.1 ps
+     - 443.9 ps
+     - 360.3 ps
    * - ``axi_clk``
-     - 729.6 ps
-     - 541.0 ps
-     - 432.5 ps
+     - 730.4 ps
+     - 544.6 ps
+     - 439.3 ps
 
-The same run read a spread of at most 3.3 ps between the ``clk`` port
-registers and their mean at SS (34.5 ps allowed), 2.0 ps for ``axi_clk``
-(69.0 ps allowed), and a clock slew of at most 32.3 ps at TT (60 ps
-allowed). In ``shift`` the mean arrival at SS is 612.3 ps.
+The same run read a spread of at most 3.0 ps between the ``clk`` port
+registers and their mean at SS (34.5 ps allowed), 1.8 ps for ``axi_clk``
+(69.0 ps allowed), and a clock slew of at most 33.4 ps at TT (60 ps
+allowed). In ``shift`` the mean arrival at SS is 601.0 ps.
 
 The budgets below hold only when the chip's registers on the other side of a
 port (arbiters, stage 0, the AXI4-Lite master, the test controller) are
@@ -434,24 +435,25 @@ die from the M9 straps.
      - ``VSS``
      - limit
    * - lane
-     - 0.63% (4.43 mV)
-     - 0.65% (4.52 mV)
+     - 0.83% (5.83 mV)
+     - 0.79% (5.50 mV)
      - 1%
    * - merge
-     - 0.69% (4.81 mV)
-     - 0.73% (5.08 mV)
+     - 0.61% (4.25 mV)
+     - 0.74% (5.20 mV)
      - 1%
    * - top
-     - 1.77% (12.4 mV)
-     - 1.59% (11.1 mV, at ``u_merge``)
+     - 1.36% (9.50 mV, at ``u_merge``)
+     - 1.50% (10.5 mV, at ``u_merge``)
      - 2%
 
 Every level meets its share. Added worst to worst, the top and a partition
-come to at most 2.44% on ``VDD`` and 2.31% on ``VSS``, against the 3% of a
-rail. The project's own target check, which adds each partition's drop to the
-top's, was not run on these layouts.
+come to at most 2.190% on ``VDD`` and 2.285% on ``VSS``, both with a lane,
+against the 3% of a rail. The project's own target check (``make
+targets-check``), which adds each partition's drop to the top's, passes on
+these runs.
 
-The top's whole sign-off run gives 788.5 mW at TT (0.70 V, 25 C), with the
+The top's whole sign-off run gives 790.5 mW at TT (0.70 V, 25 C), with the
 activity of the bench's sustained workload (``test=workload``, four streams
 saturated, 1.000 packets a cycle) in a run of 3,591 ns.
 
@@ -461,13 +463,13 @@ saturated, 1.000 packets a cycle) in a run of 3,591 ns.
    * - part
      - power
    * - lane, from its own run
-     - 168.0 mW each, 672.0 mW for four
+     - 168.4 mW each, 673.6 mW for four
    * - merge, from its own run
-     - 100.0 mW
+     - 100.3 mW
    * - top logic and tenant table
      - 16.6 mW
    * - parser
-     - 788.5 mW
+     - 790.5 mW
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The macros' power comes from the kit's Liberty and the
@@ -523,7 +525,7 @@ mbist-list`` writes it from the final netlists. The march is run as follows.
 #. Wait for ``bist_done``, or poll ``STATUS`` (0x0008) until bit 1 reads 1.
    The march took 2,599 ``clk`` cycles from the release of ``rst_n`` to
    ``bist_done`` on the RTL (bench ``test=mbist``) in the whole sign-off run
-   of commit ``c98cdc1``, against the specification's limit of 20,000. At
+   of commit ``619ea37``, against the specification's limit of 20,000. At
    1.45 GHz that is 1.79 us. The same run passed ``test=mbist`` on the
    synthesized and final netlists of every level.
 #. Read ``bist_fail`` while ``bist_done`` is high, or ``STATUS`` bit 2. The
@@ -699,7 +701,7 @@ leave the following out or treat it as noted.
 Sign-off results
 ----------------
 
-The whole sign-off runs of commit ``c98cdc1`` read ``SIGNOFF PASS`` at every
+The whole sign-off runs of commit ``619ea37`` read ``SIGNOFF PASS`` at every
 level. Each level was timed with extracted parasitics and the 5% derate in
 every mode at SS, TT and FF, the top with the partitions' timing views in
 place of their netlists. The table gives the worst slack of each level,
@@ -716,47 +718,47 @@ register and port checks together, in ps.
      - setup FF
      - hold FF
    * - lane, ``func`` and ``mbist``
-     - 3.7
-     - 15.1
-     - 63.5
-     - 12.9
-     - 80.1
-     - 7.0
+     - 17.3
+     - 20.6
+     - 71.0
+     - 12.5
+     - 88.7
+     - 7.1
    * - lane, ``shift``
-     - 2,049.3
-     - 15.1
-     - 2,160.4
-     - 12.9
-     - 2,219.8
-     - 7.0
+     - 2,063.9
+     - 20.6
+     - 2,176.1
+     - 12.5
+     - 2,234.2
+     - 7.1
    * - merge, ``func`` and ``mbist``
-     - 3.8
-     - 11.0
-     - 44.8
-     - 11.1
-     - 65.3
-     - 5.6
+     - 5.3
+     - 14.2
+     - 40.1
+     - 10.8
+     - 56.5
+     - 5.7
    * - merge, ``shift``
-     - 2,166.6
-     - 11.0
-     - 2,259.4
-     - 11.1
-     - 2,313.0
-     - 5.6
+     - 2,164.7
+     - 14.2
+     - 2,258.0
+     - 10.8
+     - 2,310.7
+     - 5.7
    * - top, ``func`` and ``mbist``
-     - 3.6
-     - 14.7
-     - 58.0
-     - 15.6
-     - 87.6
-     - 4.7
+     - 26.5
+     - 0.5
+     - 72.3
+     - 0.8
+     - 98.5
+     - 1.2
    * - top, ``shift``
-     - 592.1
-     - 20.5
-     - 625.6
-     - 15.6
-     - 642.7
-     - 9.0
+     - 591.4
+     - 10.1
+     - 624.8
+     - 7.5
+     - 641.5
+     - 5.9
 
 The worst setup path of the top is ``vec_credit`` to the merge's credit
 register at SS.
@@ -764,29 +766,28 @@ register at SS.
 Open items
 ----------
 
-Each open item stands in signoff/pending with its figure.
+Nothing is listed in signoff/pending. Flat timing across the levels passes
+on sign-off's extraction, with setup at +11.3 ps at SS and hold at +2.2 ps
+at FF in ``func`` and ``mbist`` and +3.4 ps in ``shift`` (run record Flat
+timing across the levels, section Builds). The collar rule passes at every
+level (run record Collar levels in synthesis and layout, section The fix
+taken). None of the items below fails sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - flat timing, setup at SS
-     - -17.9 ps in ``func`` and ``mbist`` on the sign-off extraction of every
-       level, ``vec_credit`` to the merge's credit register; the top's own
-       run reads +3.6 ps
-   * - flat timing, hold at FF
-     - -1.3 ps in ``func`` and ``mbist`` and -2.5 ps in ``shift`` on the
-       sign-off extraction, the merge's vector outputs to the die pins; the
-       top's own run reads +4.7 ps
-   * - collar rule, lane
-     - 419 of 2,050 macro inputs behind two collar cell levels in ``func``,
-       read data behind none
-   * - collar rule, merge
-     - 138 of 720 macro inputs behind two collar cell levels in ``func``,
-       read data behind none
+   * - ``HB1xp67`` cells at the die pins
+     - 914 of the top's input buffers, left by the stock placement repair
+       although the flow's dont-use list bars them (Design review, case
+       FP-3)
+   * - die area
+     - 184,266 um², 734 um² under the top's goal of 185,000 um² (Design
+       review, case FP-6, accepted)
+   * - the top's own hold at ``vec_credit``
+     - +0.5 ps at SS, the thinnest figure of the three levels
 
-Both flat timing items lie at die pins (``vec_credit`` and ``vec_data``), so
-they bear on the chip's budgets at those pins: the chip should hold
-``vec_credit`` to 17.9 ps less than its 450 ps outside the die, and the
-vector outputs' hold to 2.5 ps more than 0, until they close.
+The hold at ``vec_credit`` lies at a die pin, so the chip must keep the
+budget's minimum input delay of 0 there exactly: the top's own run leaves
+only 0.5 ps at SS and 1.2 ps at FF beyond it.

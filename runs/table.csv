@@ -17,3 +17,8 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,parser_lane,signoff,3.7,0.0,7.0,0,0,11319,runs/signoff-closure.rst
 2026-12-25,parser_merge,signoff,3.8,0.0,5.6,0,0,4633,runs/signoff-closure.rst
 2026-12-25,parser,signoff,3.6,0.0,4.7,0,0,,runs/signoff-closure.rst
+2026-12-25,parser,flat,-17.9,-17.9,-2.5,,,,runs/flat-timing-closure.rst
+2026-12-25,parser,flat,11.3,0.0,2.2,,,,runs/flat-timing-closure.rst
+2026-12-25,parser_lane,signoff,17.3,0.0,7.1,0,0,11482,runs/release-1.0.rst
+2026-12-25,parser_merge,signoff,5.3,0.0,5.7,0,0,4708,runs/release-1.0.rst
+2026-12-25,parser,signoff,26.5,0.0,0.5,0,0,,runs/release-1.0.rst
