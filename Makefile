@@ -99,7 +99,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
 # settings and scripts of the floorplan and placement
 FLOOR_INPUTS = $(FLOW_COPY)/settings.mk $(addprefix $(FLOW_COPY)/scripts/,outline.tcl plan.tcl pins.tcl \
-  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl place_report.tcl layer_rc.tcl)
+  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl place_repair_pre.tcl place_report.tcl layer_rc.tcl)
 
 # the top merges the partitions' layouts into its GDS
 GDS_INPUTS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/results/6_final.gds)
@@ -207,7 +207,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # MBIST list and scan chains from the final netlists, and the hand-off check
 FINAL_NETLISTS = $(foreach level,$(LEVELS),--netlist $(level)=build/$(level)/results/6_final.v)
 KIT_LEF_DIR    = $(FLOW_HOME)/platforms/asap7/lef
-.PHONY: mbist-list scan-list scan-list-check handoff-check
+.PHONY: mbist-list scan-list scan-list-check handoff-check dont-use-check
 mbist-list:
 	@python3 flow/checks/mbist_list.py $(FINAL_NETLISTS) --lef-dir $(KIT_LEF_DIR) --out views/mbist/mbist_list.tsv
 
@@ -220,6 +220,10 @@ scan-list:
 
 handoff-check:
 	@python3 flow/checks/handoff_check.py --handoff $(HANDOFF) $(LEVELS)
+
+# no final netlist may hold a master that the flow is barred from
+dont-use-check:
+	@python3 flow/checks/dont_use_check.py --patterns "$(FLOW_DONT_USE)" $(FINAL_NETLISTS)
 
 # Collar rule on each level's routed netlist in functional mode, the
 # partitions' pins read from their slow views at the top. A level that fails

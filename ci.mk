@@ -24,6 +24,7 @@ CI_STEPS = \
   ci-layout \
   check-floorplan \
   check-routed \
+  dont-use-check \
   $(addprefix ci-early-,$(LEVELS)) \
   $(addprefix ci-signoff-,$(LEVELS)) \
   xcheck \

@@ -62,6 +62,7 @@ export HOLD_SLACK_MARGIN         = 10
 export TNS_END_PERCENT           = 100
 export SKIP_REPORT_METRICS       = 1
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # the collars' cells in front of the macro inputs stay as they are from
 # global routing on (the collar rule of the specification)

@@ -1,3 +1,6 @@
+# the floorplan's setup repair sets no dont-use list of its own
+set_dont_use $::env(DONT_USE_CELLS)
+
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
 set level $::env(DESIGN_NAME)

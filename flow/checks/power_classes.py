@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Cells and power of routed levels by class, from whole sign-off runs.
+
+Reads power/instances.tsv and report.json of each level's sign-off run
+folder. The parser as the top's run sees it counts four lanes, the merge
+and the top's own cells. Exits non-zero on a missing file or an instance
+that fits no class.
+"""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+CLASSES = [
+    "macros",
+    "registers",
+    "clock tree",
+    "clock gates",
+    "synthesized logic",
+    "repair",
+    "hold",
+    "port buffers",
+    "scan buffers",
+]
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+PARTITIONS = {"parser_lane": 4, "parser_merge": 1}
+REPAIR_PREFIXES = ("rebuffer", "remap", "split", "load_slew", "max_length",
+                   "max_cap", "fanout", "wire", "gate_clone", "clone")
+
+
+def classify(name, master):
+    if master.startswith("fake"):
+        return "macros"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if re.match(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)", master):
+        return "registers"
+    if name.startswith("clkbuf") or name.startswith("clkload"):
+        return "clock tree"
+    if name.startswith("hold"):
+        return "hold"
+    if name.startswith(REPAIR_PREFIXES):
+        return "repair"
+    if re.match(r"^(input|output)\d+$", name):
+        return "port buffers"
+    if name.startswith(("scan_en_buffer", "scan_out_buffer")):
+        return "scan buffers"
+    # synthesis names its gates _N_, or after the register or module they
+    # belong to, with a hierarchical prefix
+    if re.match(r"^_\d+_(_\d+)?$", name) or "." in name or "$" in name:
+        return "synthesized logic"
+    return None
+
+
+def read_level(folder):
+    table = Path(folder) / "power" / "instances.tsv"
+    report = Path(folder) / "report.json"
+    for path in (table, report):
+        if not path.is_file():
+            sys.exit(f"power-classes: missing {path}")
+    cells = {c: 0 for c in CLASSES}
+    power = {c: 0.0 for c in CLASSES}
+    physical = 0
+    partitions = {}
+    unknown = []
+    with open(table) as handle:
+        rows = csv.DictReader(handle, delimiter="\t")
+        for row in rows:
+            name, master = row["instance"], row["cell"]
+            if PHYSICAL.match(master):
+                physical += 1
+                continue
+            if master in PARTITIONS:
+                partitions[name] = master
+                continue
+            kind = classify(name, master)
+            if kind is None:
+                unknown.append(f"{name} {master}")
+                continue
+            cells[kind] += 1
+            power[kind] += float(row["total_w"]) * 1e3
+    if unknown:
+        for line in unknown[:20]:
+            print(f"power-classes: no class for {line}", file=sys.stderr)
+        sys.exit(f"power-classes: {len(unknown)} instances of {table} fit no class")
+    figures = json.load(open(report)).get("figures", {})
+    if "power_mw" not in figures:
+        sys.exit(f"power-classes: no power_mw in {report}")
+    return {"cells": cells, "power": power, "physical": physical,
+            "partitions": partitions, "signoff_mw": figures["power_mw"]}
+
+
+def add(total, level, count):
+    for kind in CLASSES:
+        total["cells"][kind] += level["cells"][kind] * count
+        total["power"][kind] += level["power"][kind] * count
+
+
+def table_rows(name, level):
+    cells = level["cells"]
+    power = level["power"]
+    rows = []
+    for kind in CLASSES:
+        rows.append((name, kind, cells[kind], power[kind]))
+    outside = sum(power[k] for k in CLASSES if k != "macros")
+    added = sum(cells[k] for k in ("repair", "hold"))
+    rows.append((name, "all cells", sum(cells.values()), sum(power.values())))
+    rows.append((name, "outside the macros", sum(cells.values()) - cells["macros"], outside))
+    rows.append((name, "repair and hold", added, power["repair"] + power["hold"]))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", action="append", required=True, metavar="LEVEL=FOLDER",
+                        help="a level's sign-off run folder")
+    parser.add_argument("--csv", help="write the table here as well")
+    args = parser.parse_args()
+
+    levels = {}
+    for item in args.run:
+        level, _, folder = item.partition("=")
+        levels[level] = read_level(folder)
+
+    rows = []
+    for level, data in levels.items():
+        rows += table_rows(level, data)
+    if "parser" in levels:
+        top = levels["parser"]
+        placed = set(top["partitions"].values())
+        missing = [p for p in placed if p not in levels]
+        if missing:
+            sys.exit(f"power-classes: the top places {' '.join(missing)}, give its run too")
+        whole = {"cells": {c: 0 for c in CLASSES}, "power": {c: 0.0 for c in CLASSES}}
+        add(whole, top, 1)
+        for instance, master in sorted(top["partitions"].items()):
+            add(whole, levels[master], 1)
+        rows += table_rows("parser, whole", whole)
+
+    width = max(len(r[0]) for r in rows)
+    print(f"{'level':<{width}}  {'class':<20} {'cells':>8} {'power mW':>10}")
+    for level, kind, count, mw in rows:
+        print(f"{level:<{width}}  {kind:<20} {count:>8} {mw:>10.2f}")
+    for level, data in levels.items():
+        print(f"{level}: sign-off power_mw {data['signoff_mw']:.1f}, physical-only cells {data['physical']}")
+    if args.csv:
+        with open(args.csv, "w", newline="") as handle:
+            out = csv.writer(handle)
+            out.writerow(["level", "class", "cells", "power_mw"])
+            for level, kind, count, mw in rows:
+                out.writerow([level, kind, count, f"{mw:.3f}"])
+
+
+if __name__ == "__main__":
+    main()
