@@ -1034,6 +1034,13 @@ every level with their outputs tied low until stitching, so that each
 partition's abstract and RTL agree. In shift every collar holds its macro's
 enables low, so the macros stay out of the chains and keep their contents.
 
+Chains are stitched after placement. Each level's registers are cut into
+column strips of equal count, one a chain, and within a strip the registers
+of one clock gate, or of the ungated clock, follow one another in a
+serpentine. A link between two gated subtrees sees their skew, which was
+up to 30 ps at FF, so ordering by location alone left 8,537 hold buffers on
+the lane's scan links in release 1.0 (run record "Hold and repair cells").
+
 MBIST
 ~~~~~
 

@@ -57,8 +57,17 @@ export PDN_TCL      = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY_LB_ADDON    = 0.10
 export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1
+# Timing-driven placement keeps none of its trial buffers: in release 1.0
+# they were 3,628 of the lane's cells, and the placement repair after it
+# buffers and sizes only where timing still misses.
+export GPL_KEEP_OVERFLOW         = 0
 export SETUP_SLACK_MARGIN        = 0
-export HOLD_SLACK_MARGIN         = 10
+# Sign-off applies the 8 ps hold uncertainty and the 5% derate itself. The
+# repair keeps 5 ps beyond them for the gap between the flow's parasitics
+# and sign-off's extraction: in release 1.0 the flow's last worst hold
+# was 7.2 ps in the lane and 2.8 ps in the merge, and sign-off's at FF
+# 7.1 and 5.7 ps.
+export HOLD_SLACK_MARGIN         = 5
 export TNS_END_PERCENT           = 100
 export SKIP_REPORT_METRICS       = 1
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1

@@ -195,13 +195,45 @@ proc serpentine {members descending} {
   return $order
 }
 
-set orders {}
-foreach strip $strips {
-  set half [expr {[llength $strip] / 2}]
-  set west [lrange $strip 0 [expr {$half - 1}]]
-  set east [lrange $strip $half end]
-  lappend orders [concat [serpentine $west $from_north] [serpentine $east [expr {!$from_north}]]]
+# Within a strip, the registers of one clock gate, or of the free clock,
+# follow one another. Links between two gated subtrees saw up to 30 ps of
+# skew at FF, and most of them took a hold buffer.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
 }
+
+set orders {}
+set groups_total 0
+foreach strip $strips {
+  set groups [dict create]
+  foreach member $strip {
+    dict lappend groups [clock_group [lindex $member 0]] $member
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+    lappend keyed [list $members $mean]
+  }
+  set keyed [lsort -real -index 1 [expr {$from_north ? "-decreasing" : "-increasing"}] $keyed]
+  set order {}
+  set descending $from_north
+  foreach item $keyed {
+    set order [concat $order [serpentine [lindex $item 0] $descending]]
+    set descending [expr {!$descending}]
+  }
+  lappend orders $order
+  incr groups_total [dict size $groups]
+}
+puts "scan: $groups_total clock groups over $chains strips"
 for {set i 0} {$i < $chains} {incr i} {
   lset orders $i [concat [list [lindex $heads $i]] [lindex $orders $i] [list [lindex $tails $i]]]
 }

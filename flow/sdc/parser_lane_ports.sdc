@@ -22,6 +22,12 @@ set_input_delay {*}$core -min 0 $top_in
 set_output_delay {*}$core -max $level_budget $top_out
 set_output_delay {*}$core -min 0 $top_out
 
+# The merge credits 8 ps at its vector inputs. The output registers
+# reached these pins 23 to 27 ps after the mean clock arrival at FF without
+# padding, and the check adds the 8 ps hold uncertainty to the 8. At 12 ps
+# the repair padded them and setup at these pins fell to 0.3 ps.
+set_output_delay {*}$core -min -8 [get_ports {vec_valid vec_data* vec_meta*}]
+
 # The tenant response, the configuration writes, the credit return and the
 # memory test fabric go straight into registers at the lane's pins. Their capture registers sit up to 30 ps off
 # the mean clock arrival, which took the whole quarter of the period in the

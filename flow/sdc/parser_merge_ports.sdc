@@ -43,9 +43,12 @@ set_input_delay {*}$core -min 0 [get_ports lane*_valid]
 # drive them from output registers, so the merge takes 199.6 ps inside and
 # the top's wire from a lane's pin keeps 317.6 ps.
 set_input_delay {*}$core -max 470 [get_ports {lane*_data* lane*_meta*}]
-# The lanes' output registers launch these, but the lanes' clock groups
-# stand up to 29 ps from the merge's at SS, so no minimum is credited.
-set_input_delay {*}$core -min 0 [get_ports {lane*_data* lane*_meta*}]
+# The lanes' output registers launch these, and each lane keeps at least
+# 16 ps from its clock to these pins at FF (its output minimum of 8 ps and
+# the hold uncertainty). The top balances the partitions' clock groups to
+# within 7.0 ps at FF, so 8 ps are credited. At a minimum of 0 the pin
+# slots took 5,667 hold buffers.
+set_input_delay {*}$core -min 8 [get_ports {lane*_data* lane*_meta*}]
 
 # the configuration writes and the memory test fabric, registered at the
 # pins as in the lane
