@@ -565,6 +565,336 @@ Modes
 streams and the vector port are idle and the AXI4-Lite slave works, so
 ``axi_clk`` is timed in both ``func`` and ``mbist``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold configuration, queue entries or the last transfer of a
+port change in few cycles, yet most of them were clocked on every edge in
+release 1.0. ASAP7's flops have no enable, so such a register also carries a
+hold mux on every bit. In the lane's whole sign-off run of release 1.0
+(commit ``619ea37``, ``test=workload`` activity, TT) the lane's standard
+cells take 37.9 mW, of which its 17,083 registers take 19.6 mW, its clock
+tree 6.9 mW and its 18 clock gates 0.01 mW. An ungated register with almost
+no data activity (``u_context.entries``, ``u_config.rules``) takes about
+1.73 uW there, a register behind a mostly closed gate
+(``u_window.pool``) about 0.22 uW and a busy pipeline register 2.7 to
+3.0 uW. Release 1.1 therefore clocks the groups below through the
+``clock_gate`` wrapper, as the window registers, the skid, the merge's pin
+slots and arbitration outputs, ``CREDIT_LIMIT`` and ``axi_clk`` already are.
+
+Every gate follows these rules.
+
+* The enable is the register's own write, push or valid condition, built
+  from registers with little logic after them. It must be high in every
+  cycle in which the register's next value can differ from its current
+  value. An enable that is high in more cycles is allowed, and is used
+  where the exact condition would come late in the cycle.
+* A group is either *held* or *sampled*. A held group is assigned only under
+  a condition (an ``if`` without ``else``), and the enable is that
+  condition, so the next value equals the current value whenever the enable
+  is low and the gated register follows the same sequence as before. A
+  sampled group is loaded from a bus on every edge, and every reader uses it
+  only in the cycle after the bus's valid was high. Its enable is that
+  valid, so the group then holds the last transfer. Its values differ from
+  release 1.0 only in cycles in which no reader uses them.
+* A register with a synchronous reset keeps it. Its enable includes
+  ``~rst_n``, as the enable of the merge's ``CREDIT_LIMIT`` gate does, so
+  the reset edge reaches the register. Registers without reset need nothing
+  more.
+* The test enable is ``test_mode``, so every gate is open in shift and its
+  registers stay in their chains. In ``mbist`` ``test_mode`` is 0 and the
+  gates follow their enables as in ``func``. No register of the MBIST
+  fabric or of a collar is gated. As for the present gates, scan capture
+  with ``test_mode`` 1 leaves the enable logic unobserved.
+* The gate is placed with its registers, and the tree builder builds the
+  subtree below it. An ICGx1 drives few registers directly, so every gate
+  of more than a few registers is the root of a buffered subtree that meets
+  the flow's clock slew limit of 60 ps. The gate is clocked ahead of its
+  registers by that subtree's delay (about 150 ps for the merge's pin slots
+  of 576 registers), and the enable must arrive that much plus the gate's
+  setup of about 62 ps before the edge. For the groups below, of 23 to 69
+  registers a gate, the enables come from registers.
+
+The savings below assume that a gated register takes 0.22 uW plus 1.51 uW
+times its gate's duty, from the two figures above, and a gate 0.5 uW plus
+3.3 uW times its duty, as the gates of release 1.0 do in the same runs. The
+duty is the fraction of cycles in which the enable is high, from the same
+runs. The clock tree below each gate, which also switches only with the
+enable, and data toggles that a sampled group no longer makes are not
+counted. The estimates are replaced by the sign-off runs of release 1.1.
+
+.. list-table:: Lane, gated groups (per lane)
+   :header-rows: 1
+
+   * - registers
+     - gates x width
+     - enable
+     - kind
+     - duty
+     - saving (mW)
+   * - ``u_context.entries``
+     - 8 x 69
+     - ``response_valid`` and ``write_pointer`` equal to the entry
+     - held
+     - 0.016
+     - 0.82
+   * - ``u_output.u_completion.entries``
+     - 8 x 53
+     - ``complete`` and ``write_pointer`` equal to the entry
+     - held
+     - 0.016
+     - 0.63
+   * - ``u_loader.u_ready.entries``
+     - 8 x 36
+     - ``finish`` and ``write_pointer`` equal to the entry
+     - held
+     - 0.016
+     - 0.42
+   * - ``u_loader.u_info.entries``
+     - 8 x 28
+     - ``info_push`` and ``write_pointer`` equal to the entry
+     - held
+     - 0.016
+     - 0.33
+   * - ``u_config.rules``
+     - 16 x 23
+     - ``valid``, ``rule_write`` and ``address[5:2]`` equal to the rule, or
+       ``~rst_n``
+     - held
+     - below 0.022
+     - 0.55
+   * - ``u_config.stage``
+     - 3 x 32
+     - ``valid``, ``stage_write`` and ``stage_index`` equal to the word, or
+       ``~rst_n``
+     - held
+     - below 0.022
+     - 0.14
+   * - ``u_config.width_table``
+     - 1 x 42
+     - ``valid`` and ``width_write``, or ``~rst_n``
+     - held
+     - below 0.022
+     - 0.06
+   * - ``u_config.commit_word``, ``commit_index``, ``bank_commit_bank``
+     - 1 x 42
+     - next value of ``bank_commit`` or ``extract_commit``
+     - sampled
+     - below 0.022
+     - 0.06
+   * - ``u_loader.byte_mask``
+     - 1 x 64
+     - ``take_first`` or ``take_second``
+     - held
+     - 0.25
+     - 0.07
+   * - ``u_output.vec_data``, ``meta``
+     - 8 x 64, 1 x 50
+     - ``read_valid``
+     - sampled
+     - 0.127
+     - 0.73
+   * - ``u_output.read_meta``
+     - 1 x 50
+     - ``issue``
+     - sampled
+     - 0.127
+     - 0.07
+   * - total
+     - 64 gates, 2,712 registers
+     -
+     -
+     -
+     - 3.88
+
+The four queues are instances of ``lane_fifo``, whose entries are written
+only on a push at the write pointer and have no reset. The module gets a
+gate for each entry, selected by a parameter, since ``u_loader.u_log`` has
+1-bit entries and stays without. The push of ``u_context`` also depends on
+``start``, which comes from the parse loop late in the cycle, so its gates
+take ``response_valid``, which is high whenever the push is. The queue
+heads are refilled from the push data whenever a queue is empty, so they
+change without a push and are not gated.
+
+``rules``, ``stage`` and ``width_table`` are written only under ``valid``
+and their decode, and are reset, so their enables include ``~rst_n``. A
+gate for each rule and each staging word takes the write index into the
+enable and removes the hold muxes. The 42 width registers share one gate
+and keep their index mux. ``commit_word``, ``commit_index`` and
+``bank_commit_bank`` are loaded on every edge, and the banks and the
+extract instructions use them only in the cycle in which ``bank_commit`` or
+``extract_commit`` is high, which is exactly the cycle after the gate was
+enabled. ``byte_mask`` is written only on ``take_first`` and
+``take_second``.
+
+``vec_data`` and ``meta`` are loaded on every edge, and ``vec_valid`` is
+``read_valid`` one edge later, so the gate loads them exactly when a vector
+leaves. In ``func`` the vector buffer's read port is enabled only on
+``issue``, so ``read_data`` changes only in the cycle after a read and the
+group is in effect held. In ``mbist`` the march reads the macros while
+``vec_valid`` stays low, and the gated registers then keep their value
+where release 1.0 followed the read data. The merge loads its pin slots
+only on ``lane<i>_valid``. Each of the eight gates of ``vec_data`` sits
+with the 64 registers of one macro's pair of containers at the lane's
+vector port. ``read_meta`` is read by ``meta`` only on ``read_valid``, one edge
+after ``issue``.
+
+.. list-table:: Merge, gated groups
+   :header-rows: 1
+
+   * - registers
+     - gates x width
+     - enable
+     - kind
+     - duty
+     - saving (mW)
+   * - ``vec_data_n``, ``vec_meta_n``
+     - 9 x 64
+     - ``u_order.release_valid``
+     - sampled
+     - 0.584
+     - 0.34
+   * - ``u_order.head_mark``, ``head``
+     - 4 x 37
+     - ``head_written[p]``, or a west or east winner at the head of port
+       *p*, or ``~rst_n``
+     - held
+     - about 0.15
+     - 0.19
+   * - ``u_order.written``
+     - 4 x 32
+     - ``stage_write[p]``, or ``cleared`` with ``cleared_addr[6:5]`` equal
+       to *p*, or ``~rst_n``
+     - held
+     - 0
+     - 0.19
+   * - total
+     - 17 gates, 852 registers
+     -
+     -
+     -
+     - 0.72
+
+The output flops are loaded on every edge from the reorder buffer or the
+bypass word, while ``vec_valid`` is high only in the cycle after
+``release_valid``. Gated by ``release_valid``, a register output, they hold
+the last vector between vectors, and the pins no longer follow the second
+arbitration stage while no vector leaves. Each of the nine gates sits in the
+north strip above its own reorder macro. The flops keep their place at the
+pins, and the flat timing of the vector pins then counts the gate in their
+clock path.
+
+``head_mark[p]`` and ``head[p]`` change only on ``advance[p]``, which comes
+from the release decision and the credit check. Its exact condition would
+put the merge's critical release path on a gate enable. The planned enable
+is a superset built from registers: a release of port *p* needs
+``head_written[p]``, and a bypass of port *p* needs ``west_valid`` with
+``west_at_head`` and ``west_port`` equal to *p*, or the same of the east
+half. ``written[p]`` changes only on a write stage of port *p* or the clear
+of one of its entries, both registered. The workload releases every vector
+around the buffer, so ``written`` kept its reset value for the whole run.
+
+.. list-table:: Top, gated groups
+   :header-rows: 1
+
+   * - registers
+     - gates x width
+     - enable
+     - kind
+     - duty
+     - saving (mW)
+   * - ``u_registers.length_rules``
+     - 16 x 23
+     - ``accept``, ``write_length_rule`` and ``write_addr[5:2]`` equal to
+       the rule, or ``~rst_n``
+     - held
+     - below 0.022
+     - 0.55
+   * - ``u_registers.stage``
+     - 3 x 32
+     - ``accept`` and ``stage_load[k]``, or ``~rst_n``
+     - held
+     - below 0.022
+     - 0.14
+   * - ``u_registers.widths``
+     - 1 x 42
+     - ``accept`` and ``write_width``, or ``~rst_n``
+     - held
+     - below 0.022
+     - 0.06
+   * - ``u_registers.commit_data``, ``commit_index``
+     - 1 x 70
+     - ``accept`` and ``tenant_commit``
+     - held
+     - below 0.022
+     - 0.11
+   * - ``u_registers.read_data``
+     - 1 x 32
+     - ``read_pending``, or ``~rst_n``
+     - held
+     - below 0.001
+     - 0.05
+   * - ``u_registers.cfg_wdata``, ``cfg_addr``
+     - 5 x 48
+     - ``accept``
+     - sampled
+     - 0.022
+     - 0.35
+   * - ``u_dispatch.rsp_context``, ``rsp_seq``
+     - 4 x 69
+     - ``lookup_valid`` and ``lookup_lane`` equal to *i*
+     - sampled
+     - 0.127 to 0.204
+     - 0.35
+   * - ``u_dispatch.g_queue[i].u_queue.entries``
+     - 16 x 6
+     - ``push`` and ``write_pointer`` equal to the entry
+     - held
+     - about 0.04
+     - 0.13
+   * - total
+     - 47 gates, 1,220 registers
+     -
+     -
+     -
+     - 1.74
+
+The software registers, the commit word and the read data are written only
+under ``accept`` or ``read_pending`` and their decode. The configuration
+bus copies are loaded on every edge from the AXI4-Lite slave's registers,
+and every partition uses ``cfg_addr`` and ``cfg_wdata`` only with
+``cfg_valid``, which is ``accept`` one edge later. Each of the five copies
+keeps its own gate next to its partition's port. Gated, the bus changes only
+with ``cfg_valid``, so the lanes' and the merge's pin registers for it see
+data toggles only on a write. ``write_pending`` may replace ``accept`` in
+these enables if the address decode is late. The response copy of lane *i*
+is used by that lane only with ``tenant_rsp_valid``, which is
+``rsp_valid[i]`` and comes from the same condition. Release 1.0 loaded every
+lane's copy at every lookup, so all 256 wires to the lanes switched with
+each lookup.
+
+The plan saves about 3.9 mW in each lane, 0.7 mW in the merge and 1.7 mW in
+the top, 18.0 mW for the die, at the duties of ``test=workload``. It gates
+2,712 of a lane's 17,083 registers, and adds 64 gates to a lane, 17 to the
+merge and 47 to the top.
+
+Two more groups of the lane are sampled pin registers whose valid arrives
+at a pin: ``response_context`` and ``response_sequence`` (69 registers,
+enable ``tenant_rsp_valid``, duty 0.127, 0.09 mW) and ``u_config.data`` and
+``address`` (46 registers, enable ``cfg_valid``, duty 0.022, 0.07 mW).
+Their enable would have 172.4 ps from the lane's pin less the gate's setup
+and lead, which the merge's pin slots did not meet at 576 registers. They
+are gated only if the lane's placed timing shows the enable met with the
+gate placed at the pins. Otherwise they stay ungated, and the gating of the
+top's copies already stops their data toggles.
+
+The enables leave every port's behaviour unchanged in the cycles in which
+its valid is high. Between vectors, ``vec_data`` and ``vec_meta`` of the
+lanes and of the die now hold the last vector (Interface, section Vector
+out, gives them a meaning only with ``vec_valid``). Gated registers without
+reset stay unknown after reset until their first load, as the window
+registers do.
+
 Floorplan
 ---------
 
@@ -993,8 +1323,11 @@ drops add from the M9 mesh down to a partition's cells. The top's grid gets
      -
      - 172 mW
 
-Cell power is taken from the activity of ``test=workload`` once it runs. It
-is not yet measured.
+Cell power is taken from the activity of ``test=workload``. In the lane's
+whole sign-off run of release 1.0 (``test=workload``, TT) the registers take
+19.6 mW of the lane's 37.9 mW of standard cells, and the clock gating of
+release 1.1 (Clocks, resets and modes, section Clock gating) is planned to
+take about 3.9 mW of it off each lane.
 
 Test
 ----
