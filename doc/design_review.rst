@@ -9,7 +9,9 @@ second review made by reading the plan and the requirements, with nothing
 run, and SR-5 from the bench. Cases R3-1 to R3-4 come from reading the
 first whole sign-off pass, and FP-1 onwards from a review of the top's
 floorplan with rows for the die pins' buffers, made by a reviewer who had no
-part in it. The state of a row is set once its test or run exists.
+part in it. Cases GC-1 to GC-4 come from a review of the clock gating plan
+of release 1.1, made by the same rule before its RTL. The state of a row is
+set once its test or run exists.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +384,50 @@ part in it. The state of a row is set once its test or run exists.
        numbers of its own.
      - ``make check-routed`` prints the rows over the merge
      - closed
+   * - GC-1
+     - high
+     - Gating the merge's output flops ``vec_data_n`` and ``vec_meta_n``
+       moves their launch clock by a delay that differs between corners.
+       The ICGx1 (RVT) takes 60.7 ps at SS and 27.9 ps at FF, the LVT tree
+       buffers 41.1 ps and 24.7 ps, against the merge's setup slack of
+       +5.3 ps at SS and the flat hold slack of +2.2 ps at FF at the die
+       pins.
+     - The output flops stay ungated, and their 0.34 mW is given up. The
+       merge gates 276 registers through 8 gates.
+     - flat timing of release 1.1 at SS and FF
+     - open
+   * - GC-2
+     - medium
+     - Scan links between registers of different gated subtrees took 8,537
+       hold buffers in the lane of release 1.0, and the 64 new gates of a
+       lane would add about 2,500 more.
+     - The layout stitches each strip's chain clock group by clock group.
+     - the lane layout's hold buffer count by class (run record to follow)
+     - open
+   * - GC-3
+     - low-medium
+     - With ``test_mode`` as test enable the new gates are open in capture,
+       so no scan pattern can observe the write decode that replaces a
+       hold mux.
+     - The new gates take ``scan_en``, which equals ``test_mode`` in every
+       signed-off mode. The gates of release 1.0 are unchanged.
+     - the scan shift bench through every chain, and the Modes table of
+       the specification
+     - open
+   * - GC-4
+     - low
+     - The lane's gates of ``rules``, ``stage`` and ``width_table`` had
+       ``~rst_n`` from the lane's pin in their enable, with 172.4 ps of
+       input delay, a single-cycle path to 20 gate enables.
+     - The lane takes a registered copy of the reset (``gate_reset``) for
+       its gate enables only. ``rst_n`` is low for at least 16 cycles, so
+       the gated registers still take their reset value. No other enable
+       comes from an input pin: ``read_meta`` takes the vector buffer's
+       read enable, which leaves out ``bist_mode``, and the merge and the
+       top take their reset from registers already.
+     - the lane's placed timing, and the reset runs of the bench
+       (``test=reset``)
+     - open
 
 Test weaknesses
 ---------------

@@ -597,15 +597,23 @@ Every gate follows these rules.
   only in the cycle after the bus's valid was high. Its enable is that
   valid, so the group then holds the last transfer. Its values differ from
   release 1.0 only in cycles in which no reader uses them.
-* A register with a synchronous reset keeps it. Its enable includes
-  ``~rst_n``, as the enable of the merge's ``CREDIT_LIMIT`` gate does, so
-  the reset edge reaches the register. Registers without reset need nothing
-  more.
-* The test enable is ``test_mode``, so every gate is open in shift and its
-  registers stay in their chains. In ``mbist`` ``test_mode`` is 0 and the
-  gates follow their enables as in ``func``. No register of the MBIST
-  fabric or of a collar is gated. As for the present gates, scan capture
-  with ``test_mode`` 1 leaves the enable logic unobserved.
+* No enable is taken from an input pin of its level, where it would have
+  only the pin's input delay less the gate's setup and lead. A group whose
+  valid arrives at a pin stays ungated.
+* A register with a synchronous reset keeps it. In the lane its enable
+  includes ``gate_reset``, a register at the ``rst_n`` pin that is 1 while
+  ``rst_n`` is low and so follows it one cycle late. ``rst_n`` is low for
+  at least 16 cycles, so the gated register still takes its reset value.
+  The merge's enables take its reset register ``reset_pin``, and the top's
+  the output of its reset synchronizer. Registers without reset need
+  nothing more.
+* The test enable of the new gates is ``scan_en``. They are open in shift,
+  so their registers stay in their chains, and follow their enables in
+  capture, so a pattern observes the write decode that replaces a hold mux.
+  In every signed-off mode ``scan_en`` equals ``test_mode`` (section
+  Modes), and in ``mbist`` the gates follow their enables as in ``func``.
+  The gates of release 1.0 keep ``test_mode``. No register of the MBIST
+  fabric or of a collar is gated.
 * The gate is placed with its registers, and the tree builder builds the
   subtree below it. An ICGx1 drives few registers directly, so every gate
   of more than a few registers is the root of a buffered subtree that meets
@@ -613,7 +621,9 @@ Every gate follows these rules.
   registers by that subtree's delay (about 150 ps for the merge's pin slots
   of 576 registers), and the enable must arrive that much plus the gate's
   setup of about 62 ps before the edge. For the groups below, of 23 to 69
-  registers a gate, the enables come from registers.
+  registers a gate, the enables come from registers. The layout stitches
+  each strip's chain clock group by clock group, so that the new subtrees
+  add few scan hold buffers (section Scan).
 
 The savings below assume that a gated register takes 0.22 uW plus 1.51 uW
 times its gate's duty, from the two figures above, and a gate 0.5 uW plus
@@ -659,20 +669,20 @@ counted. The estimates are replaced by the sign-off runs of release 1.1.
    * - ``u_config.rules``
      - 16 x 23
      - ``valid``, ``rule_write`` and ``address[5:2]`` equal to the rule, or
-       ``~rst_n``
+       ``gate_reset``
      - held
      - below 0.022
      - 0.55
    * - ``u_config.stage``
      - 3 x 32
      - ``valid``, ``stage_write`` and ``stage_index`` equal to the word, or
-       ``~rst_n``
+       ``gate_reset``
      - held
      - below 0.022
      - 0.14
    * - ``u_config.width_table``
      - 1 x 42
-     - ``valid`` and ``width_write``, or ``~rst_n``
+     - ``valid`` and ``width_write``, or ``gate_reset``
      - held
      - below 0.022
      - 0.06
@@ -696,7 +706,7 @@ counted. The estimates are replaced by the sign-off runs of release 1.1.
      - 0.73
    * - ``u_output.read_meta``
      - 1 x 50
-     - ``issue``
+     - vector buffer read enable
      - sampled
      - 0.127
      - 0.07
@@ -717,7 +727,7 @@ heads are refilled from the push data whenever a queue is empty, so they
 change without a push and are not gated.
 
 ``rules``, ``stage`` and ``width_table`` are written only under ``valid``
-and their decode, and are reset, so their enables include ``~rst_n``. A
+and their decode, and are reset, so their enables include ``gate_reset``. A
 gate for each rule and each staging word takes the write index into the
 enable and removes the hold muxes. The 42 width registers share one gate
 and keep their index mux. ``commit_word``, ``commit_index`` and
@@ -737,7 +747,8 @@ where release 1.0 followed the read data. The merge loads its pin slots
 only on ``lane<i>_valid``. Each of the eight gates of ``vec_data`` sits
 with the 64 registers of one macro's pair of containers at the lane's
 vector port. ``read_meta`` is read by ``meta`` only on ``read_valid``, one edge
-after ``issue``.
+after ``issue``. Its gate takes the vector buffer's read enable, which is
+``issue`` without ``bist_mode``, because ``bist_mode`` is an input pin.
 
 .. list-table:: Merge, gated groups
    :header-rows: 1
@@ -748,41 +759,34 @@ after ``issue``.
      - kind
      - duty
      - saving (mW)
-   * - ``vec_data_n``, ``vec_meta_n``
-     - 9 x 64
-     - ``u_order.release_valid``
-     - sampled
-     - 0.584
-     - 0.34
    * - ``u_order.head_mark``, ``head``
      - 4 x 37
      - ``head_written[p]``, or a west or east winner at the head of port
-       *p*, or ``~rst_n``
+       *p*, or ``~reset_pin``
      - held
      - about 0.15
      - 0.19
    * - ``u_order.written``
      - 4 x 32
      - ``stage_write[p]``, or ``cleared`` with ``cleared_addr[6:5]`` equal
-       to *p*, or ``~rst_n``
+       to *p*, or ``~reset_pin``
      - held
      - 0
      - 0.19
    * - total
-     - 17 gates, 852 registers
+     - 8 gates, 276 registers
      -
      -
      -
-     - 0.72
+     - 0.38
 
-The output flops are loaded on every edge from the reorder buffer or the
-bypass word, while ``vec_valid`` is high only in the cycle after
-``release_valid``. Gated by ``release_valid``, a register output, they hold
-the last vector between vectors, and the pins no longer follow the second
-arbitration stage while no vector leaves. Each of the nine gates sits in the
-north strip above its own reorder macro. The flops keep their place at the
-pins, and the flat timing of the vector pins then counts the gate in their
-clock path.
+The output flops ``vec_data_n`` and ``vec_meta_n`` stay ungated, and the
+0.34 mW that a gate by ``release_valid`` would save is given up. A gate
+would move their launch clock by a delay that differs between corners. An
+ICGx1 (RVT) takes 60.7 ps at SS and 27.9 ps at FF, where the LVT tree
+buffers that it replaces take 41.1 ps and 24.7 ps. The vector pins have
+the die's thinnest margins, the merge's setup slack of +5.3 ps at SS and
+the flat hold slack of +2.2 ps at FF at the die pins.
 
 ``head_mark[p]`` and ``head[p]`` change only on ``advance[p]``, which comes
 from the release decision and the credit check. Its exact condition would
@@ -873,9 +877,9 @@ is used by that lane only with ``tenant_rsp_valid``, which is
 lane's copy at every lookup, so all 256 wires to the lanes switched with
 each lookup.
 
-The plan saves about 3.9 mW in each lane, 0.7 mW in the merge and 1.7 mW in
-the top, 18.0 mW for the die, at the duties of ``test=workload``. It gates
-2,712 of a lane's 17,083 registers, and adds 64 gates to a lane, 17 to the
+The plan saves about 3.9 mW in each lane, 0.4 mW in the merge and 1.7 mW in
+the top, 17.6 mW for the die, at the duties of ``test=workload``. It gates
+2,712 of a lane's 17,083 registers, and adds 64 gates to a lane, 8 to the
 merge and 47 to the top.
 
 Two more groups of the lane are sampled pin registers whose valid arrives
@@ -884,14 +888,14 @@ enable ``tenant_rsp_valid``, duty 0.127, 0.09 mW) and ``u_config.data`` and
 ``address`` (46 registers, enable ``cfg_valid``, duty 0.022, 0.07 mW).
 Their enable would have 172.4 ps from the lane's pin less the gate's setup
 and lead, which the merge's pin slots did not meet at 576 registers. They
-are gated only if the lane's placed timing shows the enable met with the
-gate placed at the pins. Otherwise they stay ungated, and the gating of the
-top's copies already stops their data toggles.
+stay ungated, and the gating of the top's copies already stops their data
+toggles.
 
 The enables leave every port's behaviour unchanged in the cycles in which
 its valid is high. Between vectors, ``vec_data`` and ``vec_meta`` of the
-lanes and of the die now hold the last vector (Interface, section Vector
-out, gives them a meaning only with ``vec_valid``). Gated registers without
+lanes now hold the last vector, while those of the die follow the second
+arbitration stage as before (Interface, section Vector out, gives them a
+meaning only with ``vec_valid``). Gated registers without
 reset stay unknown after reset until their first load, as the window
 registers do.
 
