@@ -69,6 +69,15 @@ module parser_lane
     fabric_data <= bist_data;
   end
 
+  // registered reset for the clock gate enables, so that no enable starts at
+  // the rst_n pin. It follows rst_n one cycle late, well inside the reset's
+  // 16 cycles.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= ~rst_n;
+  end
+
   // tenant responses at the pins
   logic        response_valid;
   logic [63:0] response_context;
@@ -131,13 +140,18 @@ module parser_lane
   assign context_direct = context_empty & response_valid;
   assign context_entry = context_empty ? {response_sequence, response_context} : context_head;
 
+  // the push waits for start, late in the cycle, so the entries load on
+  // every response
   lane_fifo #(
     .WIDTH(69),
-    .ADDRESS_BITS(3)
+    .ADDRESS_BITS(3),
+    .GATED(1'b1)
   ) u_context (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(response_valid & ~(context_direct & start)),
+    .entry_load(response_valid),
     .push_data({response_sequence, response_context}),
     .pop(start & ~context_direct),
     .head(context_head),
@@ -162,6 +176,7 @@ module parser_lane
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .bist_mode(bist_mode),
     .bist_valid(fabric_valid),
     .bist_write(fabric_write),
@@ -220,6 +235,8 @@ module parser_lane
   lane_config u_config (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_reset(gate_reset),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
@@ -293,6 +310,7 @@ module parser_lane
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .bist_mode(bist_mode),
     .bist_valid(fabric_valid),
     .bist_write(fabric_write),

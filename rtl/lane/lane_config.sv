@@ -3,6 +3,8 @@ module lane_config
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                gate_reset,
+  input  logic                scan_en,
   input  logic                cfg_valid,
   input  logic [15:0]         cfg_addr,
   input  logic [31:0]         cfg_wdata,
@@ -29,6 +31,8 @@ module lane_config
   logic        rule_write;
   logic        width_write;
   logic [1:0]  stage_index;
+  logic        width_clock;
+  logic        commit_clock;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -65,22 +69,58 @@ module lane_config
   assign rule_write = (address[15:6] == ADDR_LENGTH_RULE[15:6]);
   assign width_write = (address[15:5] == ADDR_WIDTH[15:5]) && (address[4:2] != 3'd0);
 
-  // staging words, length rules and widths
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage[0] <= '0;
-      stage[1] <= '0;
-      stage[2] <= '0;
-      rules <= '0;
-      width_table <= '{default: '0};
-    end else if (valid) begin
-      if (stage_write)
-        stage[stage_index] <= data;
-      if (rule_write)
-        rules[address[5:2]] <= data[22:0];
-      if (width_write)
-        width_table[address[4:2]] <= data[5:0];
+  // Staging words and length rules, one gate each. The gates also open in
+  // the cycle after reset, while valid is still low, so a word loads data
+  // only with valid and otherwise reloads its reset value of zero.
+  for (genvar k = 0; k < 3; k++) begin : staging
+    logic stage_clock;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((valid & stage_write & (stage_index == 2'(k))) | gate_reset),
+      .test_enable(scan_en),
+      .gclk(stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+      if (!rst_n || !valid)
+        stage[k] <= '0;
+      else
+        stage[k] <= data;
     end
+  end
+
+  for (genvar r = 0; r < 16; r++) begin : rule
+    logic rule_clock;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((valid & rule_write & (address[5:2] == 4'(r))) | gate_reset),
+      .test_enable(scan_en),
+      .gclk(rule_clock)
+    );
+
+    always_ff @(posedge rule_clock) begin
+      if (!rst_n || !valid)
+        rules[r] <= '0;
+      else
+        rules[r] <= data[22:0];
+    end
+  end
+
+  // widths, one gate for all seven
+  clock_gate u_width_gate (
+    .clk(clk),
+    .enable((valid & width_write) | gate_reset),
+    .test_enable(scan_en),
+    .gclk(width_clock)
+  );
+
+  always_ff @(posedge width_clock) begin
+    if (!rst_n)
+      width_table <= '{default: '0};
+    else if (valid)
+      width_table[address[4:2]] <= data[5:0];
   end
 
   // commits are applied one cycle after decode, with the staging words then in force
@@ -94,7 +134,15 @@ module lane_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  // commit words are read only while bank_commit or extract_commit is high
+  clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(valid & ((transition_window & address[2]) | (extract_window & (address[3:2] == 2'd3)))),
+    .test_enable(scan_en),
+    .gclk(commit_clock)
+  );
+
+  always_ff @(posedge commit_clock) begin
     commit_word <= data;
     bank_commit_bank <= address[12:11];
     commit_index <= extract_window ? address[11:4] : address[10:3];

@@ -1,10 +1,13 @@
 module lane_fifo #(
   parameter int WIDTH = 8,
-  parameter int ADDRESS_BITS = 2
+  parameter int ADDRESS_BITS = 2,
+  parameter bit GATED = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  push,
+  input  logic                  entry_load,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head,
@@ -42,9 +45,30 @@ module lane_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entries[write_pointer] <= push_data;
+  // a gated entry loads whenever entry_load is high, which must cover every
+  // push and may add cycles only while the queue is not full. Such a load
+  // lands in the free entry at the write pointer, which no reader sees
+  // before the next push overwrites it.
+  if (GATED) begin : gated
+    for (genvar e = 0; e < DEPTH; e++) begin : entry
+      logic entry_clock;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_load & (write_pointer == ADDRESS_BITS'(e))),
+        .test_enable(scan_en),
+        .gclk(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entries[e] <= push_data;
+      end
+    end
+  end else begin : plain
+    always_ff @(posedge clk) begin
+      if (push)
+        entries[write_pointer] <= push_data;
+    end
   end
 
   // the head is a register of its own, so readers see no read mux

@@ -4,6 +4,7 @@ module lane_loader #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         bist_mode,
   input  logic         bist_valid,
   input  logic         bist_write,
@@ -59,6 +60,7 @@ module lane_loader #(
   logic [WINDOWS-1:0]  free_window;
   logic [WINDOWS-1:0]  window;
   logic [63:0]         byte_mask;
+  logic                mask_clock;
   logic [63:0]         low_mask;
   logic [63:0]         high_mask;
   logic                take_first;
@@ -113,7 +115,9 @@ module lane_loader #(
   ) u_log (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .push(write_valid),
+    .entry_load(write_valid),
     .push_data(write_single),
     .pop(log_pop),
     .head(log_single),
@@ -122,11 +126,14 @@ module lane_loader #(
 
   lane_fifo #(
     .WIDTH(28),
-    .ADDRESS_BITS(3)
+    .ADDRESS_BITS(3),
+    .GATED(1'b1)
   ) u_info (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(info_push),
+    .entry_load(info_push),
     .push_data({info_clipped, info_tenant, info_length}),
     .pop(finish),
     .head(info_head),
@@ -193,11 +200,19 @@ module lane_loader #(
     if (take_first) begin
       window <= free_window;
       single <= log_single;
-      byte_mask <= low_mask;
       packet_visible <= visible;
     end
-    if (take_second)
-      byte_mask <= high_mask;
+  end
+
+  clock_gate u_mask_gate (
+    .clk(clk),
+    .enable(take_first | take_second),
+    .test_enable(scan_en),
+    .gclk(mask_clock)
+  );
+
+  always_ff @(posedge mask_clock) begin
+    byte_mask <= take_first ? low_mask : high_mask;
   end
 
   // bytes at or past the visible length load as zero
@@ -207,11 +222,14 @@ module lane_loader #(
 
   lane_fifo #(
     .WIDTH(WINDOWS + 28),
-    .ADDRESS_BITS(3)
+    .ADDRESS_BITS(3),
+    .GATED(1'b1)
   ) u_ready (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(finish),
+    .entry_load(finish),
     .push_data({window, packet_visible, info_head[19:0]}),
     .pop(start),
     .head(ready_head),

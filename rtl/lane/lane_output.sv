@@ -2,6 +2,7 @@ module lane_output (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         bist_mode,
   input  logic         bist_valid,
   input  logic         bist_write,
@@ -42,6 +43,9 @@ module lane_output (
   logic [49:0]      meta;
   logic [511:0]     read_data;
   logic [511:0]     write_mask;
+  logic             read_enable;
+  logic             read_meta_clock;
+  logic             meta_clock;
 
   // vector slots, lowest free first
   always_comb begin
@@ -69,7 +73,9 @@ module lane_output (
   ) u_completion (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(complete),
+    .entry_load(complete),
     .push_data({complete_slot, complete_meta[51:8], complete_meta[5:0]}),
     .pop(issue),
     .head(queue_head),
@@ -86,7 +92,8 @@ module lane_output (
       credit_returned <= vec_credit;
   end
 
-  assign issue = ~queue_empty & (credits != 2'd0) & ~bist_mode;
+  assign read_enable = ~queue_empty & (credits != 2'd0);
+  assign issue = read_enable & ~bist_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -107,10 +114,43 @@ module lane_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read_meta is taken on the read enable, which leaves out the bist_mode pin
+  clock_gate u_read_meta_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gclk(read_meta_clock)
+  );
+
+  always_ff @(posedge read_meta_clock) begin
     read_meta <= queue_head[49:0];
-    vec_data <= read_data;
+  end
+
+  // vector registers, loaded as a vector leaves
+  clock_gate u_meta_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(scan_en),
+    .gclk(meta_clock)
+  );
+
+  always_ff @(posedge meta_clock) begin
     meta <= read_meta;
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : vector
+    logic data_clock;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(read_valid),
+      .test_enable(scan_en),
+      .gclk(data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      vec_data[64*m +: 64] <= read_data[64*m +: 64];
+    end
   end
 
   // port and reserved bits are zero
@@ -128,7 +168,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[63:0]),
     .we(vector_write & (|vector_mask[1:0])),
@@ -148,7 +188,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[127:64]),
     .we(vector_write & (|vector_mask[3:2])),
@@ -168,7 +208,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[191:128]),
     .we(vector_write & (|vector_mask[5:4])),
@@ -188,7 +228,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[255:192]),
     .we(vector_write & (|vector_mask[7:6])),
@@ -208,7 +248,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[319:256]),
     .we(vector_write & (|vector_mask[9:8])),
@@ -228,7 +268,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[383:320]),
     .we(vector_write & (|vector_mask[11:10])),
@@ -248,7 +288,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[447:384]),
     .we(vector_write & (|vector_mask[13:12])),
@@ -268,7 +308,7 @@ module lane_output (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode),
-    .re(~queue_empty & (credits != 2'd0)),
+    .re(read_enable),
     .raddr({3'd0, read_slot}),
     .rdata(read_data[511:448]),
     .we(vector_write & (|vector_mask[15:14])),
