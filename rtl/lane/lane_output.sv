@@ -69,7 +69,8 @@ module lane_output (
   // completion queue, as deep as there are slots
   lane_fifo #(
     .WIDTH(53),
-    .ADDRESS_BITS(3)
+    .ADDRESS_BITS(3),
+    .GATED(1'b1)
   ) u_completion (
     .clk(clk),
     .rst_n(rst_n),
