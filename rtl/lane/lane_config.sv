@@ -21,7 +21,7 @@ module lane_config
   logic        valid;
   logic [15:2] address;
   logic [31:0] data;
-  logic [31:0] stage [3];
+  logic [2:0][31:0] stage;
   logic [31:0] commit_word;
   logic [5:0]  width_table [1:7];
   logic        tenant_window;

@@ -16,12 +16,12 @@ module lane_fifo #(
 
   localparam int DEPTH = 2 ** ADDRESS_BITS;
 
-  logic [WIDTH-1:0]        entries [DEPTH];
-  logic [ADDRESS_BITS-1:0] write_pointer;
-  logic [ADDRESS_BITS-1:0] read_pointer;
-  logic [ADDRESS_BITS-1:0] read_pointer_next;
-  logic [ADDRESS_BITS:0]   count;
-  logic                    refill;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [ADDRESS_BITS-1:0]     write_pointer;
+  logic [ADDRESS_BITS-1:0]     read_pointer;
+  logic [ADDRESS_BITS-1:0]     read_pointer_next;
+  logic [ADDRESS_BITS:0]       count;
+  logic                        refill;
 
   assign read_pointer_next = pop ? read_pointer + 1'b1 : read_pointer;
 

@@ -32,13 +32,13 @@ module merge_order (
   logic [575:0] stage_word;
   logic [1:0]   stage_port;
   logic [4:0]   stage_sequence;
-  logic [4:0]   head [4];
-  logic [31:0]  head_mark [4];
+  logic [3:0][4:0]  head;
+  logic [3:0][31:0] head_mark;
   logic [31:0]  stage_mark;
   logic [3:0]   stage_write;
   logic [4:0]   incoming_sequence;
   logic [31:0]  written_now [4];
-  logic [31:0]  written [4];
+  logic [3:0][31:0] written;
   logic [3:0]   head_written;
   logic [3:0]   ahead_written;
   logic [3:0]   head_stays_written;
