@@ -698,12 +698,6 @@ counted. The estimates are replaced by the sign-off runs of release 1.1.
      - held
      - 0.25
      - 0.07
-   * - ``u_output.vec_data``, ``meta``
-     - 8 x 64, 1 x 50
-     - ``read_valid``
-     - sampled
-     - 0.127
-     - 0.73
    * - ``u_output.read_meta``
      - 1 x 50
      - vector buffer read enable
@@ -711,11 +705,11 @@ counted. The estimates are replaced by the sign-off runs of release 1.1.
      - 0.127
      - 0.07
    * - total
-     - 64 gates, 2,712 registers
+     - 55 gates, 2,150 registers
      -
      -
      -
-     - 3.88
+     - 3.15
 
 The four queues are instances of ``lane_fifo``, whose entries are written
 only on a push at the write pointer and have no reset. The module gets a
@@ -737,18 +731,14 @@ extract instructions use them only in the cycle in which ``bank_commit`` or
 enabled. ``byte_mask`` is written only on ``take_first`` and
 ``take_second``.
 
-``vec_data`` and ``meta`` are loaded on every edge, and ``vec_valid`` is
-``read_valid`` one edge later, so the gate loads them exactly when a vector
-leaves. In ``func`` the vector buffer's read port is enabled only on
-``issue``, so ``read_data`` changes only in the cycle after a read and the
-group is in effect held. In ``mbist`` the march reads the macros while
-``vec_valid`` stays low, and the gated registers then keep their value
-where release 1.0 followed the read data. The merge loads its pin slots
-only on ``lane<i>_valid``. Each of the eight gates of ``vec_data`` sits
-with the 64 registers of one macro's pair of containers at the lane's
-vector port. ``read_meta`` is read by ``meta`` only on ``read_valid``, one edge
-after ``issue``. Its gate takes the vector buffer's read enable, which is
-``issue`` without ``bist_mode``, because ``bist_mode`` is an input pin.
+``vec_data`` and ``meta`` drive the lane's vector pins and stay on the
+ungated clock, for the reason that keeps the merge's output flops ungated
+(GC-1). In the first layout with a gate for each 64 of them, they launched
+61 ps after the lane's mean clock arrival at SS, and setup at the vector
+pins missed by 5.3 ps. ``read_meta`` is read by ``meta`` only on
+``read_valid``, one edge after ``issue``. Its gate takes the vector
+buffer's read enable, which is ``issue`` without ``bist_mode``, because
+``bist_mode`` is an input pin.
 
 .. list-table:: Merge, gated groups
    :header-rows: 1
@@ -838,12 +828,6 @@ around the buffer, so ``written`` kept its reset value for the whole run.
      - held
      - below 0.001
      - 0.05
-   * - ``u_registers.cfg_wdata``, ``cfg_addr``
-     - 5 x 48
-     - ``accept``
-     - sampled
-     - 0.022
-     - 0.35
    * - ``u_dispatch.rsp_context``, ``rsp_seq``
      - 4 x 69
      - ``lookup_valid`` and ``lookup_lane`` equal to *i*
@@ -857,30 +841,28 @@ around the buffer, so ``written`` kept its reset value for the whole run.
      - about 0.04
      - 0.13
    * - total
-     - 47 gates, 1,220 registers
+     - 42 gates, 980 registers
      -
      -
      -
-     - 1.74
+     - 1.39
 
 The software registers, the commit word and the read data are written only
-under ``accept`` or ``read_pending`` and their decode. The configuration
-bus copies are loaded on every edge from the AXI4-Lite slave's registers,
-and every partition uses ``cfg_addr`` and ``cfg_wdata`` only with
-``cfg_valid``, which is ``accept`` one edge later. Each of the five copies
-keeps its own gate next to its partition's port. Gated, the bus changes only
-with ``cfg_valid``, so the lanes' and the merge's pin registers for it see
-data toggles only on a write. ``write_pending`` may replace ``accept`` in
-these enables if the address decode is late. The response copy of lane *i*
+under ``accept`` or ``read_pending`` and their decode. The five copies of
+the configuration bus (``cfg_addr``, ``cfg_wdata``, 240 registers) stay
+ungated. Each copy sits at its partition's pins across the die, and in the
+first layout with a gate a copy, the tree under the gate of lane 3's copy
+was seven buffers and 290 ps deep at SS, and setup into lane 3's
+``cfg_addr`` pins missed by 26.6 ps. The response copy of lane *i*
 is used by that lane only with ``tenant_rsp_valid``, which is
 ``rsp_valid[i]`` and comes from the same condition. Release 1.0 loaded every
 lane's copy at every lookup, so all 256 wires to the lanes switched with
 each lookup.
 
-The plan saves about 3.9 mW in each lane, 0.4 mW in the merge and 1.7 mW in
-the top, 17.6 mW for the die, at the duties of ``test=workload``. It gates
-2,712 of a lane's 17,083 registers, and adds 64 gates to a lane, 8 to the
-merge and 47 to the top.
+The plan saves about 3.2 mW in each lane, 0.4 mW in the merge and 1.4 mW in
+the top, 14.4 mW for the die, at the duties of ``test=workload``. It gates
+2,150 of a lane's 17,083 registers, and adds 55 gates to a lane, 8 to the
+merge and 42 to the top.
 
 Two more groups of the lane are sampled pin registers whose valid arrives
 at a pin: ``response_context`` and ``response_sequence`` (69 registers,
@@ -888,14 +870,10 @@ enable ``tenant_rsp_valid``, duty 0.127, 0.09 mW) and ``u_config.data`` and
 ``address`` (46 registers, enable ``cfg_valid``, duty 0.022, 0.07 mW).
 Their enable would have 172.4 ps from the lane's pin less the gate's setup
 and lead, which the merge's pin slots did not meet at 576 registers. They
-stay ungated, and the gating of the top's copies already stops their data
-toggles.
+stay ungated.
 
 The enables leave every port's behaviour unchanged in the cycles in which
-its valid is high. Between vectors, ``vec_data`` and ``vec_meta`` of the
-lanes now hold the last vector, while those of the die follow the second
-arbitration stage as before (Interface, section Vector out, gives them a
-meaning only with ``vec_valid``). Gated registers without
+its valid is high. Gated registers without
 reset stay unknown after reset until their first load, as the window
 registers do.
 

@@ -45,7 +45,6 @@ module lane_output (
   logic [511:0]     write_mask;
   logic             read_enable;
   logic             read_meta_clock;
-  logic             meta_clock;
 
   // vector slots, lowest free first
   always_comb begin
@@ -127,31 +126,12 @@ module lane_output (
     read_meta <= queue_head[49:0];
   end
 
-  // vector registers, loaded as a vector leaves
-  clock_gate u_meta_gate (
-    .clk(clk),
-    .enable(read_valid),
-    .test_enable(scan_en),
-    .gclk(meta_clock)
-  );
-
-  always_ff @(posedge meta_clock) begin
+  // The vector registers drive the lane's pins and stay on the free clock.
+  // Behind gates they launched 61 ps after the lane's mean clock arrival at
+  // SS, and setup at the vector pins missed by 5.3 ps.
+  always_ff @(posedge clk) begin
+    vec_data <= read_data;
     meta <= read_meta;
-  end
-
-  for (genvar m = 0; m < 8; m++) begin : vector
-    logic data_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(read_valid),
-      .test_enable(scan_en),
-      .gclk(data_clock)
-    );
-
-    always_ff @(posedge data_clock) begin
-      vec_data[64*m +: 64] <= read_data[64*m +: 64];
-    end
   end
 
   // port and reserved bits are zero

@@ -187,7 +187,7 @@ module parser_registers
     end
   end
 
-  // configuration broadcast, one copy per partition, each behind its own gate
+  // configuration broadcast, one copy per partition
   always_ff @(posedge clk) begin
     if (!rst_n)
       cfg_valid <= '0;
@@ -195,20 +195,12 @@ module parser_registers
       cfg_valid <= {5{accept}};
   end
 
-  for (genvar i = 0; i < 5; i++) begin : broadcast
-    logic copy_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(accept),
-      .test_enable(scan_en),
-      .gclk(copy_clock)
-    );
-
-    always_ff @(posedge copy_clock) begin
-      cfg_addr[i] <= {write_addr, 2'b00};
-      cfg_wdata[i] <= write_data;
-    end
+  // The copies stay ungated: each sits at its partition's pins across the
+  // die, and a gate a copy took a subtree 290 ps deep at SS, so that setup
+  // into the lanes' pins failed.
+  always_ff @(posedge clk) begin
+    cfg_addr <= {5{write_addr, 2'b00}};
+    cfg_wdata <= {5{write_data}};
   end
 
   // tenant commit, written to the table on the next edge
