@@ -124,7 +124,7 @@ $$(RESULTS_$(1))/3_7_scan.odb: $$(RESULTS_$(1))/3_6_place_repair_timing.odb $(FL
 	$$(call flow,$(1)) stage-def STAGE=3_7_scan
 
 cts-$(1): $$(RESULTS_$(1))/4_cts.odb
-$$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_7_scan.odb $(FLOW_COPY)/scripts/cts_pre.tcl $(FLOW_COPY)/scripts/cts_post.tcl $$(CTS_SCRIPTS_$(1))
+$$(RESULTS_$(1))/4_cts.odb: $$(RESULTS_$(1))/3_7_scan.odb $(FLOW_COPY)/scripts/cts_pre.tcl $(FLOW_COPY)/scripts/cts_post.tcl $(FLOW_COPY)/scripts/cts_gates.tcl $$(CTS_SCRIPTS_$(1))
 	cp $$< $$(RESULTS_$(1))/3_place.odb
 	$$(call flow,$(1)) do-4_1_cts do-4_cts
 	$$(call flow,$(1)) stage-def STAGE=4_cts

@@ -71,6 +71,7 @@ source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/cts_gates.tcl
 if {[env_var_exists_and_non_empty CTS_BALANCE_TCL]} {
   source $::env(CTS_BALANCE_TCL)
 }
