@@ -604,9 +604,7 @@ Every gate follows these rules.
   includes ``gate_reset``, a register at the ``rst_n`` pin that is 1 while
   ``rst_n`` is low and so follows it one cycle late. ``rst_n`` is low for
   at least 16 cycles, so the gated register still takes its reset value.
-  The merge's enables take its reset register ``reset_pin``, and the top's
-  the output of its reset synchronizer. Registers without reset need
-  nothing more.
+  Registers without reset need nothing more.
 * The test enable of the new gates is ``scan_en``. They are open in shift,
   so their registers stay in their chains, and follow their enables in
   capture, so a pattern observes the write decode that replaces a hold mux.
@@ -740,129 +738,36 @@ pins missed by 5.3 ps. ``read_meta`` is read by ``meta`` only on
 buffer's read enable, which is ``issue`` without ``bist_mode``, because
 ``bist_mode`` is an input pin.
 
-.. list-table:: Merge, gated groups
-   :header-rows: 1
+The merge and the top keep the clocking of release 1.0. Both were gated
+as planned in the first layouts of release 1.1 (commits ``58e1a99`` and
+``fa7d835``), and both missed timing at their ports. The port budgets count from the
+register nearest the level's mean clock arrival at SS and at FF, and a gate
+(ICGx1, RVT) scales by 2.2 between those corners where the LVT tree buffers
+scale by 1.7, so gated registers move the mean differently at the two
+corners.
 
-   * - registers
-     - gates x width
-     - enable
-     - kind
-     - duty
-     - saving (mW)
-   * - ``u_order.head_mark``, ``head``
-     - 4 x 37
-     - ``head_written[p]``, or a west or east winner at the head of port
-       *p*, or ``~reset_pin``
-     - held
-     - about 0.15
-     - 0.19
-   * - ``u_order.written``
-     - 4 x 32
-     - ``stage_write[p]``, or ``cleared`` with ``cleared_addr[6:5]`` equal
-       to *p*, or ``~reset_pin``
-     - held
-     - 0
-     - 0.19
-   * - total
-     - 8 gates, 276 registers
-     -
-     -
-     -
-     - 0.38
+* The merge's 8 gates (276 registers of ``u_order.head``, ``head_mark``
+  and ``written``, 0.38 mW estimated) moved that reference so that hold at
+  ``vec_credit``'s pin register missed by 1.7 ps at FF, at the die's
+  thinnest margin.
+* The top's 42 gates (980 registers of the software registers, the
+  response copies and the request queues, 1.39 mW estimated) left the
+  top's registers in two groups. The reference register was clocked at
+  553.7 ps in the setup check at SS, where the top's registers averaged
+  642.4 ps at the tree stage, and setup at the die's vector pins missed by
+  25.5 ps.
 
-The output flops ``vec_data_n`` and ``vec_meta_n`` stay ungated, and the
-0.34 mW that a gate by ``release_valid`` would save is given up. A gate
-would move their launch clock by a delay that differs between corners. An
-ICGx1 (RVT) takes 60.7 ps at SS and 27.9 ps at FF, where the LVT tree
-buffers that it replaces take 41.1 ps and 24.7 ps. The vector pins have
-the die's thinnest margins, the merge's setup slack of +5.3 ps at SS and
-the flat hold slack of +2.2 ps at FF at the die pins.
+The merge's output flops ``vec_data_n`` and ``vec_meta_n`` were left out of
+the plan from the start. A gate would move their launch clock by a delay
+that differs between corners. An ICGx1 (RVT) takes 60.7 ps at SS and
+27.9 ps at FF, where the LVT tree buffers that it replaces take 41.1 ps and
+24.7 ps. The vector pins have the die's thinnest margins, the merge's setup
+slack of +5.3 ps at SS and the flat hold slack of +2.2 ps at FF at the die
+pins (GC-1).
 
-``head_mark[p]`` and ``head[p]`` change only on ``advance[p]``, which comes
-from the release decision and the credit check. Its exact condition would
-put the merge's critical release path on a gate enable. The planned enable
-is a superset built from registers: a release of port *p* needs
-``head_written[p]``, and a bypass of port *p* needs ``west_valid`` with
-``west_at_head`` and ``west_port`` equal to *p*, or the same of the east
-half. ``written[p]`` changes only on a write stage of port *p* or the clear
-of one of its entries, both registered. The workload releases every vector
-around the buffer, so ``written`` kept its reset value for the whole run.
-
-.. list-table:: Top, gated groups
-   :header-rows: 1
-
-   * - registers
-     - gates x width
-     - enable
-     - kind
-     - duty
-     - saving (mW)
-   * - ``u_registers.length_rules``
-     - 16 x 23
-     - ``accept``, ``write_length_rule`` and ``write_addr[5:2]`` equal to
-       the rule, or ``~rst_n``
-     - held
-     - below 0.022
-     - 0.55
-   * - ``u_registers.stage``
-     - 3 x 32
-     - ``accept`` and ``stage_load[k]``, or ``~rst_n``
-     - held
-     - below 0.022
-     - 0.14
-   * - ``u_registers.widths``
-     - 1 x 42
-     - ``accept`` and ``write_width``, or ``~rst_n``
-     - held
-     - below 0.022
-     - 0.06
-   * - ``u_registers.commit_data``, ``commit_index``
-     - 1 x 70
-     - ``accept`` and ``tenant_commit``
-     - held
-     - below 0.022
-     - 0.11
-   * - ``u_registers.read_data``
-     - 1 x 32
-     - ``read_pending``, or ``~rst_n``
-     - held
-     - below 0.001
-     - 0.05
-   * - ``u_dispatch.rsp_context``, ``rsp_seq``
-     - 4 x 69
-     - ``lookup_valid`` and ``lookup_lane`` equal to *i*
-     - sampled
-     - 0.127 to 0.204
-     - 0.35
-   * - ``u_dispatch.g_queue[i].u_queue.entries``
-     - 16 x 6
-     - ``push`` and ``write_pointer`` equal to the entry
-     - held
-     - about 0.04
-     - 0.13
-   * - total
-     - 42 gates, 980 registers
-     -
-     -
-     -
-     - 1.39
-
-The software registers, the commit word and the read data are written only
-under ``accept`` or ``read_pending`` and their decode. The five copies of
-the configuration bus (``cfg_addr``, ``cfg_wdata``, 240 registers) stay
-ungated. Each copy sits at its partition's pins across the die, and in the
-first layout with a gate a copy, the tree under the gate of lane 3's copy
-was seven buffers and 290 ps deep at SS, and setup into lane 3's
-``cfg_addr`` pins missed by 26.6 ps. The response copy of lane *i*
-is used by that lane only with ``tenant_rsp_valid``, which is
-``rsp_valid[i]`` and comes from the same condition. Release 1.0 loaded every
-lane's copy at every lookup, so all 256 wires to the lanes switched with
-each lookup.
-
-The plan saves about 3.2 mW in each lane, 0.4 mW in the merge and 1.4 mW in
-the top, 14.4 mW for the die, at the duties of ``test=workload``. It gates
-2,150 of a lane's 17,083 registers, and adds 55 gates to a lane, 8 to the
-merge and 42 to the top.
+The plan saves about 3.2 mW in each lane, 12.6 mW for the die, at the
+duties of ``test=workload``. It gates 2,150 of a lane's 17,083 registers
+through 55 new gates.
 
 Two more groups of the lane are sampled pin registers whose valid arrives
 at a pin: ``response_context`` and ``response_sequence`` (69 registers,

@@ -173,7 +173,6 @@ module parser
   parser_registers u_registers (
     .clk(clk),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .write_request(write_request),
     .write_addr(write_addr),
     .write_data(write_data),
@@ -203,7 +202,6 @@ module parser
   parser_dispatch u_dispatch (
     .clk(clk),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .request_valid(tenant_req_valid),
     .request_tenant(tenant_req_tenant),
     .free_valid(free_valid),

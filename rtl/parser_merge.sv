@@ -216,7 +216,6 @@ module parser_merge (
     .clk(clk),
     .rst_n(reset_pin),
     .test_mode(test_mode),
-    .scan_en(scan_en),
     .bist_mode(bist_mode_pin),
     .allow(allow),
     .west_valid(west_valid),
@@ -292,6 +291,6 @@ module parser_merge (
   // scan chains are stitched in the layout
   assign scan_out = 8'd0;
 
-  assign unused_inputs = ^{cfg_wdata[31:8], scan_in};
+  assign unused_inputs = ^{cfg_wdata[31:8], scan_en, scan_in};
 
 endmodule

@@ -2,7 +2,6 @@ module merge_order (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         scan_en,
   input  logic         bist_mode,
   input  logic         allow,
   input  logic         west_valid,
@@ -32,13 +31,13 @@ module merge_order (
   logic [575:0] stage_word;
   logic [1:0]   stage_port;
   logic [4:0]   stage_sequence;
-  logic [3:0][4:0]  head;
-  logic [3:0][31:0] head_mark;
+  logic [4:0]   head [4];
+  logic [31:0]  head_mark [4];
   logic [31:0]  stage_mark;
   logic [3:0]   stage_write;
   logic [4:0]   incoming_sequence;
   logic [31:0]  written_now [4];
-  logic [3:0][31:0] written;
+  logic [31:0]  written [4];
   logic [3:0]   head_written;
   logic [3:0]   ahead_written;
   logic [3:0]   head_stays_written;
@@ -133,66 +132,24 @@ module merge_order (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        head[p] <= 5'd0;
+        head_mark[p] <= 32'd1;
+      end
       head_written <= 4'd0;
       last_grant <= 4'b1000;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (advance[p])
+        if (advance[p]) begin
+          head[p] <= head[p] + 5'd1;
+          head_mark[p] <= {head_mark[p][30:0], head_mark[p][31]};
           head_written[p] <= ahead_written[p];
-        else
+        end else begin
           head_written[p] <= head_stays_written[p];
+        end
       end
       if (read_enable)
         last_grant <= grant;
-    end
-  end
-
-  // Head pointers and written flags of each port behind their own gates.
-  // The head's enable is built from registers ahead of advance, which ends
-  // the release path: a release needs a written head, a bypass a winner at
-  // the head of the port.
-  for (genvar p = 0; p < 4; p++) begin : port
-    logic head_clock;
-    logic written_clock;
-
-    clock_gate u_head_gate (
-      .clk(clk),
-      .enable(head_written[p]
-            | (west_valid & west_at_head & (west_port == 2'(p)))
-            | (east_valid & east_at_head & (east_port == 2'(p)))
-            | ~rst_n),
-      .test_enable(scan_en),
-      .gclk(head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-      if (!rst_n) begin
-        head[p] <= 5'd0;
-        head_mark[p] <= 32'd1;
-      end else if (advance[p]) begin
-        head[p] <= head[p] + 5'd1;
-        head_mark[p] <= {head_mark[p][30:0], head_mark[p][31]};
-      end
-    end
-
-    clock_gate u_written_gate (
-      .clk(clk),
-      .enable(stage_write[p] | (cleared & (cleared_addr[6:5] == 2'(p))) | ~rst_n),
-      .test_enable(scan_en),
-      .gclk(written_clock)
-    );
-
-    always_ff @(posedge written_clock) begin
-      if (!rst_n) begin
-        written[p] <= 32'd0;
-      end else begin
-        for (int s = 0; s < 32; s++) begin
-          if (stage_write[p] && stage_mark[s])
-            written[p][s] <= 1'b1;
-          else if (cleared && cleared_addr == {2'(p), 5'(s)})
-            written[p][s] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -206,6 +163,22 @@ module merge_order (
 
   always_ff @(posedge clk) begin
     cleared_addr <= read_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++)
+        written[p] <= 32'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 32; s++) begin
+          if (stage_write[p] && stage_mark[s])
+            written[p][s] <= 1'b1;
+          else if (cleared && cleared_addr == {2'(p), 5'(s)})
+            written[p][s] <= 1'b0;
+        end
+      end
+    end
   end
 
   // write stage, skipped for a vector that has left already

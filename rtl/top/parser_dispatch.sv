@@ -1,7 +1,6 @@
 module parser_dispatch (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
 
   input  logic [3:0]      request_valid,
   input  logic [3:0][5:0] request_tenant,
@@ -76,7 +75,6 @@ module parser_dispatch (
     parser_request_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
       .push(request_valid_q[i]),
       .push_tenant(request_tenant_q[i]),
       .pop(grant[i]),
@@ -214,21 +212,9 @@ module parser_dispatch (
     end
   end
 
-  // each lane's copy loads only for its own response
-  for (genvar i = 0; i < 4; i++) begin : response
-    logic response_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(lookup_valid & (lookup_lane == 2'(i))),
-      .test_enable(scan_en),
-      .gclk(response_clock)
-    );
-
-    always_ff @(posedge response_clock) begin
-      rsp_context[i] <= lookup_context;
-      rsp_seq[i] <= lookup_seq;
-    end
+  always_ff @(posedge clk) begin
+    rsp_context <= {4{lookup_context}};
+    rsp_seq <= {4{lookup_seq}};
   end
 
 endmodule

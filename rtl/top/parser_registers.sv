@@ -3,7 +3,6 @@ module parser_registers
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             write_request,
   input  logic [15:2]      write_addr,
@@ -58,9 +57,6 @@ module parser_registers
   logic [7:1][5:0]  widths;
   logic [8:0]       outstanding;
   logic [31:0]      read_value;
-  logic             width_clock;
-  logic             commit_clock;
-  logic             read_clock;
 
   // register map
   function automatic logic in_map(input logic [15:2] addr);
@@ -128,61 +124,21 @@ module parser_registers
 
   // software registers
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      credit_limit <= 8'd0;
-    else if (accept && write_credit_limit)
-      credit_limit <= write_data[7:0];
-  end
-
-  for (genvar k = 0; k < 3; k++) begin : staging
-    logic stage_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable((accept & stage_load[k]) | ~rst_n),
-      .test_enable(scan_en),
-      .gclk(stage_clock)
-    );
-
-    always_ff @(posedge stage_clock) begin
-      if (!rst_n)
-        stage[k] <= '0;
-      else
-        stage[k] <= write_data;
-    end
-  end
-
-  for (genvar r = 0; r < 16; r++) begin : rule
-    logic rule_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable((accept & write_length_rule & (write_addr[5:2] == 4'(r))) | ~rst_n),
-      .test_enable(scan_en),
-      .gclk(rule_clock)
-    );
-
-    always_ff @(posedge rule_clock) begin
-      if (!rst_n)
-        length_rules[r] <= '0;
-      else
-        length_rules[r] <= write_data[22:0];
-    end
-  end
-
-  clock_gate u_width_gate (
-    .clk(clk),
-    .enable((accept & write_width) | ~rst_n),
-    .test_enable(scan_en),
-    .gclk(width_clock)
-  );
-
-  always_ff @(posedge width_clock) begin
     if (!rst_n) begin
+      credit_limit <= 8'd0;
+      stage <= '0;
+      length_rules <= '0;
       widths <= '0;
-    end else begin
+    end else if (accept) begin
+      if (write_credit_limit)
+        credit_limit <= write_data[7:0];
+      for (int k = 0; k < 3; k++)
+        if (stage_load[k])
+          stage[k] <= write_data;
+      if (write_length_rule)
+        length_rules[write_addr[5:2]] <= write_data[22:0];
       for (int c = 1; c < 8; c++)
-        if (write_addr[4:2] == 3'(c))
+        if (write_width && write_addr[4:2] == 3'(c))
           widths[c] <= write_data[5:0];
     end
   end
@@ -195,9 +151,6 @@ module parser_registers
       cfg_valid <= {5{accept}};
   end
 
-  // The copies stay ungated: each sits at its partition's pins across the
-  // die, and a gate a copy took a subtree 290 ps deep at SS, so that setup
-  // into the lanes' pins failed.
   always_ff @(posedge clk) begin
     cfg_addr <= {5{write_addr, 2'b00}};
     cfg_wdata <= {5{write_data}};
@@ -211,16 +164,11 @@ module parser_registers
       commit_valid <= accept & tenant_commit;
   end
 
-  clock_gate u_commit_gate (
-    .clk(clk),
-    .enable(accept & tenant_commit),
-    .test_enable(scan_en),
-    .gclk(commit_clock)
-  );
-
-  always_ff @(posedge commit_clock) begin
-    commit_index <= write_addr[8:3];
-    commit_data <= {write_data, stage[0]};
+  always_ff @(posedge clk) begin
+    if (accept && tenant_commit) begin
+      commit_index <= write_addr[8:3];
+      commit_data <= {write_data, stage[0]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -263,25 +211,13 @@ module parser_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ack <= 1'b0;
+      read_data <= 32'd0;
       read_resp <= RESP_OKAY;
     end else if (read_pending) begin
       read_ack <= read_request;
+      read_data <= read_value;
       read_resp <= in_map(read_addr) ? RESP_OKAY : RESP_DECERR;
     end
-  end
-
-  clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_pending | ~rst_n),
-    .test_enable(scan_en),
-    .gclk(read_clock)
-  );
-
-  always_ff @(posedge read_clock) begin
-    if (!rst_n)
-      read_data <= 32'd0;
-    else
-      read_data <= read_value;
   end
 
 endmodule

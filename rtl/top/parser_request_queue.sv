@@ -1,7 +1,6 @@
 module parser_request_queue (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
   input  logic       push,
   input  logic [5:0] push_tenant,
   input  logic       pop,
@@ -45,19 +44,9 @@ module parser_request_queue (
 
   // the free slot at the write pointer takes every request, and only the pointer waits
   // for the grant
-  for (genvar e = 0; e < 4; e++) begin : entry
-    logic entry_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(push & (write_pointer == 2'(e))),
-      .test_enable(scan_en),
-      .gclk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entries[e] <= push_tenant;
-    end
+  always_ff @(posedge clk) begin
+    if (push)
+      entries[write_pointer] <= push_tenant;
   end
 
 endmodule
