@@ -57,10 +57,6 @@ export PDN_TCL      = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY_LB_ADDON    = 0.10
 export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1
-# Timing-driven placement keeps none of its trial buffers: in release 1.0
-# they were 3,628 of the lane's cells, and the placement repair after it
-# buffers and sizes only where timing still misses.
-export GPL_KEEP_OVERFLOW         = 0
 export SETUP_SLACK_MARGIN        = 0
 # Sign-off applies the 8 ps hold uncertainty and the 5% derate itself. The
 # repair keeps 5 ps beyond them for the gap between the flow's parasitics

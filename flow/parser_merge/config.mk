@@ -9,11 +9,6 @@ export NUM_CORES           = 4
 
 include $(FLOW_ROOT)/common.mk
 
-# The merge keeps the timing-driven placement's buffers on its long vector
-# buses: without them its placement repair ended 12 ps short and its
-# routed setup 8 ps short.
-unexport GPL_KEEP_OVERFLOW
-
 # lane 1 and 2 inputs line up with the pins of the lane as floorplanned
 $(RESULTS_DIR)/2_1_floorplan.odb: $(wildcard $(WORK_HOME)/../parser_lane/outline.tcl)
 
