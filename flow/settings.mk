@@ -94,5 +94,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_HOLD_MARGIN  = 5
 export ECO_SETUP_MARGIN = 10
 
+# Slack beyond the setup margin goes to power. In the lane the recovery
+# took 0.39 mW of 33.66 outside the macros (1,386 cells smaller, 2,209 at a
+# higher threshold voltage).
+export ECO_RECOVER_POWER = 1
+
 # final report and DEF: placement blockages are dropped
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

@@ -35,3 +35,7 @@ export ECO_SETUP_MARGIN = 20
 # Sign-off read hold at the die's header pins 5.2 ps worse than the ECO's
 # own timing did (-0.2 ps at FF with a margin of 5 ps).
 export ECO_HOLD_MARGIN = 10
+
+# The top keeps its slack: vec_credit into the merge has a window of a few
+# picoseconds between setup and hold, set by the margins above.
+export ECO_RECOVER_POWER = 0

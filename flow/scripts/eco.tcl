@@ -52,6 +52,12 @@ set test_pins [get_ports -quiet {test_mode scan_en}]
 unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
+
+# slack beyond the setup margin goes to power: smaller cells and a higher
+# threshold voltage off the critical paths, on extracted wires
+if {$::env(ECO_RECOVER_POWER)} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
 detailed_placement
