@@ -196,9 +196,9 @@ Lane
    * - ``bist_mode``; ``tenant_req_*``, ``vec_valid``, ``vec_data``,
        ``vec_meta``, ``bist_fail``
      - 517.2
-     - 517.2
+     - 517.2 (min -8 on ``vec_*``, else 0)
      - 152.4
-     - 75% outside, between levels
+     - 75% outside, between levels; the vector minimum, see the merge
    * - ``test_mode``, ``scan_en``, ``scan_in``; ``scan_out``
      - 517.2
      - 517.2
@@ -235,7 +235,7 @@ Merge
      - 159.6
      - top's 450 plus 60 for its buffer and wire
    * - ``vec_credit``
-     - 540 (min 0)
+     - 540 (min -4)
      -
      - 129.6
      - top's 450 plus 90 for its buffer, its wire and the derate on the
@@ -245,9 +245,13 @@ Merge
      -
      - 349.6
      - enables of the pin slots' clock gates, see below
-   * - ``lane<i>_data``, ``lane<i>_meta``, ``cfg_valid``, ``cfg_addr``,
-       ``cfg_wdata``, ``bist_valid``, ``bist_write``, ``bist_addr``,
-       ``bist_data``, ``bist_clear``
+   * - ``lane<i>_data``, ``lane<i>_meta``
+     - 470 (min 8)
+     -
+     - 199.6
+     - registered at the pins, see below
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``, ``bist_valid``,
+       ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``
      - 470 (min 20)
      -
      - 199.6
@@ -276,6 +280,22 @@ Merge
 
 Partition outputs drive 10 fF, which stands for the top's first repeater and
 its wire.
+
+The merge pads ``vec_credit`` 4 ps beyond the budget's minimum of 0 (a
+minimum delay of -4 ps). The top's own run of release 1.1 first read the
+hold at the merge's pin at -1.9 ps at FF with 19.8 ps of setup at SS, and a
+hold buffer of the top moves that path by 13 ps at FF and 28 ps at SS,
+more than the window.
+
+The lanes' vector words reach the merge's pin slots from the lanes' output
+registers. Each lane keeps them 8 ps after its mean clock arrival at its
+pins (an output minimum of -8 ps, which the hold uncertainty raises to
+16 ps), and the top balances the partitions' clock groups to within 7 ps,
+so the merge credits a minimum of 8 ps. Without the credit the pin slots
+took 5,667 hold buffers. The lanes' output registers reached their pins 23
+to 27 ps after their mean arrival without padding, and at 12 ps the lanes
+padded them and lost their setup margin at those pins (run record "Hold
+and repair cells").
 
 Registers that capture a port directly may be clocked up to 30 ps from the
 mean arrival that the budgets count from, the spread that sign-off allows at

@@ -31,3 +31,6 @@ set_input_delay {*}$shift -min 0 $unregistered
 set_input_delay {*}$shift -min 20 $registered
 set_output_delay {*}$shift -max $level_budget [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
+
+# the merge credits 8 ps at the vector words in shift as in func
+set_output_delay {*}$shift -min -8 [get_ports {vec_valid vec_data* vec_meta*}]
