@@ -135,7 +135,7 @@ $$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb $$(GRT_SCRIPTS_$(1))
 	$$(call flow,$(1)) stage-def STAGE=5_1_grt
 
 route-$(1): $$(RESULTS_$(1))/5_route.odb
-$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/eco.tcl
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/eco.tcl $(FLOW_COPY)/scripts/eco_hold_vt.tcl
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call flow,$(1)) do-eco
 	cp $$(RESULTS_$(1))/5_4_eco.odb $$(RESULTS_$(1))/5_route.odb

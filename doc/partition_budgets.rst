@@ -235,7 +235,7 @@ Merge
      - 159.6
      - top's 450 plus 60 for its buffer and wire
    * - ``vec_credit``
-     - 540 (min -4)
+     - 540 (min 0)
      -
      - 129.6
      - top's 450 plus 90 for its buffer, its wire and the derate on the
@@ -280,12 +280,6 @@ Merge
 
 Partition outputs drive 10 fF, which stands for the top's first repeater and
 its wire.
-
-The merge pads ``vec_credit`` 4 ps beyond the budget's minimum of 0 (a
-minimum delay of -4 ps). The top's own run of release 1.1 first read the
-hold at the merge's pin at -1.9 ps at FF with 19.8 ps of setup at SS, and a
-hold buffer of the top moves that path by 13 ps at FF and 28 ps at SS,
-more than the window.
 
 The lanes' vector words reach the merge's pin slots from the lanes' output
 registers. Each lane keeps them 8 ps after its mean clock arrival at its

@@ -27,10 +27,12 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 # repairs still mend setup, and hold only where it misses by more than 200 ps.
 export HOLD_SLACK_MARGIN = -200
 
-# The ECO's own timing read vec_credit into the merge 9 ps better than
-# sign-off did, where the reference register's late clock and the merge's
-# early clock differ by both derates.
-export ECO_SETUP_MARGIN = 20
+# The ECO's own timing read vec_credit into the merge 7.7 to 9 ps better
+# than sign-off did, where the reference register's late clock and the
+# merge's early clock differ by both derates. At 20 ps its port buffer could
+# not take the slower threshold voltage that its hold needed (setup 19.7 ps
+# in the ECO's own timing after the step, 12.0 ps in sign-off's).
+export ECO_SETUP_MARGIN = 15
 
 # Sign-off read hold at the die's header pins 5.2 ps worse than the ECO's
 # own timing did (-0.2 ps at FF with a margin of 5 ps).

@@ -59,6 +59,7 @@ if {$::env(ECO_RECOVER_POWER)} {
   repair_timing -recover_power 100 -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+source $::env(FLOW_SCRIPTS)/eco_hold_vt.tcl
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
 detailed_placement
 check_placement

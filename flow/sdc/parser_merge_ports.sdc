@@ -17,11 +17,7 @@ set_output_delay {*}$core -min 0 $vector_out
 # reconvergence credit, where the merge alone counts from its own 230 ps:
 # with 510 the merge met it by 6.1 ps and flat timing missed it by 17.9 ps.
 set_input_delay {*}$core -max 540 [get_ports vec_credit]
-# The merge pads vec_credit 4 ps beyond the budget's minimum of 0. The top's
-# own run read its hold at the merge's pin at -1.9 ps at FF with 19.8 ps of
-# setup at SS, and the top's hold buffer there comes in steps of 13 ps at FF
-# and 28 ps at SS, wider than that window.
-set_input_delay {*}$core -min -4 [get_ports vec_credit]
+set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # ports to registers of the lanes and the top, three quarters of the period
 # outside the merge
