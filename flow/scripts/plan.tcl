@@ -79,16 +79,6 @@ proc top_plan {lane_width lane_height merge_width merge_height} {
   set channel $::env(PARTITION_CHANNEL)
   set die_width [expr {4 * $lane_width + 3 * $channel + 2 * $edge}]
   set die_height [snap_near [expr {$die_width / 2.0}] $::row_height]
-
-  # The core's north edge must clear the last pair of M6 straps (pdn.tcl:
-  # from 0.369 um over the core's south edge, 0.672 um a pair, every
-  # 5.4 um). A core edge through a pair cut the straps short of their via
-  # arrays, and the top's deck found 128 bends in M6 along it.
-  set core_height [expr {$die_height - 2 * $edge}]
-  while {fmod($core_height - 0.369, 5.4) < 0.772} {
-    set die_height [expr {(round($die_height / $::row_height) + 1) * $::row_height}]
-    set core_height [expr {$die_height - 2 * $edge}]
-  }
   set plan [dict create die_width $die_width die_height $die_height]
   for {set i 0} {$i < 4} {incr i} {
     dict set plan u_lane$i [list [expr {$edge + $i * ($lane_width + $channel)}] [expr {$edge + $rows}] \
