@@ -12,12 +12,12 @@ Interface manual. These notes give what the chip must provide around a copy
 and how to use the views that ``make handoff`` writes.
 
 The layout figures below were read from the routed layouts of commit
-``619ea37``: the top's final DEF and floorplan log, its abstract and timing
-views, and the mean clock arrival written beside each level's views. The
+``b8f3fb9``: the top's final DEF, its abstract and timing views, the final
+netlists, and the mean clock arrival written beside each level's views. The
 timing, clock, power and IR-drop figures come from the whole sign-off runs of
-commit ``619ea37`` at each level, made on a clean checkout (logs in
-runs/signoff/). Coordinates are in um with the origin at the die's
-south-west corner, and they move whenever the outline changes.
+commit ``b8f3fb9`` at each level (logs in runs/signoff/). Coordinates are in
+um with the origin at the die's south-west corner, and they move whenever
+the outline changes.
 
 Outline
 -------
@@ -35,19 +35,19 @@ core's north edge.
    * - item
      - figure
    * - die
-     - 607.176 x 303.48 um
+     - 603.72 x 301.86 um
    * - core
-     - 602.856 x 299.16 um
+     - 599.4 x 297.54 um
    * - lanes ``u_lane0`` to ``u_lane3``
-     - 142.776 x 219.78 um each, at x = 2.16, 155.52, 308.88 and 462.24,
+     - 141.912 x 217.89 um each, at x = 2.16, 154.656, 307.152 and 459.648,
        y = 7.56, with ``u_lane2`` and ``u_lane3`` mirrored (MY)
    * - merge ``u_merge``
-     - 176.688 x 58.32 um at x = 215.136, y = 237.696
+     - 176.688 x 58.32 um at x = 213.408, y = 235.968
    * - channel between the lane row and the north band
-     - 10.356 um
+     - 10.518 um
    * - port rows
-     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.304 um over the merge
-       (y = 296.016 to 301.32)
+     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.412 um over the merge
+       (y = 294.288 to 299.7)
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
@@ -83,12 +83,13 @@ the top, which stands in the port row at the pin, centred on its track, and
 whose other side runs to the partition's pin on the same track. The chip therefore
 sees a standard cell at each of these pins and never a partition's pin. The
 581 outputs (``hdr<i>_ready``, ``vec_valid``, ``vec_data``, ``vec_meta``) and
-the 2,137 inputs each meet one buffer of the top, mostly ``BUFx2``. The
-stock placement repair turned some input buffers into ``HB1xp67`` delay
-cells, of which 914 remain in the final layout. The top's hold repair added
-a second buffer in the port rows on 11 stream data inputs and on
-``vec_credit``, and the slew repair after global routing one on 11
-``hdr<i>_length`` inputs.
+the 2,137 inputs each meet one buffer of the top, ``BUFx2`` at 2,640 of
+them and ``BUFx3`` or ``BUFx4`` at the rest. No ``HB1xp67`` delay cell is left
+at these pins. The top's hold repair added a second buffer in the port rows
+on 120 stream data inputs (69 of ``hdr0_data`` and 51 of ``hdr1_data``) and
+on ``vec_credit``, where the hold buffer meets the pin and the input buffer
+follows it. The timing repair after global routing added one on 9 inputs
+(``hdr0_length[0]`` and eight ``hdr<i>_tenant`` bits).
 
 .. list-table::
    :header-rows: 1
@@ -101,17 +102,17 @@ a second buffer in the port rows on 11 stream data inputs and on
    * - south
      - 2,140
      - M5
-     - x = 3.372 to 603.804
-     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.263 um on average
+     - x = 3.372 to 600.348
+     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.261 um on average
    * - north
      - 578
      - M5
-     - x = 216.348 to 390.588
+     - x = 214.62 to 388.86
      - 0.288 or 0.336 um (6 or 7 M5 tracks), 0.302 um on average
    * - west
      - 282
      - M4 and M6 alternately, ``clk`` on M4
-     - y = 232.476 (``clk``), 237.708 to 301.212
+     - y = 230.700 (``clk``), 236.076 to 299.580
      - 0.172 to 0.276 um, 0.227 um on average
    * - east
      - 0
@@ -127,49 +128,49 @@ a second buffer in the port rows on 11 stream data inputs and on
      - pins
      - span
    * - south
-     - stream 0 (``hdr0_*``), controls at 70.668 to 76.428
+     - stream 0 (``hdr0_*``), controls at 70.236 to 75.996
      - 535
-     - x = 3.372 to 143.724
+     - x = 3.372 to 142.86
    * - south
-     - stream 1 (``hdr1_*``), controls at 224.028 to 229.788
+     - stream 1 (``hdr1_*``), controls at 222.732 to 228.492
      - 535
-     - x = 156.732 to 297.084
+     - x = 155.868 to 295.356
    * - south
-     - stream 2 (``hdr2_*``), controls at 377.388 to 383.148
+     - stream 2 (``hdr2_*``), controls at 375.228 to 380.988
      - 535
-     - x = 310.092 to 450.444
+     - x = 308.364 to 447.852
    * - south
-     - stream 3 (``hdr3_*``), controls at 530.748 to 536.508
+     - stream 3 (``hdr3_*``), controls at 527.724 to 533.484
      - 535
-     - x = 463.452 to 603.804
+     - x = 460.86 to 600.348
    * - north
      - ``vec_data``, ``vec_meta``, ``vec_valid``, ``vec_credit``
      - 578
-     - x = 216.348 to 390.588
+     - x = 214.62 to 388.86
    * - west
      - ``clk``
      - 1
-     - y = 232.476
+     - y = 230.700
    * - west
      - AXI4-Lite (``axi_*``) with ``axi_phase``
      - 115
-     - y = 237.708 to 263.580
+     - y = 236.076 to 261.948
    * - west
      - ``bist_done``, ``bist_fail``, ``bist_mode``, ``rst_n``, ``scan_en``
      - 5
-     - y = 263.760 to 264.720
+     - y = 262.160 to 263.056
    * - west
      - ``scan_in[0]`` to ``[79]``
      - 80
-     - y = 264.924 to 282.832
+     - y = 263.292 to 281.232
    * - west
      - ``scan_out[0]`` to ``[79]``
      - 80
-     - y = 283.068 to 301.008
+     - y = 281.436 to 299.344
    * - west
      - ``test_mode``
      - 1
-     - y = 301.212
+     - y = 299.580
 
 Abutment
 --------
@@ -188,11 +189,10 @@ that both west edges stay free. Four copies can thus form two abutted pairs
 at most.
 
 The supply straps of the top stop 2.151 um inside the south and north edges.
-The outermost strap is VSS on the west side, with its edge 6.36 um from the
-west edge, and VDD on the east side, with its edge 2.616 um from the east
-edge. Two copies abutted at their east edges therefore put VDD beside VDD,
-5.232 um apart, and the 5.4 um strap pitch does not continue across the
-joint.
+The outermost strap is VSS on both sides, with its edge 6.36 um from the west
+edge and 1.76 um from the east edge. Two copies abutted at their east edges
+therefore put VSS beside VSS, 3.52 um apart, and the 5.4 um strap pitch does
+not continue across the joint.
 
 Clocks
 ------
@@ -227,6 +227,9 @@ each partition's clock pin. Each partition's mean clock arrival at its own
 registers, on its routed and extracted layout, is written beside its views
 (``LEVEL.CORNER.latency``), and the trunk is balanced against the SS and
 FF figures, so that the registers of every level meet the clock together.
+Clock gates (``ICGx1``) drive parts of the trees inside the levels: 73 in
+each lane, 11 in the merge and the ``axi_clk`` gate in the top, as counted
+in the final netlists. The figures below include them.
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +239,13 @@ FF figures, so that the registers of every level meet the clock together.
      - TT
      - FF
    * - lane, from its clock pin
-     - 272.0 ps
-     - 203.6 ps
-     - 164.2 ps
+     - 281.0 ps
+     - 210.5 ps
+     - 169.8 ps
    * - merge, from its clock pin
-     - 209.6 ps
-     - 153.4 ps
-     - 121.3 ps
+     - 207.9 ps
+     - 152.1 ps
+     - 120.5 ps
 
 Every port delay of the parser counts from the mean clock arrival at its own
 registers, not from the ``clk`` pin (Partition budgets). In the top's whole
@@ -257,18 +260,18 @@ follows.
      - TT
      - FF
    * - ``clk``
-     - 592.1 ps
-     - 443.9 ps
-     - 360.3 ps
+     - 611.7 ps
+     - 459.1 ps
+     - 372.8 ps
    * - ``axi_clk``
-     - 730.4 ps
-     - 544.6 ps
-     - 439.3 ps
+     - 734.6 ps
+     - 548.7 ps
+     - 443.0 ps
 
-The same run read a spread of at most 3.0 ps between the ``clk`` port
-registers and their mean at SS (34.5 ps allowed), 1.8 ps for ``axi_clk``
-(69.0 ps allowed), and a clock slew of at most 33.4 ps at TT (60 ps
-allowed). In ``shift`` the mean arrival at SS is 601.0 ps.
+The same run read a spread of at most 6.7 ps between the ``clk`` port
+registers and their mean at SS (34.5 ps allowed), 0.7 ps for ``axi_clk``
+(69.0 ps allowed), and a clock slew of at most 32.8 ps at TT (60 ps
+allowed). In ``shift`` the mean arrival at SS is 619.7 ps.
 
 The budgets below hold only when the chip's registers on the other side of a
 port (arbiters, stage 0, the AXI4-Lite master, the test controller) are
@@ -403,15 +406,15 @@ core. Each VDD strap lies 2.6 um east of a VSS strap.
      - centres
      - extent
    * - ``VDD``
-     - 111
+     - 110
      - 1.6 um
-     - x = 9.76 to 603.76, every 5.4 um
-     - y = 2.151 to 301.329
+     - x = 9.76 to 598.36, every 5.4 um
+     - y = 2.151 to 299.709
    * - ``VSS``
      - 111
      - 1.6 um
      - x = 7.16 to 601.16, every 5.4 um
-     - y = 2.151 to 301.329
+     - y = 2.151 to 299.709
 
 Below them the top's M8 straps, also 1.6 um wide and 5.4 um apart for each
 net, run east to west over the whole core (VDD at y = 9.76 to 295.96, VSS at
@@ -435,27 +438,31 @@ die from the M9 straps.
      - ``VSS``
      - limit
    * - lane
-     - 0.83% (5.83 mV)
-     - 0.79% (5.50 mV)
+     - 0.65% (4.54 mV)
+     - 0.71% (4.94 mV)
      - 1%
    * - merge
-     - 0.61% (4.25 mV)
-     - 0.74% (5.20 mV)
+     - 0.58% (4.09 mV)
+     - 0.79% (5.53 mV)
      - 1%
    * - top
-     - 1.36% (9.50 mV, at ``u_merge``)
-     - 1.50% (10.5 mV, at ``u_merge``)
+     - 1.11% (7.80 mV, at ``u_merge``)
+     - 1.90% (13.3 mV, at ``u_merge``)
      - 2%
 
 Every level meets its share. Added worst to worst, the top and a partition
-come to at most 2.190% on ``VDD`` and 2.285% on ``VSS``, both with a lane,
-against the 3% of a rail. The project's own target check (``make
+come to at most 1.763% on ``VDD``, with a lane, and 2.687% on ``VSS``, with
+the merge, against the 3% of a rail. The project's own target check (``make
 targets-check``), which adds each partition's drop to the top's, passes on
 these runs.
 
-The top's whole sign-off run gives 790.5 mW at TT (0.70 V, 25 C), with the
-activity of the bench's sustained workload (``test=workload``, four streams
-saturated, 1.000 packets a cycle) in a run of 3,591 ns.
+The parser takes 600.0 mW at TT (0.70 V, 25 C), with the activity of the
+bench's sustained workload (``test=workload``, four streams saturated, 1.000
+packets a cycle) in a run of 3,591 ns. The figures below are the sums over
+the instances of each level's whole sign-off run, as
+flow/checks/power_classes.py adds them from the run's power report. The
+total that the sign-off command prints (772.0 mW for the top's run) counts
+the standard cells twice and is not used.
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +470,13 @@ saturated, 1.000 packets a cycle) in a run of 3,591 ns.
    * - part
      - power
    * - lane, from its own run
-     - 168.4 mW each, 673.6 mW for four
+     - 125.8 mW each, 503.2 mW for four
    * - merge, from its own run
-     - 100.3 mW
-   * - top logic and tenant table
-     - 16.6 mW
+     - 82.3 mW
+   * - top logic and tenant table, from the top's run
+     - 14.5 mW
    * - parser
-     - 790.5 mW
+     - 600.0 mW
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The macros' power comes from the kit's Liberty and the
@@ -524,10 +531,10 @@ mbist-list`` writes it from the final netlists. The march is run as follows.
    slave works.
 #. Wait for ``bist_done``, or poll ``STATUS`` (0x0008) until bit 1 reads 1.
    The march took 2,599 ``clk`` cycles from the release of ``rst_n`` to
-   ``bist_done`` on the RTL (bench ``test=mbist``) in the whole sign-off run
-   of commit ``619ea37``, against the specification's limit of 20,000. At
-   1.45 GHz that is 1.79 us. The same run passed ``test=mbist`` on the
-   synthesized and final netlists of every level.
+   ``bist_done`` on the RTL (bench ``test=mbist``) in the whole sign-off runs
+   of commit ``b8f3fb9``, against the specification's limit of 20,000. At
+   1.45 GHz that is 1.79 us. Each level's run passed ``test=mbist`` on that
+   level's synthesized and final netlists.
 #. Read ``bist_fail`` while ``bist_done`` is high, or ``STATUS`` bit 2. The
    fail bit of each macro is in ``BIST_FAIL0`` (0x0024), ``BIST_FAIL1``
    (0x0028) and ``BIST_FAIL2`` (0x002C), numbered as in Interface, section
@@ -568,7 +575,7 @@ through the final netlists.
      - 16
      - 16\ *i* to 16\ *i* + 15
      - 1,067 or 1,068
-     - 5
+     - 4
    * - merge
      - 8
      - 64 to 71
@@ -577,14 +584,16 @@ through the final netlists.
    * - top
      - 8
      - 72 to 79
-     - 214 or 215
-     - 4
+     - 214 to 216
+     - 2
 
 A lane's chain *c* is on bit 16\ *i* + *c* in each of the four copies. The
 chains are stitched from each flop's inverted output to the next scan input,
-so data inverts at every stage. A chain with an odd number of flops delivers
-its data inverted at ``scan_out``, and the inversion column of the chain list
-gives the same for every flop.
+so data inverts at every stage. Within a chain, the flops of one clock gate,
+or of the ungated clock, follow one another, so a chain passes from one gated
+subtree to another only where such a group ends. A chain with an odd number
+of flops delivers its data inverted at ``scan_out``, and the inversion column
+of the chain list gives the same for every flop.
 
 Shifting is done with ``test_mode`` and ``scan_en`` at 1, ``bist_mode`` at 0
 and ``clk`` at 100 MHz. A full load takes 1,068 shift cycles, 10.68 us. The
@@ -644,14 +653,15 @@ to the level.
    * - MANIFEST.sha256
      - checksum of every file above
 
-The hand-off folders in the build were last written from an earlier build
-of the layouts than the one these notes describe, and the top's abstract
-there still has M9 straps every 10.8 um. The copy of the chain list of the
-die in the top's folder comes from the same earlier build and names another
-first or last flop for every chain, although every length and inversion
-agrees with the current chain lists in views/scan/ of the repository. The
-folders must be written again (``make handoff``) before they are handed
-over.
+The hand-off folders in the build of commit ``b8f3fb9`` were written before
+the top's final layout. The lane's and the merge's folders and the top's
+abstract match the final layouts, but the top's netlist, parasitics and
+timing models there come from an earlier layout of the top. The chain lists
+in those folders agree with the final netlists (``make scan-list-check``
+passes on them), while the chain lists of the levels and of the die in
+views/scan/ of that commit come from an earlier stitch and name other flops
+in every chain. The folders and views/scan/ must be written again (``make
+handoff``) before they are handed over.
 
 The kit's memory macros have no layout, so every GDS holds them as empty
 cells under their own names. The top's netlist and parasitics stop at the
@@ -671,7 +681,7 @@ leave the following out or treat it as noted.
   clock-tree arcs of ``clk``. The chip must not add that delay again as a
   latency on the pin, and balances its own tree at the pin against those
   arcs. For a rising ``clk`` with an input transition of 0, the top's slow
-  model gives 539 ps as the minimum and 707 ps as the maximum.
+  model gives 551 ps as the minimum and 710 ps as the maximum.
 * The models hold no input driver, so the chip's drivers and loads are
   added by the chip's timer as for any cell.
 * The models were written with the 5% OCV derate of cells and nets in force.
@@ -688,12 +698,11 @@ leave the following out or treat it as noted.
   mode's exclusion of setup on scan paths (from ``scan_in``, to ``scan_out``
   and into the registers' scan inputs). The models therefore time those
   paths at 689.6 ps. The top's slow model states a minimum period of
-  856.6 ps on ``clk`` (typical 583.4 ps, fast 499.7 ps), set by a shift path
-  into the scan input of a register in the top. The partitions' slow models
-  state 679.2 ps (lane) and 642.4 ps (merge), below the period. The chip must
-  exclude setup on the parser's scan paths in ``func`` as the parser's own
-  constraints do, and must not read the slow model's minimum period as a
-  limit on ``clk``.
+  892.8 ps on ``clk`` (typical 612.5 ps, fast 479.2 ps). The partitions' slow
+  models state 678.8 ps (lane) and 650.8 ps (merge), below the period. The
+  chip must exclude setup on the parser's scan paths in ``func`` as the
+  parser's own constraints do, and must not read the slow model's minimum
+  period as a limit on ``clk``.
 * Only ``func`` is modelled (``test_mode``, ``scan_en`` and ``bist_mode`` at
   0). ``mbist`` and ``shift`` are timed from the netlists, the parasitics and
   the constraints of those modes in the hand-off.
@@ -701,11 +710,12 @@ leave the following out or treat it as noted.
 Sign-off results
 ----------------
 
-The whole sign-off runs of commit ``619ea37`` read ``SIGNOFF PASS`` at every
-level. Each level was timed with extracted parasitics and the 5% derate in
-every mode at SS, TT and FF, the top with the partitions' timing views in
-place of their netlists. The table gives the worst slack of each level,
-register and port checks together, in ps.
+The whole sign-off runs of commit ``b8f3fb9`` read ``SIGNOFF PASS`` for the
+lane and the merge, and ``SIGNOFF FAIL`` for the top on its DRC check alone
+(see Open items). Each level was timed with extracted parasitics and the 5%
+derate in every mode at SS, TT and FF, the top with the partitions' timing
+views in place of their netlists. The table gives the worst slack of each
+level, register and port checks together, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -718,76 +728,78 @@ register and port checks together, in ps.
      - setup FF
      - hold FF
    * - lane, ``func`` and ``mbist``
-     - 17.3
-     - 20.6
-     - 71.0
-     - 12.5
-     - 88.7
-     - 7.1
+     - 4.9
+     - 13.1
+     - 68.9
+     - 8.6
+     - 89.8
+     - 4.9
    * - lane, ``shift``
-     - 2,063.9
-     - 20.6
-     - 2,176.1
-     - 12.5
-     - 2,234.2
-     - 7.1
+     - 2,000.6
+     - 13.1
+     - 2,140.7
+     - 8.6
+     - 2,212.1
+     - 4.9
    * - merge, ``func`` and ``mbist``
-     - 5.3
-     - 14.2
-     - 40.1
-     - 10.8
-     - 56.5
-     - 5.7
+     - 9.2
+     - 6.0
+     - 41.3
+     - 7.3
+     - 58.4
+     - 5.4
    * - merge, ``shift``
-     - 2,164.7
-     - 14.2
-     - 2,258.0
-     - 10.8
-     - 2,310.7
-     - 5.7
+     - 2,168.2
+     - 6.0
+     - 2,259.8
+     - 7.3
+     - 2,314.5
+     - 5.4
    * - top, ``func`` and ``mbist``
-     - 26.5
-     - 0.5
-     - 72.3
-     - 0.8
-     - 98.5
-     - 1.2
+     - 12.1
+     - 13.3
+     - 67.8
+     - 5.8
+     - 98.9
+     - 0.1
    * - top, ``shift``
-     - 591.4
-     - 10.1
-     - 624.8
-     - 7.5
-     - 641.5
-     - 5.9
+     - 605.0
+     - 18.0
+     - 634.7
+     - 10.8
+     - 648.3
+     - 4.5
 
 The worst setup path of the top is ``vec_credit`` to the merge's credit
-register at SS.
+register at SS, and the worst hold path of the top in ``func`` and
+``mbist`` is the same path at every corner.
 
 Open items
 ----------
 
-Nothing is listed in signoff/pending. Flat timing across the levels passes
-on sign-off's extraction, with setup at +11.3 ps at SS and hold at +2.2 ps
-at FF in ``func`` and ``mbist`` and +3.4 ps in ``shift`` (run record Flat
-timing across the levels, section Builds). The collar rule passes at every
-level (run record Collar levels in synthesis and layout, section The fix
-taken). None of the items below fails sign-off.
+The top's whole sign-off run fails its DRC check on rule M6.AUX.3 (M6 may
+not bend), which stock blocks do not break. It marks 128 places along the
+core's north edge at y = 299.53, between x = 118.5 and 464.2. The deck ran
+on 379 of the die's 1,891 windows, so the windows left out can hold more of
+them. This failure is not listed in signoff/pending, which is empty, and the
+die is not signed off until it is mended. Every other check of the top that
+applies passes, its timing included.
+
+The collar rule passes on the final netlists of every level (``make
+collar-check``). Flat timing across the levels has not been run on the
+layouts of commit ``b8f3fb9``. None of the items below fails sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``HB1xp67`` cells at the die pins
-     - 914 of the top's input buffers, left by the stock placement repair
-       although the flow's dont-use list bars them (Design review, case
-       FP-3)
    * - die area
-     - 184,266 um², 734 um² under the top's goal of 185,000 um² (Design
+     - 182,239 um², 2,761 um² under the top's goal of 185,000 um² (Design
        review, case FP-6, accepted)
    * - the top's own hold at ``vec_credit``
-     - +0.5 ps at SS, the thinnest figure of the three levels
+     - +0.1 ps at FF, the thinnest figure of the three levels
 
 The hold at ``vec_credit`` lies at a die pin, so the chip must keep the
-budget's minimum input delay of 0 there exactly: the top's own run leaves
-only 0.5 ps at SS and 1.2 ps at FF beyond it.
+budget's minimum input delay of 0 there exactly. The top's own run leaves
+only 13.3 ps at SS, 5.8 ps at TT and 0.1 ps at FF beyond it.
