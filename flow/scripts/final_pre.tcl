@@ -21,6 +21,7 @@ foreach name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
         if {$via eq "NULL"} { continue }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
       } else {
