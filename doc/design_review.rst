@@ -331,15 +331,15 @@ set once its test or run exists.
        turned 1,149 port buffers into HB1xp67 delay cells, which the flow's
        own dont-use list bars. From die pin to lane pin the top took up to
        93.6 ps at SS against the 60 ps of its budget.
-     - The ECO now keeps the flow's dont-use list. The stock placement
-       repair stage takes no dont-use list and leaves HB1xp67 cells at the
-       die pins, of which 914 of the top's input buffers remain in the
-       routed layout of commit ``619ea37`` (a characterized cell, barred by
-       the list only as a small drive). Each level still pads what its own
-       timing asks for; the top's own run with the lane's views times the
-       whole path and meets it.
-     - top's whole run (``slack``), flat timing
-     - open: HB1xp67 at the top's input pins
+     - The ECO keeps the flow's dont-use list, and so do the placement
+       repair and the floorplan's setup repair from release 1.1 on, whose
+       sessions set none of their own (run record "Dont-use cells in the
+       final netlists"). Each level still pads what its own timing asks
+       for; the top's own run with the lane's views times the whole path
+       and meets it.
+     - ``make dont-use-check`` in CI, failing on release 1.0's netlists and
+       passing on release 1.1's; top's whole run (``slack``), flat timing
+     - closed
    * - FP-4
      - medium
      - The 20 ps minimum on registered inputs rests on the far end's clock
@@ -393,17 +393,24 @@ set once its test or run exists.
        +5.3 ps at SS and the flat hold slack of +2.2 ps at FF at the die
        pins.
      - The output flops stay ungated, and their 0.34 mW is given up. The
-       merge gates 276 registers through 8 gates.
-     - flat timing of release 1.1 at SS and FF
-     - open
+       lane's vector registers, gated in the first layout, launched 61 ps
+       after the lane's mean clock arrival at SS and missed setup at its
+       vector pins by 5.3 ps, so they stay ungated as well. The merge's
+       other gates moved its port reference and were dropped too
+       (specification, section Clock gating).
+     - the whole sign-off runs of release 1.1, and flat timing (hold at
+       the vector pins +4.9 ps at FF; its setup miss of 1.5 ps is at
+       ``vec_credit``, not at the gated registers)
+     - closed
    * - GC-2
      - medium
      - Scan links between registers of different gated subtrees took 8,537
        hold buffers in the lane of release 1.0, and the 64 new gates of a
        lane would add about 2,500 more.
      - The layout stitches each strip's chain clock group by clock group.
-     - the lane layout's hold buffer count by class (run record to follow)
-     - open
+     - run record "Hold and repair cells": the lane's scan links carry 651
+       hold buffers, against 8,537 in release 1.0
+     - closed
    * - GC-3
      - low-medium
      - With ``test_mode`` as test enable the new gates are open in capture,
@@ -411,9 +418,9 @@ set once its test or run exists.
        hold mux.
      - The new gates take ``scan_en``, which equals ``test_mode`` in every
        signed-off mode. The gates of release 1.0 are unchanged.
-     - the scan shift bench through every chain, and the Modes table of
-       the specification
-     - open
+     - ``make scan-shift`` through all 80 chains of release 1.1, the
+       whole sign-off runs in ``func``, ``mbist`` and ``shift``
+     - closed
    * - GC-4
      - low
      - The lane's gates of ``rules``, ``stage`` and ``width_table`` had
@@ -425,9 +432,9 @@ set once its test or run exists.
        comes from an input pin: ``read_meta`` takes the vector buffer's
        read enable, which leaves out ``bist_mode``, and the merge and the
        top take their reset from registers already.
-     - the lane's placed timing, and the reset runs of the bench
-       (``test=reset``)
-     - open
+     - the lane's whole sign-off run of release 1.1 (setup and hold in
+       every mode and corner) and the bench's reset runs (``test=reset``)
+     - closed
 
 Test weaknesses
 ---------------

@@ -1210,11 +1210,12 @@ drops add from the M9 mesh down to a partition's cells. The top's grid gets
      -
      - 172 mW
 
-Cell power is taken from the activity of ``test=workload``. In the lane's
-whole sign-off run of release 1.0 (``test=workload``, TT) the registers take
-19.6 mW of the lane's 37.9 mW of standard cells, and the clock gating of
-release 1.1 (Clocks, resets and modes, section Clock gating) is planned to
-take about 3.9 mW of it off each lane.
+Cell power is taken from the activity of ``test=workload`` at TT, as the
+sum of the whole sign-off run's per-instance figures. In release 1.0 the
+lane's registers took 19.6 mW of its 37.9 mW of standard cells. Release 1.1
+gates 2,150 of them (section Clock gating), drops the placer's trial
+buffers and most hold buffers, and gives spare slack to power in the ECO,
+which takes the lane to 33.3 mW (run record "Release 1.1").
 
 Test
 ----
