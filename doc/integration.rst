@@ -12,7 +12,7 @@ Interface manual. These notes give what the chip must provide around a copy
 and how to use the views that ``make handoff`` writes.
 
 The layout figures below were read from the routed layouts of commit
-``b8f3fb9``: the top's final DEF, its abstract and timing views, the final
+``b8f3fb9``, which commit ``b1e0c86`` repeats byte for byte: the top's final DEF, its abstract and timing views, the final
 netlists, and the mean clock arrival written beside each level's views. The
 timing, clock, power and IR-drop figures come from the whole sign-off runs of
 commit ``b8f3fb9`` at each level (logs in runs/signoff/). Coordinates are in
@@ -446,12 +446,12 @@ die from the M9 straps.
      - 0.79% (5.53 mV)
      - 1%
    * - top
-     - 1.11% (7.80 mV, at ``u_merge``)
-     - 1.90% (13.3 mV, at ``u_merge``)
+     - 0.99% (6.93 mV, at ``u_tenant_table.u_macro``)
+     - 0.91% (6.35 mV, at ``u_tenant_table.u_macro``)
      - 2%
 
 Every level meets its share. Added worst to worst, the top and a partition
-come to at most 1.763% on ``VDD``, with a lane, and 2.687% on ``VSS``, with
+come to at most 1.638% on ``VDD``, with a lane, and 1.696% on ``VSS``, with
 the merge, against the 3% of a rail. The project's own target check (``make
 targets-check``), which adds each partition's drop to the top's, passes on
 these runs.
@@ -653,15 +653,11 @@ to the level.
    * - MANIFEST.sha256
      - checksum of every file above
 
-The hand-off folders in the build of commit ``b8f3fb9`` were written before
-the top's final layout. The lane's and the merge's folders and the top's
-abstract match the final layouts, but the top's netlist, parasitics and
-timing models there come from an earlier layout of the top. The chain lists
-in those folders agree with the final netlists (``make scan-list-check``
-passes on them), while the chain lists of the levels and of the die in
-views/scan/ of that commit come from an earlier stitch and name other flops
-in every chain. The folders and views/scan/ must be written again (``make
-handoff``) before they are handed over.
+The hand-off folders must be written again (``make handoff``) from a build
+of the release commit before they are handed over: in the build that the
+figures here come from, the top's folder was written before the top's final
+layout. The chain lists in views/scan/ come from the final stitch of every
+level.
 
 The kit's memory macros have no layout, so every GDS holds them as empty
 cells under their own names. The top's netlist and parasitics stop at the
@@ -711,8 +707,8 @@ Sign-off results
 ----------------
 
 The whole sign-off runs of commit ``b8f3fb9`` read ``SIGNOFF PASS`` for the
-lane and the merge, and ``SIGNOFF FAIL`` for the top on its DRC check alone
-(see Open items). Each level was timed with extracted parasitics and the 5%
+lane and the merge, and ``SIGNOFF FAIL`` for the top on its DRC and levels
+checks (see Open items). Each level was timed with extracted parasitics and the 5%
 derate in every mode at SS, TT and FF, the top with the partitions' timing
 views in place of their netlists. The table gives the worst slack of each
 level, register and port checks together, in ps.
@@ -777,17 +773,22 @@ register at SS, and the worst hold path of the top in ``func`` and
 Open items
 ----------
 
-The top's whole sign-off run fails its DRC check on rule M6.AUX.3 (M6 may
-not bend), which stock blocks do not break. It marks 128 places along the
-core's north edge at y = 299.53, between x = 118.5 and 464.2. The deck ran
-on 379 of the die's 1,891 windows, so the windows left out can hold more of
-them. This failure is not listed in signoff/pending, which is empty, and the
-die is not signed off until it is mended. Every other check of the top that
-applies passes, its timing included.
+The top's whole sign-off run finds 128 markers of rule M6.AUX.3 (M6 may not
+bend), which stock blocks do not break, along the core's north edge at y =
+299.53, between x = 118.5 and 464.2. The deck ran on 379 of the die's 1,891
+windows, so the windows left out can hold more of them. The core's edge
+runs through the top's last pair of M6 straps, which are clipped there
+while their via arrays are not. The item is listed in signoff/pending, and
+the die is not signed off until it is mended. The same run fails its check
+that each partition's GDS was judged by the partition's own run, since the
+partitions' GDS files were written again, with the same DEFs, after those
+runs. Every other check of the top that applies passes, its timing
+included.
 
 The collar rule passes on the final netlists of every level (``make
-collar-check``). Flat timing across the levels has not been run on the
-layouts of commit ``b8f3fb9``. None of the items below fails sign-off.
+collar-check``). Flat timing across the levels on these runs' netlists and extraction
+misses setup by 1.5 ps at SS from ``vec_credit`` to the merge's credit
+register, and meets hold with +4.9 ps at FF. None of the items below fails sign-off.
 
 .. list-table::
    :header-rows: 1
