@@ -77,7 +77,8 @@ check-routed:
 
 # Whole sign-off runs, one level at a time since each takes most of the
 # machine's memory, then the project's own checks that read their reports.
-# A release gives SIGNOFF_FLAGS="--release --record".
+# A release gives SIGNOFF_FLAGS=--release, after whole runs with --record
+# (each in a run of its own: the sign-off command refuses both at once).
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: ci-layout
