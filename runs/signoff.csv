@@ -16,7 +16,7 @@ parser,exceptions,14
 parser,hold_slack_ns,0.000104
 parser,max_delays_ns,0.6896
 parser,period_ns,0.6896
-parser,power_mw,16.4941
+parser,power_mw,771.957
 parser,setup_slack_ns,0.012119
 parser,synth_cells,5523
 parser,timed_endpoints,23943
