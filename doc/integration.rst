@@ -12,12 +12,18 @@ Interface manual. These notes give what the chip must provide around a copy
 and how to use the views that ``make handoff`` writes.
 
 The layout figures below were read from the routed layouts of commit
-``b8f3fb9``, which commit ``b1e0c86`` repeats byte for byte: the top's final DEF, its abstract and timing views, the final
-netlists, and the mean clock arrival written beside each level's views. The
-timing, clock, power and IR-drop figures come from the whole sign-off runs of
-commit ``b8f3fb9`` at each level (logs in runs/signoff/). Coordinates are in
-um with the origin at the die's south-west corner, and they move whenever
-the outline changes.
+``b8f3fb9``, which commit ``b1e0c86`` repeats byte for byte: the top's final
+DEF, its abstract and timing views, the final netlists, and the mean clock
+arrival written beside each level's views. Release 1.1 (tag
+``release-1.1``, commit ``449e050``) keeps those routed layouts and changes
+the top's final stage alone, where 218 supply vias along the core's north
+edge move by 10 nm onto their M6 strap; no pin, cell, wire or view changes
+with it. The timing, clock, power and IR-drop figures come from the whole
+sign-off runs of commit ``b8f3fb9`` at each level, which the whole runs of
+commit ``3cc4f24`` repeated (logs in runs/signoff/). The hand-off views were
+written by ``make ci-handoff`` from the build of that commit, and ``make
+handoff-check`` passed on them. Coordinates are in um with the origin at the
+die's south-west corner, and they move whenever the outline changes.
 
 Outline
 -------
@@ -446,15 +452,20 @@ die from the M9 straps.
      - 0.79% (5.53 mV)
      - 1%
    * - top
-     - 0.99% (6.93 mV, at ``u_tenant_table.u_macro``)
-     - 0.91% (6.35 mV, at ``u_tenant_table.u_macro``)
+     - 1.11% (7.8 mV, over ``u_merge`` at (301.75, 264.95))
+     - 1.90% (13.3 mV, over ``u_merge`` at (301.75, 264.56))
      - 2%
 
-Every level meets its share. Added worst to worst, the top and a partition
-come to at most 1.638% on ``VDD``, with a lane, and 1.696% on ``VSS``, with
-the merge, against the 3% of a rail. The project's own target check (``make
-targets-check``), which adds each partition's drop to the top's, passes on
-these runs.
+Every level meets its share; the top's ``VSS`` keeps only 0.10 points of its
+2%. The top's run takes in the partitions' currents from their own runs
+once its check of the partitions' GDS passes, as it does in the runs of
+commit ``3cc4f24`` and in the release run; the first runs of this release,
+which failed that check, fed the top's own cells alone and read 0.99% and
+0.91%. Release 1.0 read 1.36% and 1.50%. Added worst to worst, the top and
+a partition come to at most 1.763% on ``VDD``, with a lane, and 2.687% on
+``VSS``, with the merge, against the 3% of a rail. The project's own target
+check (``make targets-check``), which adds each partition's drop to the
+top's, passes on the release run.
 
 The parser takes 600.0 mW at TT (0.70 V, 25 C), with the activity of the
 bench's sustained workload (``test=workload``, four streams saturated, 1.000
@@ -706,9 +717,10 @@ leave the following out or treat it as noted.
 Sign-off results
 ----------------
 
-The whole sign-off runs of commit ``b8f3fb9`` read ``SIGNOFF PASS`` for the
-lane and the merge, and ``SIGNOFF FAIL`` for the top on its DRC and levels
-checks (see Open items). Each level was timed with extracted parasitics and the 5%
+The whole sign-off runs of commit ``3cc4f24`` and the release run of commit
+``449e050`` read ``SIGNOFF PASS`` at every level, with the slack of the
+first runs of commit ``b8f3fb9``, which had failed the top on its DRC and
+levels checks (see Open items). Each level was timed with extracted parasitics and the 5%
 derate in every mode at SS, TT and FF, the top with the partitions' timing
 views in place of their netlists. The table gives the worst slack of each
 level, register and port checks together, in ps.
@@ -773,17 +785,12 @@ register at SS, and the worst hold path of the top in ``func`` and
 Open items
 ----------
 
-The top's whole sign-off run finds 128 markers of rule M6.AUX.3 (M6 may not
-bend), which stock blocks do not break, along the core's north edge at y =
-299.53, between x = 118.5 and 464.2. The deck ran on 379 of the die's 1,891
-windows, so the windows left out can hold more of them. The core's edge
-runs through the top's last pair of M6 straps, which are clipped there
-while their via arrays are not. The item is listed in signoff/pending, and
-the die is not signed off until it is mended. The same run fails its check
-that each partition's GDS was judged by the partition's own run, since the
-partitions' GDS files were written again, with the same DEFs, after those
-runs. Every other check of the top that applies passes, its timing
-included.
+Every level passes its whole sign-off run and the release run with the
+release bars. The 128 markers of rule M6.AUX.3 (M6 may not bend) that the
+top's first runs found along the core's north edge came from the vias of
+the last M6 strap, which the core's edge runs through; the final stage now
+moves them onto the strap, and the top's DRC and its check that each
+partition's GDS was judged by the partition's own run both pass.
 
 The collar rule passes on the final netlists of every level (``make
 collar-check``). Flat timing across the levels on these runs' netlists and extraction

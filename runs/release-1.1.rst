@@ -2,9 +2,14 @@ Release 1.1
 ===========
 
 Release 1.1 gives the function of release 1.0 for less power and fewer
-cells. Its layout is that of commit ``b1e0c86``; the lane's and the
-merge's layouts are byte for byte those of ``b8f3fb9``, and so is the
-top's. The testbench and the model are release 1.0's.
+cells. Its routed layouts are those of commit ``b1e0c86``: the lane's and
+the merge's are byte for byte those of ``b8f3fb9``, and so is the top's up
+to its final stage. Commit ``494544e`` changed the top's final stage alone:
+it moves the M5 to M6 vias of the last M6 strap, which the core's north edge
+runs through, up onto that strap (section "The bends in M6 at the top's
+north edge" below). The release run was made on a clean checkout of commit
+``449e050``, which the tag ``release-1.1`` names. The testbench and the
+model are release 1.0's.
 
 What changed
 ------------
@@ -30,39 +35,92 @@ What changed
 Runs
 ----
 
-Whole sign-off runs with ``--record``, one at a time, in a clean clone of
-the repository with an empty ``build`` folder:
+All runs below were made in one clean clone of the repository with an
+empty ``build`` folder. ``make ci-layout`` built every level from scratch at
+commit ``3cc4f24`` (5 min 23 s); the lane's and the merge's final DEFs were
+checked equal by SHA-256 (``0852eb9a...`` and ``a35ef1e5...``) to those of
+the first runs of this release, and the top's equal to that of a second
+build of the same commit. Then, one at a time:
 
-* lane, at commit ``2da032e`` (13:33 to 13:50 UTC), and merge, at
-  ``b8f3fb9`` (13:53 to 14:07); the partitions' DEFs of the later commits
-  were checked equal to those by their SHA-256;
-* top, at ``b1e0c86`` (from 15:11), after two trials on the top that are
-  described under Open items.
+* whole sign-off runs with ``--record`` at commit ``3cc4f24``: lane 17:19
+  to 17:42 UTC (beside a DRC-only run of the top, hence 23 minutes), merge
+  17:42 to 17:54, top 17:54 to 18:11. Logs in runs/signoff/, the record in
+  runs/signoff.csv;
+* the release run, ``make signoff SIGNOFF_FLAGS=--release``, on the same
+  clone at commit ``449e050`` (no file changed against the commit; the
+  layout inputs unchanged since ``3cc4f24``): 18:21 to 19:03 UTC, with
+  the target checks, the collar rule and flat timing after the three
+  runs. An excerpt is in runs/signoff/release-1.1.log.
 
-Logs are in runs/signoff/ and the record in runs/signoff.csv. The release
-run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) was not
-made: it takes 50 minutes, and it would fail on the top's open DRC item
-below in any case.
+The sign-off command refuses ``--release`` and ``--record`` in one run
+("CI and releases compare figures with the record; write it in a run of
+your own"), so they are two runs.
+
+The first whole runs of this release, at commits ``2da032e``, ``b8f3fb9``
+and ``b1e0c86`` on the day before, gave ``SIGNOFF PASS`` for the lane and
+the merge and ``SIGNOFF FAIL`` for the top, on its DRC (128 markers of rule
+M6.AUX.3) and on its check that each partition's GDS was judged by a run of
+its own (the partitions' GDS files had been written again after their
+runs). Their figures equal those below but for the DRC and for the top's
+``power_mw`` and IR drop, which take in the partitions' runs only when that
+check passes (16.49 mW then, 771.96 mW now; IR drop below).
 
 Verdicts
 --------
 
-::
+Runs with ``--record``::
 
   SIGNOFF PASS parser_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS parser_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF FAIL parser (not signed off): 27 passed; failed: levels; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
-  OPEN  drc          3 of 4 items passed, 1270 s
-          fail rule/M6.AUX.3: 128 of 'M6 may not bend' at (307.51, 299.53) in parser, (307.61, 299.53) in parser, ...
-  FAIL  levels       0 of 2 items passed, 0 s
-          fail parser_lane: no run of its own has judged this GDS; see 'signoff help levels'
-          fail parser_merge: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF PASS parser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  drc          3 of 3 items passed, 1042 s
+  PASS  levels       2 of 2 items passed, 0 s
 
-The lane and the merge were rebuilt twice after their runs, for the top's
-trials, with DEFs equal to the judged ones but GDS files written anew, so
-the top's run found GDS files that no partition run had judged. Their
-whole runs would have to be made again on the final build before the
-top's; there was no time for that before this release landed.
+Release run::
+
+  SIGNOFF PASS parser_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       23 of 23 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  targets-check: PASS
+  COLLAR PASS parser_lane: at most 1 collar level on 2050 macro inputs, none on 1388 read-data pins
+  COLLAR PASS parser_merge: at most 1 collar level on 720 macro inputs, none on 576 read-data pins
+  COLLAR PASS parser: at most 1 collar level on 78 macro inputs, none on 64 read-data pins
+  pending: func/slow: setup WNS -0.0015 ns, TNS -0.0015 ns (pending as flat-timing/setup/*/slow)
+  pending: mbist/slow: setup WNS -0.0015 ns, TNS -0.0015 ns (pending as flat-timing/setup/*/slow)
+  flat-timing: PASS with 2 pending
+
+The make ended with exit status 0.
+
+The bends in M6 at the top's north edge
+---------------------------------------
+
+The smaller lane of this release made the die 301.86 um high, and the
+core's north edge (y = 299.70) now runs through the top's last M6 strap of
+the core grid, a VSS strap from y = 299.529 to 299.817, while the M5 straps
+end at y = 299.723. The grid generator centred each M5 to M6 via on what M5
+and the strap share (y = 299.626). In the GDS a via's M6 enclosure reaches
+0.103 um either side of its centre (the DEF's via gives 0.097), so it jutted
+6 nm below the strap, and the deck read each of its two lower corners as a
+bend (rule M6.AUX.3, 128 markers in the 379 windows that it ran). The final
+stage now moves each M5 to M6 via on an M6 strap that crosses the core's
+edge up to 10 nm clear of the strap's edges (y = 299.636 here): 218 vias
+at the top, none in the partitions. The strap stays, since it is the only
+VSS feed of the port rows north of the merge, and nothing before the final
+stage changes, so routing, extraction and timing are those of
+``b1e0c86``. The via's M5 enclosure now runs 6 nm past the end of its M5
+strap, at the strap's own width. Read from the GDS with the layout
+viewer's Python module, the M6 around the vias is one rectangle again. A
+DRC-only run of the top on that build, with the pending row still in, found
+nothing under it ("nothing fails under the pending row
+parser:drc:rule/M6.AUX.3: remove the row"), and the row went.
+
+The two fixes tried before, and taken back, were a die three rows taller
+(the top's hold at ``vec_credit`` and at an AXI input then read -3.6 and
+-2.2 ps) and taking the strap out with its vias (6.5% of VSS drop at the
+north port rows, against 2% allowed).
 
 Power and cells
 ---------------
@@ -364,30 +422,48 @@ IR drop and utilization
 -----------------------
 
 IR drop: lane 0.65% VDD and 0.71% VSS (0.83% and 0.79% in 1.0), merge 0.58%
-and 0.79% (0.61% and 0.74%), top 0.99% and 0.91% (1.36% and 1.50%); top and partition together at most 1.70% (2.29%). Routed utilization: lane 66.5%
+and 0.79% (0.61% and 0.74%), top 1.11% and 1.90%, both over the merge (1.36% and 1.50%); top and partition together at most 2.69% (2.29%). The first runs of this release read 0.99% and 0.91% at the top, because a top run whose check of the partitions' GDS fails feeds the top's own cells alone; the top's VSS now keeps 0.10 points of its 2%. Routed utilization: lane 66.5%
 (68.0%), merge 73.0% (74.8%). Die area: lane 30,921 um² (31,379), merge
 10,304 um² (10,304), top 182,239 um² (184,266).
+
+Notes of the sign-off command checked
+-------------------------------------
+
+The sign-off command's notes on closing were read again at version 1.6d.
+Three of their ASAP7 items bear on this flow:
+
+* A block's timing views are written in one session a corner: so they are
+  since release 1.0 (``do-views`` in flow/common.mk, and
+  flow/scripts/timing_view.tcl).
+* The views are written from an SDC without ``set_driving_cell``: the
+  views' SDCs (``flow/sdc/*_views.sdc``) set none.
+* With several corners, one ``read_spef`` was seen to annotate one corner
+  alone. The ECO stage reads its extraction once for the slow and fast
+  corners. runs/probes/spef_corners.tcl, run on the top's ECO database of
+  this release, read the same worst ends at both corners after one read
+  and after one read a corner (FF hold +3.49 ps at ``u_merge/vec_credit``,
+  SS setup +14.40 ps at ``vec_data[308]``), so here one read serves both.
+  With the first read made for the slow corner alone (``PROBE_FIRST=slow``),
+  the fast corner's hold at ``vec_credit`` read -48.6 ps, so the probe tells
+  the two cases apart.
 
 Open items
 ----------
 
-* The top's DRC check fails on rule M6.AUX.3 (128 markers of "M6 may not
-  bend" along the core's north edge). The smaller lane moved the core's
-  north edge into the top's last pair of M6 straps, which are clipped at
-  the edge while their via arrays are not. Two fixes were tried on the top
-  and both were taken back: a die three rows taller, which cleared the
-  pair but moved the top's hold at ``vec_credit`` and at an AXI input to
-  -3.6 and -2.2 ps in its own run, and taking the strap and its vias out
-  at the final stage, which left the north port rows with 6.5% of VSS drop
-  at ``output2720``. The item is listed in signoff/pending.
 * The merge's hold and repair cells fell by 24.4%, not 40% (run record
-  "Hold and repair cells").
+  "Hold and repair cells"), listed in signoff/pending.
 * The top's own hold at ``vec_credit`` is +0.1 ps at FF, below release
-  1.0's +0.5 ps.
+  1.0's +0.5 ps. The window there between setup at SS and hold at FF is
+  narrower than a hold buffer, the merge's own setup on that path stands at
+  the ECO's margin, and the port buffer is already at the slowest threshold
+  voltage. Listed in signoff/pending.
 * Flat timing across the levels (``make flat-timing`` on these runs'
   netlists and extraction) misses setup by 1.5 ps at SS in func and mbist,
   from the die's ``vec_credit`` pin to the merge's ``credit_pin``, where the
   top's own run reads +12.1 ps; hold is +4.9 ps at FF (release 1.0: +2.2 ps)
-  and shift meets both. Listed in signoff/pending.
-* CI had no trial on a clean clone of this release; the first CI run after
-  it gives its time against release 1.0's 77 minutes.
+  and shift meets both. Against release 1.0 the launch side lost 6.4 ps at
+  the top (the port buffer went from BUFx3 SLVT, 18.0 ps, to BUFx2 RVT,
+  32.0 ps, for hold) and the clock skew between the die input's reference
+  register and the merge's credit register grew from 71.4 to 78.3 ps at SS.
+  Listed in signoff/pending. The path figures come from ``make
+  flat-timing`` on the whole runs of release 1.0 and of this release.
