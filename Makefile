@@ -97,6 +97,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
+# the top's ECO ends with a step for ends in a narrow setup and hold window
+ECO_SCRIPTS_parser = $(FLOW_COPY)/scripts/eco_window.tcl
 # settings and scripts of the floorplan and placement
 FLOOR_INPUTS = $(FLOW_COPY)/settings.mk $(addprefix $(FLOW_COPY)/scripts/,outline.tcl plan.tcl pins.tcl \
   scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl place_repair_pre.tcl place_report.tcl layer_rc.tcl)
@@ -135,9 +137,11 @@ $$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb $$(GRT_SCRIPTS_$(1))
 	$$(call flow,$(1)) stage-def STAGE=5_1_grt
 
 route-$(1): $$(RESULTS_$(1))/5_route.odb
-$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/eco.tcl $(FLOW_COPY)/scripts/eco_hold_vt.tcl
+$$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/eco.tcl $(FLOW_COPY)/scripts/eco_hold_vt.tcl \
+  $$(ECO_SCRIPTS_$(1))
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call flow,$(1)) do-eco
+	$(if $(ECO_SCRIPTS_$(1)),$$(call flow,$(1)) do-eco-window)
 	cp $$(RESULTS_$(1))/5_4_eco.odb $$(RESULTS_$(1))/5_route.odb
 	$$(call flow,$(1)) stage-def STAGE=5_route
 

@@ -41,3 +41,13 @@ export ECO_HOLD_MARGIN = 10
 # The top keeps its slack: vec_credit into the merge has a window of a few
 # picoseconds between setup and hold, set by the margins above.
 export ECO_RECOVER_POWER = 0
+
+# Ends whose hold is under the ECO's margin and whose setup is under this
+# one get lower-threshold path buffers and one more buffer
+# (flow/scripts/eco_window.tcl). Flat timing read the die's vec_credit input
+# 20.4 ps below this flow's own setup slack in release 1.1, so the window
+# keeps 25 ps of setup here.
+export ECO_WINDOW_SETUP_MARGIN = 25
+.PHONY: do-eco-window
+do-eco-window:
+	$(TIME_CMD) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/eco_window.tcl > $(LOG_DIR)/5_5_eco_window.log 2>&1

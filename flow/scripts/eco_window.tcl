@@ -1,0 +1,138 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+
+# Ends in a narrow window between setup at SS and hold at FF. The ECO's
+# hold repair stops at such an end when a hold buffer would take setup below
+# its margin, and its threshold-voltage step then slows the path's buffers,
+# which costs setup at SS about 2.5 times what it gives hold at FF. Lower
+# threshold cells carry less of that ratio: in release 1.1 the top's
+# vec_credit path (two RVT BUFx2, 24.9 ps at FF and 62.0 ps at SS) read
+# hold +3.5 ps and setup +18.9 ps in this flow's timing, and flat timing
+# read its setup 20.4 ps lower, at -1.5 ps. Here each path buffer of such an
+# end takes SLVT and one SLVT buffer goes ahead of its last buffer; of the
+# candidates, the one with the most hold whose setup keeps the window's
+# margin is kept, and only if it gains hold without losing setup.
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $spef
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set window_margin $::env(ECO_WINDOW_SETUP_MARGIN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc end_slack {delay end} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $end] 0]
+  if {$path eq ""} { return 1e9 }
+  return [get_property $path slack]
+}
+
+# remove_buffers with an empty or unmatched argument strips every buffer,
+# the clock tree's too: take out only the one just inserted, by name
+proc remove_inserted {new} {
+  set name [get_full_name $new]
+  if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+    error "eco window: no single inserted buffer to remove ($name)"
+  }
+  remove_buffers $name
+}
+
+proc set_masters {pairs} {
+  foreach {inst master} $pairs {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+set changed 0
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 -endpoint_path_count 1] {
+  lappend ends [get_property [lindex [get_property $path points] end] pin]
+}
+foreach end $ends {
+  set name [get_full_name $end]
+  set hold [end_slack min $end]
+  set setup [end_slack max $end]
+  if {$hold >= $hold_margin || $setup >= $window_margin} { continue }
+
+  # the path's buffers at this level, from the start to the end
+  set buffers {}
+  set path [lindex [find_timing_paths -path_delay min -to $end] 0]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch]} { continue }
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} { continue }
+    lappend buffers $inst
+  }
+  if {![llength $buffers]} { continue }
+
+  set before {}
+  set faster {}
+  foreach inst $buffers {
+    set master [[$inst getMaster] getName]
+    lappend before $inst $master
+    regsub {_(R|L|SL)$} $master {_SL} fast
+    lappend faster $inst $fast
+  }
+  set last [lindex $buffers end]
+  set input [get_pins [$last getName]/A]
+  set x [expr {[[$last getBBox] xMin]}]
+  set y [expr {[[$last getBBox] yMin]}]
+
+  set best ""
+  set best_hold $hold
+  set_masters $faster
+  foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L} {
+    set new [insert_buffer -buffer_cell $cell -load_pins $input -buffer_name hold_window]
+    set try_hold [end_slack min $end]
+    set try_setup [end_slack max $end]
+    puts [format "eco window: %s with %s, hold %.2f setup %.2f ps (was %.2f and %.2f)" \
+      $name $cell $try_hold $try_setup $hold $setup]
+    if {$try_setup >= $window_margin && $try_setup >= $setup && $try_hold > $best_hold} {
+      set best $cell
+      set best_hold $try_hold
+    }
+    remove_inserted $new
+  }
+  if {$best eq ""} {
+    set_masters $before
+    puts "eco window: $name left as it was"
+    continue
+  }
+  set new [insert_buffer -buffer_cell $best -load_pins $input -buffer_name hold_window]
+  set new_inst [$block findInst [get_full_name $new]]
+  $new_inst setLocation $x $y
+  $new_inst setPlacementStatus PLACED
+  incr changed
+  puts [format "eco window: %s takes %s ahead of %s, path buffers to SLVT: hold %.2f setup %.2f ps" \
+    $name $best [$last getName] [end_slack min $end] [end_slack max $end]]
+}
+puts "eco window: $changed ends changed"
+
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_window_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+puts "eco window: after routing"
+foreach end $ends {
+  puts [format "eco window: %s hold %.2f setup %.2f ps" [get_full_name $end] [end_slack min $end] [end_slack max $end]]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {![design_is_routed]} {
+  error "ECO window step left unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
