@@ -8,19 +8,19 @@ parser,bench_parse_loop_cycles,5
 parser,bench_short_packets_per_cycle,0.25
 parser,bench_workload_end_ns,2228.1
 parser,bench_workload_start_ns,848.9
-parser,cell_area_um2,1685.07
+parser,cell_area_um2,1685.14
 parser,core_area_um2,178345
 parser,die_area_um2,182239
 parser,excepted_endpoints,3758
 parser,exceptions,14
-parser,hold_slack_ns,0.000104
+parser,hold_slack_ns,0.002284
 parser,max_delays_ns,0.6896
 parser,period_ns,0.6896
 parser,power_mw,771.957
-parser,setup_slack_ns,0.012119
+parser,setup_slack_ns,0.018974
 parser,synth_cells,5523
 parser,timed_endpoints,23943
-parser,wire_length_um,425205
+parser,wire_length_um,425206
 parser_lane,bench_bist_cycles,2599
 parser_lane,bench_commit_cost_cycles,1.07
 parser_lane,bench_commit_run_cost_cycles,1.09
