@@ -15,14 +15,16 @@ The layout figures below were read from the routed layouts of commit
 ``b8f3fb9``, which commit ``b1e0c86`` repeats byte for byte: the top's final
 DEF, its abstract and timing views, the final netlists, and the mean clock
 arrival written beside each level's views. Release 1.1 (tag
-``release-1.1``, commit ``449e050``) keeps those routed layouts and changes
-the top's final stage alone, where 218 supply vias along the core's north
-edge move by 10 nm onto their M6 strap; no pin, cell, wire or view changes
-with it. The timing, clock, power and IR-drop figures come from the whole
-sign-off runs of commit ``b8f3fb9`` at each level, which the whole runs of
-commit ``3cc4f24`` repeated (logs in runs/signoff/). The hand-off views were
-written by ``make ci-handoff`` from the build of that commit, and ``make
-handoff-check`` passed on them. Coordinates are in um with the origin at the
+``release-1.1``, commit ``2ed5923``) keeps the partitions' layouts. At the
+top, 218 supply vias along the core's north edge move by 10 nm onto their
+M6 strap at the final stage, and the ECO's window step makes the two
+buffers of ``vec_credit`` SLVT and adds a third, ``hold_window10603``
+(section Pin map); no pin and no other cell changes. The timing, clock,
+power and IR-drop figures come from the whole sign-off runs of commit
+``3cc4f24`` (partitions) and ``cee5e9a`` (top), which the release run
+repeated (logs in runs/signoff/). The hand-off views were written by
+``make ci-handoff`` from the release build, and ``make handoff-check``
+passed on them. Coordinates are in um with the origin at the
 die's south-west corner, and they move whenever the outline changes.
 
 Outline
@@ -93,8 +95,9 @@ the 2,137 inputs each meet one buffer of the top, ``BUFx2`` at 2,640 of
 them and ``BUFx3`` or ``BUFx4`` at the rest. No ``HB1xp67`` delay cell is left
 at these pins. The top's hold repair added a second buffer in the port rows
 on 120 stream data inputs (69 of ``hdr0_data`` and 51 of ``hdr1_data``) and
-on ``vec_credit``, where the hold buffer meets the pin and the input buffer
-follows it. The timing repair after global routing added one on 9 inputs
+on ``vec_credit``, where the hold buffer meets the pin, an SLVT ``BUFx2``
+from the ECO's window step follows it, and the input buffer comes last, all
+three SLVT. The timing repair after global routing added one on 9 inputs
 (``hdr0_length[0]`` and eight ``hdr<i>_tenant`` bits).
 
 .. list-table::
@@ -717,10 +720,11 @@ leave the following out or treat it as noted.
 Sign-off results
 ----------------
 
-The whole sign-off runs of commit ``3cc4f24`` and the release run of commit
-``449e050`` read ``SIGNOFF PASS`` at every level, with the slack of the
-first runs of commit ``b8f3fb9``, which had failed the top on its DRC and
-levels checks (see Open items). Each level was timed with extracted parasitics and the 5%
+The whole sign-off runs of commits ``3cc4f24`` (partitions) and
+``cee5e9a`` (top) and the release run of commit ``2ed5923`` read ``SIGNOFF
+PASS`` at every level. The partitions' slack is that of the first runs of
+commit ``b8f3fb9``, which had failed the top on its DRC and levels checks
+(see Open items). Each level was timed with extracted parasitics and the 5%
 derate in every mode at SS, TT and FF, the top with the partitions' timing
 views in place of their netlists. The table gives the worst slack of each
 level, register and port checks together, in ps.
@@ -764,19 +768,19 @@ level, register and port checks together, in ps.
      - 2,314.5
      - 5.4
    * - top, ``func`` and ``mbist``
-     - 12.1
-     - 13.3
-     - 67.8
-     - 5.8
-     - 98.9
-     - 0.1
+     - 19.0
+     - 7.5
+     - 68.6
+     - 5.3
+     - 96.6
+     - 2.3
    * - top, ``shift``
      - 605.0
-     - 18.0
+     - 15.7
      - 634.7
-     - 10.8
+     - 10.2
      - 648.3
-     - 4.5
+     - 6.6
 
 The worst setup path of the top is ``vec_credit`` to the merge's credit
 register at SS, and the worst hold path of the top in ``func`` and
@@ -793,9 +797,10 @@ moves them onto the strap, and the top's DRC and its check that each
 partition's GDS was judged by the partition's own run both pass.
 
 The collar rule passes on the final netlists of every level (``make
-collar-check``). Flat timing across the levels on these runs' netlists and extraction
-misses setup by 1.5 ps at SS from ``vec_credit`` to the merge's credit
-register, and meets hold with +4.9 ps at FF. None of the items below fails sign-off.
+collar-check``). Flat timing across the levels on the release run's
+netlists and extraction meets setup with +5.4 ps at SS (at
+``vec_credit``) and hold with +4.9 ps at FF. None of the items below fails
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -806,8 +811,10 @@ register, and meets hold with +4.9 ps at FF. None of the items below fails sign-
      - 182,239 um², 2,761 um² under the top's goal of 185,000 um² (Design
        review, case FP-6, accepted)
    * - the top's own hold at ``vec_credit``
-     - +0.1 ps at FF, the thinnest figure of the three levels
+     - +2.3 ps at FF, the thinnest figure of the three levels
+   * - the top's ``VSS`` drop
+     - 1.90% over the merge against 2%
 
 The hold at ``vec_credit`` lies at a die pin, so the chip must keep the
 budget's minimum input delay of 0 there exactly. The top's own run leaves
-only 13.3 ps at SS, 5.8 ps at TT and 0.1 ps at FF beyond it.
+only 7.5 ps at SS, 5.3 ps at TT and 2.3 ps at FF beyond it.

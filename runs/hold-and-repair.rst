@@ -117,7 +117,10 @@ The lane's scan links now carry 651 hold buffers (497 scan inputs), against
 own had stood. The top, which keeps its own causes, went from 6,189 to
 5,814 hold and repair cells (786 hold buffers, 2,298 ``rebuffer``, 30
 ``remap``, 2,700 ``load_slew`` and ``max_length``). Over the whole parser,
-with four lanes, hold and repair cells fell from 99,099 to 42,173.
+with four lanes, hold and repair cells fell from 99,099 to 42,173. The
+top's ECO window step of the final release build (run record "Release
+1.1") added one buffer, ``hold_window10603``: 5,815 at the top and 42,174
+for the whole parser.
 
 The merge misses the target of 40% fewer. Its remaining hold buffers serve
 the lanes' vector words at the pin slots (4,715 buffers on 4,434 register

@@ -2,14 +2,15 @@ Release 1.1
 ===========
 
 Release 1.1 gives the function of release 1.0 for less power and fewer
-cells. Its routed layouts are those of commit ``b1e0c86``: the lane's and
-the merge's are byte for byte those of ``b8f3fb9``, and so is the top's up
-to its final stage. Commit ``494544e`` changed the top's final stage alone:
-it moves the M5 to M6 vias of the last M6 strap, which the core's north edge
-runs through, up onto that strap (section "The bends in M6 at the top's
-north edge" below). The release run was made on a clean checkout of commit
-``449e050``, which the tag ``release-1.1`` names. The testbench and the
-model are release 1.0's.
+cells. The lane's and the merge's layouts are those of commit ``b1e0c86``,
+byte for byte those of ``b8f3fb9``. The top's is that of commit
+``cee5e9a``: against ``b1e0c86`` its final stage moves the M5 to M6 vias of
+the last M6 strap, which the core's north edge runs through, up onto that
+strap (commit ``494544e``, section "The bends in M6 at the top's north
+edge"), and its ECO ends with a step for the ``vec_credit`` window (commit
+``2a00c66``, section "The window at vec_credit"). The release run was made
+on a clean checkout of commit ``2ed5923``, which the tag ``release-1.1``
+names. The testbench and the model are release 1.0's.
 
 What changed
 ------------
@@ -44,13 +45,27 @@ build of the same commit. Then, one at a time:
 
 * whole sign-off runs with ``--record`` at commit ``3cc4f24``: lane 17:19
   to 17:42 UTC (beside a DRC-only run of the top, hence 23 minutes), merge
-  17:42 to 17:54, top 17:54 to 18:11. Logs in runs/signoff/, the record in
-  runs/signoff.csv;
-* the release run, ``make signoff SIGNOFF_FLAGS=--release``, on the same
-  clone at commit ``449e050`` (no file changed against the commit; the
-  layout inputs unchanged since ``3cc4f24``): 18:21 to 19:03 UTC, with
-  the target checks, the collar rule and flat timing after the three
-  runs. An excerpt is in runs/signoff/release-1.1.log.
+  17:42 to 17:54, top 17:54 to 18:11;
+* a release run, ``make signoff SIGNOFF_FLAGS=--release``, at commit
+  ``449e050``, 18:21 to 19:03 UTC: ``SIGNOFF PASS`` at every level, with
+  flat setup (-1.5 ps at SS) and the top's hold at ``vec_credit`` (+0.1 ps)
+  still listed. Its excerpt is runs/signoff/release-1.1-first.log;
+* the window step at commit ``2a00c66``; ``make ci-layout`` at ``cee5e9a``
+  rebuilt the top alone (1 min 51 s; the partitions' GDS files kept their
+  dates and content), and its final DEF equalled that of the trial build
+  below by SHA-256 (``97bf7f94...``);
+* the top's whole run with ``--record`` at ``cee5e9a``, 19:31 to 19:48;
+* the release run at commit ``2ed5923`` (no file changed against the
+  commit): 19:50 to 20:33 UTC, with the target checks, the collar rule and flat timing after the three runs. An excerpt is in runs/signoff/release-1.1.log.
+
+Logs are in runs/signoff/ and the record in runs/signoff.csv.
+
+After the release run, ``make ci-handoff`` wrote the hand-off of every
+level from the release build. Its check failed first on the top ("parser.equiv.v
+is not parser.v less scan_out and physical cells ... hold_window10603 among
+them"), since the equivalence proof of the top's final netlist had been run
+before the window step; after ``make equiv-final-parser`` (PASS) it passed
+at every level, with the scan chain lists.
 
 The sign-off command refuses ``--release`` and ``--record`` in one run
 ("CI and releases compare figures with the record; write it in a run of
@@ -68,15 +83,35 @@ check passes (16.49 mW then, 771.96 mW now; IR drop below).
 Verdicts
 --------
 
-Runs with ``--record``::
+Runs with ``--record`` (lane and merge at ``3cc4f24``, top at
+``cee5e9a``)::
 
   SIGNOFF PASS parser_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS parser_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS parser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-  PASS  drc          3 of 3 items passed, 1042 s
+  PASS  drc          3 of 3 items passed, 987 s
   PASS  levels       2 of 2 items passed, 0 s
 
-Release run::
+The top's run with ``--record`` at ``3cc4f24``, before the window step,
+read the same verdict (drc in 1,042 s).
+
+Release run at ``2ed5923``::
+
+  SIGNOFF PASS parser_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       23 of 23 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  targets-check: PASS
+  COLLAR PASS parser_lane: at most 1 collar level on 2050 macro inputs, none on 1388 read-data pins
+  COLLAR PASS parser_merge: at most 1 collar level on 720 macro inputs, none on 576 read-data pins
+  COLLAR PASS parser: at most 1 collar level on 78 macro inputs, none on 64 read-data pins
+  flat-timing: PASS
+
+The make ended with exit status 0.
+
+First release run, at ``449e050``, before the window step::
 
   SIGNOFF PASS parser_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS parser_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -327,9 +362,9 @@ Cells:
      - 8,208
      - 5,803
      - 888
-     - 786
+     - 787
      - 54,020
-     - 22,557
+     - 22,558
    * - port buffers
      - 1,244
      - 1,252
@@ -354,27 +389,27 @@ Cells:
      - 30,183
      - 27,875
      - 14,743
-     - 14,536
+     - 14,537
      - 327,378
-     - 280,823
+     - 280,824
    * - repair and hold
      - 20,901
      - 7,332
      - 9,306
      - 7,031
      - 6,189
-     - 5,814
+     - 5,815
      - 99,099
-     - 42,173
+     - 42,174
    * - all cells
      - 70,628
      - 59,618
      - 30,192
      - 27,884
      - 14,744
-     - 14,537
+     - 14,538
      - 327,448
-     - 280,893
+     - 280,894
 
 Power outside the macros fell from 169.16 to 150.61 mW for the whole
 parser (-11.0%, against the target of at most 152.24 mW). In a lane, the registers went from 19.59 to 16.30 mW
@@ -411,12 +446,16 @@ Worst slack in ps, SS / TT / FF:
      - +6.0 / +7.3 / +5.4
    * - top, func and mbist
      - +26.5 / +72.3 / +98.5
-     - +12.1 / +67.8 / +98.9
+     - +19.0 / +68.6 / +96.6
      - +0.5 / +0.8 / +1.2
-     - +13.3 / +5.8 / +0.1
+     - +7.5 / +5.3 / +2.3
 
 The lane's setup at SS fell from +17.3 to +4.9 ps: the ECO gives all slack
-beyond its 10 ps margin in the flow's own timing to power.
+beyond its 10 ps margin in the flow's own timing to power. The top's worst
+setup and hold are both at ``vec_credit`` in every corner; the window step
+raised its hold at FF from +0.1 to +2.3 ps and its setup at SS from +12.1
+to +19.0 ps, and lowered its hold at SS from +13.3 to +7.5 ps, since the
+SLVT cells are faster there. Flat timing on the release run's netlists and extraction: setup +5.4 ps at SS in func and mbist, still at ``vec_credit`` into the merge's credit register (release 1.0: +11.3 ps), and hold +4.9 ps at FF (release 1.0: +2.2 ps); shift +605.0 and +4.9 ps.
 
 IR drop and utilization
 -----------------------
@@ -425,6 +464,48 @@ IR drop: lane 0.65% VDD and 0.71% VSS (0.83% and 0.79% in 1.0), merge 0.58%
 and 0.79% (0.61% and 0.74%), top 1.11% and 1.90%, both over the merge (1.36% and 1.50%); top and partition together at most 2.69% (2.29%). The first runs of this release read 0.99% and 0.91% at the top, because a top run whose check of the partitions' GDS fails feeds the top's own cells alone; the top's VSS now keeps 0.10 points of its 2%. Routed utilization: lane 66.5%
 (68.0%), merge 73.0% (74.8%). Die area: lane 30,921 um² (31,379), merge
 10,304 um² (10,304), top 182,239 um² (184,266).
+
+The window at ``vec_credit``
+----------------------------
+
+The die's ``vec_credit`` input reaches the merge's credit register through
+two buffers of the top in the port row at the pin. After the first runs of
+this release the top's own hold there was +0.1 ps at FF, below release
+1.0's +0.5 ps, and flat timing missed setup there by 1.5 ps at SS. The
+ECO's hold repair had stopped at the end because a hold buffer would have
+taken setup under its margin, and its threshold-voltage step had then made
+both buffers RVT ``BUFx2`` (24.9 ps at FF, 62.0 ps at SS in the flow's
+timing). Against release 1.0, whose input buffer was an SLVT ``BUFx3``, the
+two cells cost 6.4 ps more at SS, and the skew between the die input's
+reference register and the credit register grew from 71.4 to 78.3 ps at
+SS (``make flat-timing`` on the whole runs of release 1.0 and of this
+release).
+
+An RVT buffer's delay at SS is about 2.5 times its delay at FF there, an
+SLVT one's about 2.3 times, so lower-threshold cells give more hold at FF
+for the same setup at SS. A probe on the top's ECO database tried the
+masters of the two buffers and a third buffer between them (flow timing,
+hold at FF and setup at SS at ``u_merge/vec_credit``, base +3.49 and
++18.95 ps): both buffers SLVT with no third gave -5.02 and +43.29 ps; both
+SLVT with an SLVT ``BUFx2`` between them +5.46 and +26.26 ps; with an LVT
+``BUFx2`` +6.45 and +22.47 ps. A new step at the end of the top's ECO
+(flow/scripts/eco_window.tcl) does this for every end whose hold is under
+the ECO's margin (10 ps) and whose setup is under the window's margin of
+25 ps: the path's buffers take SLVT, and of an SLVT ``BUFx2``, an SLVT
+``BUFx3`` and an LVT ``BUFx2`` ahead of the last buffer it keeps the one
+with the most hold whose setup stays at or above 25 ps and at or above its
+figure before; with none such, the end stays as it was. The margin of 25 ps
+follows from flat timing, which read ``vec_credit``'s setup 20.4 ps below
+the flow's own figure. In this layout one end qualified, ``vec_credit``,
+which took an SLVT ``BUFx2`` (``hold_window10603``): flow timing +5.66 and
++25.85 ps after routing. The partitions did not change.
+
+Trial on a copy of the release clone's build (sign-off's own timing of the
+top with ``--only slack,parasitics``, and ``make flat-timing`` on those
+parasitics with the partitions' from the release run): the top's own hold
++2.28 ps at FF and setup +18.97 ps at SS; flat timing setup +5.4 ps at SS
+and hold +4.9 ps at FF. The whole run with ``--record`` and the release
+run below give the final figures.
 
 Notes of the sign-off command checked
 -------------------------------------
@@ -452,18 +533,10 @@ Open items
 
 * The merge's hold and repair cells fell by 24.4%, not 40% (run record
   "Hold and repair cells"), listed in signoff/pending.
-* The top's own hold at ``vec_credit`` is +0.1 ps at FF, below release
-  1.0's +0.5 ps. The window there between setup at SS and hold at FF is
-  narrower than a hold buffer, the merge's own setup on that path stands at
-  the ECO's margin, and the port buffer is already at the slowest threshold
-  voltage. Listed in signoff/pending.
-* Flat timing across the levels (``make flat-timing`` on these runs'
-  netlists and extraction) misses setup by 1.5 ps at SS in func and mbist,
-  from the die's ``vec_credit`` pin to the merge's ``credit_pin``, where the
-  top's own run reads +12.1 ps; hold is +4.9 ps at FF (release 1.0: +2.2 ps)
-  and shift meets both. Against release 1.0 the launch side lost 6.4 ps at
-  the top (the port buffer went from BUFx3 SLVT, 18.0 ps, to BUFx2 RVT,
-  32.0 ps, for hold) and the clock skew between the die input's reference
-  register and the merge's credit register grew from 71.4 to 78.3 ps at SS.
-  Listed in signoff/pending. The path figures come from ``make
-  flat-timing`` on the whole runs of release 1.0 and of this release.
+* The top's ``VSS`` drop, 1.90% over the merge, keeps only 0.10 points of
+  its 2%. It is met, and was not worked on.
+
+Closed in this release after its first runs: the top's M6 bends (section
+"The bends in M6 at the top's north edge"), its levels check, its hold at
+``vec_credit`` (+0.1 to +2.3 ps at FF, above release 1.0's +0.5 ps) and flat
+setup (-1.5 to +5.4 ps at SS), the last two by the window step.

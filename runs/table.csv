@@ -30,3 +30,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,parser_merge,signoff,9.2,0.0,5.4,0,0,4531,runs/release-1.1.rst
 2026-12-25,parser,signoff,12.1,0.0,0.1,0,0,,runs/release-1.1.rst
 2026-12-25,parser,flat,-1.5,-1.5,4.9,,,,runs/release-1.1.rst
+2026-12-25,parser,signoff,19.0,0.0,2.3,0,0,,runs/release-1.1.rst
+2026-12-25,parser,flat,5.4,0.0,4.9,,,,runs/release-1.1.rst
