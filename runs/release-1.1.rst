@@ -56,14 +56,16 @@ build of the same commit. Then, one at a time:
   below by SHA-256 (``97bf7f94...``);
 * the top's whole run with ``--record`` at ``cee5e9a``, 19:31 to 19:48;
 * the release run at commit ``2ed5923`` (no file changed against the
-  commit): 19:50 to 20:33 UTC, with the target checks, the collar rule and flat timing after the three runs. An excerpt is in runs/signoff/release-1.1.log.
+  commit): 19:50 to 20:33 UTC, with the target checks, the collar rule and
+  flat timing after the three runs. An excerpt is in
+  runs/signoff/release-1.1.log.
 
 Logs are in runs/signoff/ and the record in runs/signoff.csv.
 
 After the release run, ``make ci-handoff`` wrote the hand-off of every
-level from the release build. Its check failed first on the top ("parser.equiv.v
-is not parser.v less scan_out and physical cells ... hold_window10603 among
-them"), since the equivalence proof of the top's final netlist had been run
+level from the release build. Its check failed first on the top
+("parser.equiv.v is not parser.v less scan_out and physical cells ...
+hold_window10603 among them"), since the equivalence proof of the top's final netlist had been run
 before the window step; after ``make equiv-final-parser`` (PASS) it passed
 at every level, with the scan chain lists.
 
@@ -76,7 +78,8 @@ and ``b1e0c86`` on the day before, gave ``SIGNOFF PASS`` for the lane and
 the merge and ``SIGNOFF FAIL`` for the top, on its DRC (128 markers of rule
 M6.AUX.3) and on its check that each partition's GDS was judged by a run of
 its own (the partitions' GDS files had been written again after their
-runs). Their figures equal those below but for the DRC and for the top's
+runs). The partitions' figures equal those below. The top's differ in
+its DRC, in its timing, which the window step moved (below), and in its
 ``power_mw`` and IR drop, which take in the partitions' runs only when that
 check passes (16.49 mW then, 771.96 mW now; IR drop below).
 
@@ -93,7 +96,8 @@ Runs with ``--record`` (lane and merge at ``3cc4f24``, top at
   PASS  levels       2 of 2 items passed, 0 s
 
 The top's run with ``--record`` at ``3cc4f24``, before the window step,
-read the same verdict (drc in 1,042 s).
+read the same verdict (drc in 1,042 s); its log is runs/signoff/parser.log
+as of commit ``449e050``.
 
 Release run at ``2ed5923``::
 
@@ -144,8 +148,8 @@ stage now moves each M5 to M6 via on an M6 strap that crosses the core's
 edge up to 10 nm clear of the strap's edges (y = 299.636 here): 218 vias
 at the top, none in the partitions. The strap stays, since it is the only
 VSS feed of the port rows north of the merge, and nothing before the final
-stage changes, so routing, extraction and timing are those of
-``b1e0c86``. The via's M5 enclosure now runs 6 nm past the end of its M5
+stage changes, so routing, extraction and timing stayed those of
+``b1e0c86`` (until the window step below). The via's M5 enclosure now runs 6 nm past the end of its M5
 strap, at the strap's own width. Read from the GDS with the layout
 viewer's Python module, the M6 around the vias is one rectangle again. A
 DRC-only run of the top on that build, with the pending row still in, found
@@ -161,8 +165,10 @@ Power and cells
 ---------------
 
 The tables come from ``flow/checks/power_classes.py`` on release 1.0's
-whole runs (runs/power-baseline.rst) and on these, at TT on the activity of
-``test=workload``. Each entry gives the release 1.0 and the release 1.1
+whole runs (runs/power-baseline.rst) and on the runs of the release run at
+``2ed5923``, at TT on the activity of ``test=workload``. Against the first
+runs of this release, the window step added one hold buffer at the top and
+moved no power figure by 0.01 mW. Each entry gives the release 1.0 and the release 1.1
 figure; the parser counts four lanes, the merge and the top's own cells.
 
 Power in mW:
@@ -504,8 +510,9 @@ Trial on a copy of the release clone's build (sign-off's own timing of the
 top with ``--only slack,parasitics``, and ``make flat-timing`` on those
 parasitics with the partitions' from the release run): the top's own hold
 +2.28 ps at FF and setup +18.97 ps at SS; flat timing setup +5.4 ps at SS
-and hold +4.9 ps at FF. The whole run with ``--record`` and the release
-run below give the final figures.
+and hold +4.9 ps at FF. The top's whole run with ``--record`` and the
+release run gave the same: hold +2.3 ps at FF and setup +19.0 ps at SS at
+``vec_credit``, flat setup +5.4 ps and hold +4.9 ps.
 
 Notes of the sign-off command checked
 -------------------------------------
