@@ -984,6 +984,90 @@ grid was sized from that current (143 mA for the merge, 240 mA for a lane
 at 0.7 V). With M8 and M9 every 21.6 um the merge's current ran 8 um along
 M8 to the nearest M9 strap and dropped 8.9% (run parser IR grid).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 every level carries spare cells, so that a logic change
+found after the base layers are fixed can be made in metal alone. The spares
+are placed in groups. A group abuts in one row segment and holds the cells
+below, 1.69 um² and 6.264 um of row in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - count
+     - use
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - inversions, polarity of a register's QN
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - AND and OR terms
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - AND and OR terms
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - a select or an enable term
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a compare or a parity bit
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a hold fix or a repeater
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register, with a scan input for a later stitch
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - hold the other cells' inputs
+
+Every input of a spare, the flip-flop's clock, scan input and scan enable
+included, is tied low by one of its group's two tie cells, each of which
+drives about half of the group's 30 inputs. Outputs are left open. The
+spare flip-flop is therefore on no clock net and in no scan chain. The
+regular voltage threshold is used because spares leak for the life of the
+part and an ECO path seldom is the critical one.
+
+The first case that sized the group is the change of release 1.2 (section
+Engineering change of release 1.2): the new depth rule at the lane's
+``depth_error1`` register takes 5 NAND2, 5 NOR2 and one inverter, so two
+groups next to the loop registers hold it with room left.
+
+Spare area is 1.5% of each level's standard-cell area at the floorplan,
+within the range of 1% to 2% of the routed standard-cell area, and no
+standard cell lies farther than 30 um from a group. The number of groups
+follows from the area, and the groups stand on a square grid over the
+level's free core (the core outside macro and partition halos), with a pitch
+of the square root of the free area over the number of groups. In the lane
+and the merge that pitch comes to about 15 um, so that every cell has a
+group within about 11 um and a patch net runs a few micrometres on M2 to
+M4. At the top the groups lie only where the top's own cells are: the port
+rows, the channels between the partitions and the west and east regions,
+spaced along them so that the distance limit holds. Spares are counted into
+the floorplan's utilization (63% in each partition) and not into the size
+figure.
+
+The flow places the groups after global placement, before the detailed
+placement that legalizes them, and marks every spare cell and tie net
+``dont_touch``. No repair, clock tree, scan stitch, hold fix or power
+recovery sizes, moves, removes or uses a spare. Every spare instance name
+starts with ``spare_`` followed by the group (``spare_g017_nand2_2``), and
+the project's own checks take that prefix as a class of its own: the scan
+count of the routed floorplan check, the scan chain lists, the cell and
+power classes, the dont-use check, the equivalence proofs of the final
+netlists (an unused spare is taken off the proof's copy, a used one is
+proved) and the size figure.
+
+An ECO takes a spare as follows. The nearest free spares of the needed
+masters are picked by distance to the cone's registers, their inputs are
+taken off the tie net, the patch is wired, and only the rewired nets are
+routed again. No cell is added, moved, resized or removed, and every tie
+cell stays, even where it no longer drives anything. A used spare keeps its
+name. The inventory of free and used spares of each level is generated from
+its final DEF (views/spares).
+
 Partition budgets
 -----------------
 
