@@ -9,12 +9,15 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@status=0; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass $$step"; \
+	    passed=$$((passed + 1)); result=pass; \
 	  else \
-	    failed=$$((failed + 1)); status=1; echo "FAIL $$step"; tail -n 40 $(CI_OUT)/$$step.log; \
+	    failed=$$((failed + 1)); status=1; result=FAIL; \
 	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$$result $$step ($$seconds s)"; printf '%s\t%s\t%s\n' $$step $$result $$seconds >> $(CI_OUT)/times.tsv; \
+	  if test $$result = FAIL; then tail -n 40 $(CI_OUT)/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/parser.limits.toml"
+include = ["signoff/parser.limits.toml", "signoff/parser.common.toml"]
 design = "designs/parser.json"
 
 [files]
@@ -7,69 +7,7 @@ def = "build/parser/results/6_final.def"
 gds = "build/parser/results/6_final.gds"
 
 [[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
 name = "parser_lane"
 lef = "build/parser_lane/views/parser_lane.lef"
 gds = "build/parser_lane/results/6_final.gds"
 lib = { slow = "build/parser_lane/views/parser_lane.slow.lib", typical = "build/parser_lane/views/parser_lane.typical.lib", fast = "build/parser_lane/views/parser_lane.fast.lib" }
-
-[[macro]]
-name = "parser_merge"
-lef = "build/parser_merge/views/parser_merge.lef"
-gds = "build/parser_merge/results/6_final.gds"
-lib = { slow = "build/parser_merge/views/parser_merge.slow.lib", typical = "build/parser_merge/views/parser_merge.typical.lib", fast = "build/parser_merge/views/parser_merge.fast.lib" }
-
-# the AXI4-Lite registers are 32-bit words, so address bits 1:0 are not decoded
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "word-addressed register map; byte address bits 1:0 are not decoded"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/parser_func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["flow/sdc/parser_mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/parser_shift.sdc"]
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func", "mbist"]
-reason = "scan_en holds every scan input unselected in these modes, so the chains carry no functional data; the setup of scan paths is timed in shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "asynchronous reset pin, taken only by its two-flop synchronizer"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow, and until then the RTL ties the top's own scan_out bits low"
