@@ -43,14 +43,21 @@ SYNTH_SDCS_parser_lane  = $(wildcard flow/sdc/parser_lane_*.sdc) flow/sdc/margin
 SYNTH_SDCS_parser_merge = $(wildcard flow/sdc/parser_merge_*.sdc) flow/sdc/margins.sdc
 SYNTH_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,flow/sdc/parser_$(mode).sdc) flow/sdc/margins.sdc
 
+# the lane of the engineering change, from its patched copy, under the
+# lane's own name and constraints
+SYNTH_ECO_LEVELS = parser_lane_eco
+SYNTH_TOP_parser_lane_eco  = parser_lane
+SYNTH_SDCS_parser_lane_eco = $(SYNTH_SDCS_parser_lane)
+
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
-synth_sdc    = flow/sdc/$(1)_flow.sdc
+synth_top    = $(or $(SYNTH_TOP_$(1)),$(1))
+synth_sdc    = flow/sdc/$(call synth_top,$(1))_flow.sdc
 
 # the stamp changes only when the content of an input changes, so that new
 # dates alone redo nothing
-.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) synth-force
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS)) synth-force
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
-$(addprefix synth-,$(SYNTH_LEVELS)): synth-%: build/%/synth/synth.v
+$(addprefix synth-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS)): synth-%: build/%/synth/synth.v
 
 .PRECIOUS: build/%/synth/inputs.sha256 build/%/synth/synth.done
 
@@ -66,7 +73,7 @@ build/%/synth/synth.v: build/%/synth/synth.done
 	@test -f $@ || { rm -f $<; echo "$@ is missing, run make again"; exit 1; }
 
 build/%/synth/synth.done: build/%/synth/inputs.sha256
-	SYNTH_TOP=$* \
+	SYNTH_TOP=$(call synth_top,$*) \
 	SYNTH_FILES="$(call design_files,$*)" \
 	SYNTH_SDC=$(call synth_sdc,$*) \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
@@ -84,11 +91,11 @@ synth-force: ;
 # sides and scan_en held low; the checker wants a real folder, not a link,
 # with its inputs one folder below
 EQUIV_ROOT = $(realpath build)/signoff_work
-.PHONY: $(addprefix equiv-,$(SYNTH_LEVELS))
-$(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: build/%/synth/synth.v
+.PHONY: $(addprefix equiv-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS))
+$(addprefix equiv-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS)): equiv-%: build/%/synth/synth.v
 	rm -rf $(EQUIV_ROOT)/$*-equiv
 	mkdir -p $(EQUIV_ROOT)/$*-equiv/in
-	$(SYNTHESIS) ref --top $* $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
+	$(SYNTHESIS) ref --top $(call synth_top,$*) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
 	    $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$*)) --remove-port scan_out --threads $(SYNTH_THREADS) \
 	    --findings $(EQUIV_ROOT)/$*-equiv/findings.txt -o $(EQUIV_ROOT)/$*-equiv/in/ref.v $(call design_files,$*)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
@@ -97,7 +104,7 @@ $(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: build/%/synth/synth.v
 	    body = re.sub(r"\boutput(\s+\[[0-9:]+\])?\s+scan_out;", r"wire\1 scan_out;", body, count=1); \
 	    open(sys.argv[2], "w").write(head + ");" + body)' $< $(EQUIV_ROOT)/$*-equiv/in/net.v
 	cp -r $(<D)/stages $(EQUIV_ROOT)/$*-equiv/in/stages
-	sed -e 's|@TOP@|$*|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))|" \
+	sed -e 's|@TOP@|$(call synth_top,$*)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))|" \
 	    $(TOOLS_DIR)/equivalence.yaml.in > $(EQUIV_ROOT)/$*-equiv/job.yaml
 	cd $(EQUIV_ROOT)/$*-equiv && /usr/bin/time -f "%e s" -o wall.txt $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; echo "eqcheck exit $$status after $$(cat wall.txt)"; exit $$status
