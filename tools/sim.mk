@@ -14,8 +14,9 @@ sim_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.loa
 SIM_RTL_FILES    = $(addprefix $(SIM_RTL_ROOT)/,$(sim_design_files))
 SIM_MACRO_FILES  = $(sort $(wildcard macros/fake*.v)) macros/ICGx1_ASAP7_75t_R.v
 
-SIM_BENCH      ?= tb/parser_tb.sv
-SIM_BENCH_PKGS  = rtl/parser_pkg.sv tb/parser_model_pkg.sv tb/parser_bench_pkg.sv
+SIM_BENCH_ROOT ?= .
+SIM_BENCH      ?= $(SIM_BENCH_ROOT)/tb/parser_tb.sv
+SIM_BENCH_PKGS  = $(addprefix $(SIM_BENCH_ROOT)/,rtl/parser_pkg.sv tb/parser_model_pkg.sv tb/parser_bench_pkg.sv)
 
 # netlists; SIM_NETLIST=results/6_final.v takes the routed ones
 SIM_NETLIST       ?= synth/synth.v
@@ -113,7 +114,7 @@ define mbist_run
 	@$(call sim_check_files,$(SIM_BENCH_PKGS) $(SIM_BENCH) $(4) $(SIM_MACRO_FILES) $(5))
 	@echo "$(1): netlists $(5)"
 	@start=$$(date +%s.%N); \
-	$(SIM_RUN) $(SIM_BENCH_TIMESCALE) $(SIM_NETLIST_OPTIONS) -incdir tb \
+	$(SIM_RUN) $(SIM_BENCH_TIMESCALE) $(SIM_NETLIST_OPTIONS) -incdir $(SIM_BENCH_ROOT)/tb \
 	  $(SIM_BENCH_PKGS) $(SIM_BENCH) $(4) $(SIM_MACRO_FILES) $(5) \
 	  --top parser_tb $(2) > $(SIM_BUILD)/mbist/$(1).log 2>&1; \
 	status=$$?; \
@@ -165,5 +166,17 @@ mbist-netlist-final-pass: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
 
 mbist-netlist-final-fault: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
 	$(call mbist_run,mbist_final_fault,+test=mbist_fault +macro_fault=$(MBIST_FAULT_MACRO) +macro_fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PLUSARGS),0,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_FINAL_NETLISTS))
+
+# test=depth0 of the patched bench and model on the engineering change's
+# final lane netlist, placed four times under the last netlists of the top
+# and the merge, as the march runs above
+SIM_ECO_SOURCES      ?= build/eco/src
+SIM_ECO_LANE_NETLIST ?= build/parser_lane_eco/results/6_final.v
+SIM_ECO_NETLISTS = $(SIM_ECO_LANE_NETLIST) $(SIM_FINAL_MERGE_NETLIST) $(SIM_FINAL_TOP_NETLIST)
+
+.PHONY: depth0-netlist-eco
+depth0-netlist-eco: SIM_BENCH_ROOT = $(SIM_ECO_SOURCES)
+depth0-netlist-eco: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists eco-src
+	$(call mbist_run,depth0_eco_final,+test=depth0,0,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_ECO_NETLISTS))
 
 .DEFAULT_GOAL := $(SIM_TOOLS_DEFAULT_GOAL)
