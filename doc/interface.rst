@@ -199,8 +199,9 @@ the next header. The first header starts at byte 0.
 A step on the header at byte offset *O*, in state *S*, with step number *k*
 (1 for the first header), does the following, in this order of precedence:
 
-1. If *k* is greater than the tenant's depth limit or than 16, the parse ends
-   with status *depth*.
+1. If *k* is greater than 16, or the tenant's depth limit is not 0 and *k*
+   is greater than that limit, the parse ends with status *depth*. A depth
+   limit of 0 leaves only the limit of 16 steps.
 2. If any used field of the extract instruction ends past the data, or if
    the header is not final and its key or its length field ends past the
    data, the parse ends with status *truncated*. A key or length field of
@@ -213,6 +214,11 @@ A step on the header at byte offset *O*, in state *S*, with step number *k*
    header at byte min(*O* + *H*, 255) with the entry's next state, key
    position, length rule, extract instruction and final flag (the entry's
    end bit).
+
+Rule 1 is that of release 1.2. Software writes a depth limit of 0 for a
+tenant that sets no limit of its own, and in release 1.1 such a tenant's
+packets ended at their first step with status *depth* (Specification,
+section Engineering change of release 1.2).
 
 A step that ends the parse by rule 1, 2 or 4 writes no field. The first step
 of every packet writes all sixteen containers: containers that receive no
@@ -303,7 +309,8 @@ One entry for each of the 64 tenants, in the tenant table.
      - extract instruction of the first header
    * - 54:50
      - depth
-     - depth limit, the most steps a packet may take (0 to 31)
+     - depth limit, the most steps a packet may take (1 to 31), or 0 for
+       the limit of 16 steps alone (Parsing, rule 1)
    * - 58:55
      - slice_first
      - first container of the tenant's vector slice
