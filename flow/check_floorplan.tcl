@@ -36,25 +36,40 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
+# Spare cells and their tie cells are placed under one name prefix. They
+# count as cells for area and keep-outs, but never as flops of the design.
+set spare_prefix spare_
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macros $inst
   } else {
     lappend cells $inst
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      lappend spares $inst
+    }
   }
 }
 
 # utilization of a partition
 set used 0.0
+set spare_area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
   if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
-set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "INFO spares: %d cells of %.1f um2, utilization %.2f%% with them and %.2f%% without" \
+  [llength $spares] $spare_area $utilization [expr {100.0 * ($used - $spare_area) / $core_area}]]
 if {$level eq "parser"} {
   puts [format "INFO utilization of the top's core %.1f%%, not held to the partitions' target" $utilization]
 } elseif {[info exists ::env(CHECK_ROUTED)]} {
@@ -338,13 +353,27 @@ proc source_of {iterm} {
 
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 set sources [dict create]
+set spare_sources [dict create]
 foreach cell $cells {
   set master [$cell getMaster]
   set si [$cell findITerm SI]
+  set spare [string match ${spare_prefix}* [$cell getName]]
   if {$si eq "NULL"} {
     if {[$master isSequential] && ![string match ICG* [$master getName]] && ![string match *TAP* [$master getName]]} {
-      lappend plain_flops $cell
+      if {$spare} {
+        lappend spare_flops $cell
+      } else {
+        lappend plain_flops $cell
+      }
+    }
+    continue
+  }
+  if {$spare} {
+    lappend spare_flops $cell
+    if {[$si getNet] ne "NULL" && [$si getNet] ne [[$cell findITerm D] getNet]} {
+      dict set spare_sources $cell [source_of $si]
     }
     continue
   }
@@ -353,6 +382,10 @@ foreach cell $cells {
     dict set sources $cell [source_of $si]
   }
 }
+set spare_flop_names {}
+foreach flop $spare_flops {
+  lappend spare_flop_names [$flop getName]
+}
 set stitched_inputs 0
 dict for {flop source} $sources {
   if {[lindex $source 0] eq "port" && [string match scan_in* [lindex $source 1]]} {
@@ -360,7 +393,7 @@ dict for {flop source} $sources {
   }
 }
 if {$stitched_inputs == 0} {
-  puts "INFO scan: [llength $scan_flops] scan flops, chains not stitched yet"
+  puts "INFO scan: [llength $scan_flops] scan flops, chains not stitched yet, [llength $spare_flops] spare flops apart"
 } else {
   # a scan output port and the flop or partition pin that drives it
   proc port_source {bterm} {
@@ -444,6 +477,23 @@ if {$stitched_inputs == 0} {
   }
   set outside [expr {[llength $scan_flops] - $stitched + [llength $plain_flops]}]
   result [expr {$outside == 0}] "scan: every flop in a chain ($outside outside, [llength $plain_flops] without a scan input)"
+
+  # A spare flop in a chain, or one that feeds a chain, has been stitched
+  # although no change uses it.
+  set chained {}
+  dict for {flop source} $spare_sources {
+    if {[lindex $source 0] eq "flop" || ([lindex $source 0] eq "port" && [string match scan_in* [lindex $source 1]])} {
+      lappend chained [$flop getName]
+    }
+  }
+  dict for {flop source} $sources {
+    if {[lindex $source 0] eq "flop" && [[lindex $source 1] getName] in $spare_flop_names} {
+      lappend chained [[lindex $source 1] getName]
+    }
+  }
+  set chained [lsort -unique $chained]
+  result [expr {[llength $chained] == 0}] \
+    "scan: [llength $spare_flops] spare flops apart, none in a chain ([llength $chained] in one[expr {[llength $chained] ? ": [lrange $chained 0 4]" : ""}])"
   result [expr {$longest <= $chain_limit}] "scan: [llength $heads] chains of $shortest to $longest flops, at most $chain_limit"
   result [expr {$strays == 0 && $open_ends == 0}] "scan: every chain within $level, from its scan input to its scan output ($strays entries and $open_ends ends elsewhere)"
 
