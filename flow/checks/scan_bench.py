@@ -16,6 +16,7 @@ TOP_OWN_CHAINS = 8
 
 # inputs held in shift, the rest are tied low
 HELD = {"test_mode": "1'b1", "scan_en": "1'b1", "rst_n": "1'b1", "bist_mode": "1'b0"}
+SPARE = "spare_"
 
 
 OUTPUT_ROW = re.compile(r"\\?scan_out\\?\[\d+\\?\]")
@@ -117,21 +118,25 @@ def read_ports(netlist, module):
 
 
 def unstitched_flops(netlist, module):
-    """Return (scan flops, scan flops whose SI is their own D net) of the module."""
+    """Return (scan flops, scan flops whose SI is their own D net, spare scan flops) of the module."""
     text = open(netlist).read()
     start = re.search(rf"^\s*module\s+{re.escape(module)}\b", text, re.M)
     if start is None:
-        return 0, 0
+        return 0, 0, 0
     end = re.compile(r"^\s*endmodule\b", re.M).search(text, start.end())
     body = text[start.end():end.start() if end else len(text)]
     flops = 0
     unstitched = 0
-    for match in re.finditer(r"^\s*SDF\w+\s+\S+\s*\((.*?)\);", body, re.M | re.S):
-        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(1)))
+    spares = 0
+    for match in re.finditer(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", body, re.M | re.S):
+        if match.group(1).lstrip("\\").startswith(SPARE):
+            spares += 1
+            continue
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(2)))
         flops += 1
         if pins.get("SI") is not None and pins.get("SI") == pins.get("D"):
             unstitched += 1
-    return flops, unstitched
+    return flops, unstitched, spares
 
 
 def level_chains(level, lists):
@@ -189,9 +194,10 @@ def main():
         return 1
 
     # a flop whose SI still shares its D net was swapped but never stitched
-    flops, unstitched = unstitched_flops(args.netlist, args.level)
+    flops, unstitched, spares = unstitched_flops(args.netlist, args.level)
     if unstitched:
         print(f"scan bench {args.level}: {unstitched} of {flops} scan flops in {args.netlist} take SI from their own D net")
+    print(f"scan bench {args.level}: {spares} spare scan flops in {args.netlist}, not counted as unstitched")
 
     bits = sorted(chains)
     lines = [
