@@ -19,6 +19,7 @@ FILES = ["{level}.gds", "{level}.lef", "{level}.slow.lib", "{level}.typical.lib"
 TOP_FILES = ["mbist_list.tsv", "chains.tsv"]
 LIBERTY_CORNERS = ("slow", "typical", "fast")
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = "spare_"
 
 
 def gds_structures(path, names):
@@ -146,8 +147,8 @@ def check_level(folder, level, problems):
         except CheckError as error:
             equal = str(error)
         if equal is not True:
-            fail(f"{proven.name} is not {netlist_file.name} less scan_out and physical cells, so the equivalence "
-                 f"proof read another build ({equal})")
+            fail(f"{proven.name} is not {netlist_file.name} less scan_out, physical cells and unused spares, so the "
+                 f"equivalence proof read another build ({equal})")
 
     spef = present.get(f"{level}.spef")
     if spef:
@@ -175,12 +176,13 @@ def check_level(folder, level, problems):
 
 
 def same_logic(final, proven):
-    """True when PROVEN is FINAL with scan_out as a wire and without physical cells, else the first difference."""
+    """True when PROVEN is FINAL with scan_out as a wire and without physical cells and spares, else the first difference."""
     ports = {name: kind for name, kind in final.ports.items() if name != "scan_out"}
     if proven.ports != ports:
         return "ports differ"
+    # the strip refuses a spare that drives anything, so the proof's copy holds none
     kept = {name for name, master in final.instances.items()
-            if not (PHYSICAL_CELLS.match(master) and not final.connections[name])}
+            if not (PHYSICAL_CELLS.match(master) and not final.connections[name]) and not name.startswith(SPARE)}
     if set(proven.instances) != kept:
         difference = sorted(set(proven.instances) ^ kept)
         return f"{len(difference)} instances differ, {difference[0]} among them"

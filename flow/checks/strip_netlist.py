@@ -4,6 +4,16 @@ import fnmatch
 import re
 import sys
 
+# the shared readers are imported without leaving a cache folder in the checkout
+sys.dont_write_bytecode = True
+from scan_list_check import CheckError, cell_library
+
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+NAME = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
+WIRE = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;\s*$")
+
 
 def module_span(text, module):
     start = re.search(rf"^\s*module\s+{re.escape(module)}\s*\(", text, re.M)
@@ -47,11 +57,69 @@ def drop_cells(body, patterns):
     return "".join(kept), dropped
 
 
+def names(text):
+    return set(NAME.findall(text))
+
+
+def drop_spares(body, prefix, library):
+    """Remove unused spare cells, their tie cells and the wires that only they use.
+
+    Return (body, cells, wires), or raise CheckError where a spare drives a
+    net that anything but another spare reads.
+    """
+    statements = re.split(r"(?<=;)", body)
+    spares = {}
+    for index, statement in enumerate(statements):
+        match = INSTANCE.match(statement)
+        if match is None or match.group(1) in KEYWORDS or not match.group(2).lstrip("\\").startswith(prefix):
+            continue
+        master, name = match.group(1), match.group(2).lstrip("\\")
+        if master not in library:
+            raise CheckError(f"spare cell {name} is of {master}, which has no pin directions")
+        pins = PIN.findall(match.group(3))
+        outputs = [net for pin, net in pins if net and library[master].get(pin) == "output"]
+        spares[index] = (name, outputs, names(" ".join(net for _, net in pins if net)))
+
+    # every name that the rest of the module reads, but its wire declarations
+    readers = {}
+    for index, statement in enumerate(statements):
+        if index in spares or WIRE.match(statement):
+            continue
+        match = INSTANCE.match(statement)
+        if match and match.group(1) not in KEYWORDS:
+            reader = match.group(2).lstrip("\\")
+        else:
+            reader = " ".join(statement.split()[:2])
+        for found in names(statement):
+            readers.setdefault(found, reader)
+    for name, outputs, _ in spares.values():
+        for net in outputs:
+            for found in names(net):
+                if found in readers:
+                    raise CheckError(f"spare cell {name} drives {net}, which {readers[found]} reads: "
+                                     "a used spare must be proved, not stripped")
+
+    spare_nets = set().union(*(nets for _, _, nets in spares.values())) if spares else set()
+    kept = []
+    wires = 0
+    for index, statement in enumerate(statements):
+        if index in spares:
+            continue
+        wire = WIRE.match(statement)
+        if wire and wire.group(1) in spare_nets and wire.group(1) not in readers:
+            wires += 1
+            continue
+        kept.append(statement)
+    return "".join(kept), len(spares), wires
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
     parser.add_argument("--drop-cell", action="append", default=[])
+    parser.add_argument("--spare-prefix", help="take off the unused spare cells of this name prefix")
+    parser.add_argument("--lef-dir", help="the kit's cell LEF, for the spare cells' pin directions")
     parser.add_argument("netlist")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -74,10 +142,21 @@ def main():
     if args.drop_cell:
         body, dropped = drop_cells(body, args.drop_cell)
 
+    spares = "no spare prefix given"
+    if args.spare_prefix:
+        try:
+            if not args.lef_dir:
+                raise CheckError("--spare-prefix needs --lef-dir")
+            body, cells, wires = drop_spares(body, args.spare_prefix, cell_library(args.lef_dir))
+        except CheckError as error:
+            print(f"strip_netlist: {args.top} in {args.netlist}: {error}")
+            return 1
+        spares = f"{cells} unused spare cells ({args.spare_prefix}*) and {wires} of their wires taken off"
+
     with open(args.out, "w") as handle:
         handle.write(text[:span[0]] + body + text[span[1]:])
     print(f"strip_netlist: {args.out}, outputs removed {' '.join(args.remove_output) or 'none'}, "
-          f"{dropped} physical cells dropped")
+          f"{dropped} physical cells dropped, {spares}")
     return 0
 
 
