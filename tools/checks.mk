@@ -56,6 +56,10 @@ checks-force:
 EQUIV_FINAL_BUILD  = $(CHECKS_BUILD)/equiv
 EQUIV_FINAL_WALL  ?= 3600
 EQUIV_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
+# Unused spare cells, with their tie cells and nets, are not in the RTL and
+# come off the proof's copy. A spare that drives anything stops the proof.
+EQUIV_SPARE_PREFIX   = spare_
+EQUIV_CELL_LEF_DIR   = $(FLOW_HOME)/platforms/asap7/lef
 $(foreach level,$(CHECK_LEVELS),$(eval EQUIV_NETLIST_$(level) ?= $(call flow_netlist,$(level))))
 
 # The checker refuses paths through a link and inputs in its own folder, so
@@ -77,7 +81,8 @@ equiv_final_sh = ( \
 	  --findings $$work/findings.txt -o $$work/in/ref.v $(call design_files,$(1)) > $$work/ref.log 2>&1 || \
 	  { tail -5 $$work/ref.log; echo "equiv-final $(1): FAIL, no reference"; exit 1; }; \
 	python3 flow/checks/strip_netlist.py --top $(1) --remove-output scan_out \
-	  $(addprefix --drop-cell ,$(EQUIV_PHYSICAL_CELLS)) $$netlist $$work/in/net.v || { echo "equiv-final $(1): FAIL"; exit 1; }; \
+	  $(addprefix --drop-cell ,$(EQUIV_PHYSICAL_CELLS)) --spare-prefix $(EQUIV_SPARE_PREFIX) --lef-dir $(EQUIV_CELL_LEF_DIR) \
+	  $$netlist $$work/in/net.v || { echo "equiv-final $(1): FAIL"; exit 1; }; \
 	cp -r build/$(1)/synth/stages $$work/in/stages; \
 	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))|" \
 	  -e 's|^threads:.*|threads: $(CHECK_THREADS)|' -e 's|^budget_wall_s:.*|budget_wall_s: $(EQUIV_FINAL_WALL)|' \
