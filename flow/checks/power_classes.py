@@ -3,8 +3,9 @@
 
 Reads power/instances.tsv and report.json of each level's sign-off run
 folder. The parser as the top's run sees it counts four lanes, the merge
-and the top's own cells. Exits non-zero on a missing file or an instance
-that fits no class.
+and the top's own cells. Exits non-zero on a missing file, an instance
+that fits no class or, with --base-mw, power outside the macros above that
+figure plus the spare cells' leakage.
 """
 
 import argparse
@@ -24,16 +25,21 @@ CLASSES = [
     "hold",
     "port buffers",
     "scan buffers",
+    "spare",
 ]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 PARTITIONS = {"parser_lane": 4, "parser_merge": 1}
 REPAIR_PREFIXES = ("rebuffer", "remap", "split", "load_slew", "max_length",
                    "max_cap", "fanout", "wire", "gate_clone", "clone")
+SPARE = "spare_"
 
 
 def classify(name, master):
     if master.startswith("fake"):
         return "macros"
+    # spare gates, flops and their tie cells, used by an ECO or not
+    if name.startswith(SPARE):
+        return "spare"
     if master.startswith("ICG"):
         return "clock gates"
     if re.match(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)", master):
@@ -64,6 +70,7 @@ def read_level(folder):
     cells = {c: 0 for c in CLASSES}
     power = {c: 0.0 for c in CLASSES}
     physical = 0
+    spare_leakage = 0.0
     partitions = {}
     unknown = []
     with open(table) as handle:
@@ -82,6 +89,8 @@ def read_level(folder):
                 continue
             cells[kind] += 1
             power[kind] += float(row["total_w"]) * 1e3
+            if kind == "spare":
+                spare_leakage += float(row["leakage_w"]) * 1e3
     if unknown:
         for line in unknown[:20]:
             print(f"power-classes: no class for {line}", file=sys.stderr)
@@ -89,7 +98,7 @@ def read_level(folder):
     figures = json.load(open(report)).get("figures", {})
     if "power_mw" not in figures:
         sys.exit(f"power-classes: no power_mw in {report}")
-    return {"cells": cells, "power": power, "physical": physical,
+    return {"cells": cells, "power": power, "physical": physical, "spare_leakage": spare_leakage,
             "partitions": partitions, "signoff_mw": figures["power_mw"]}
 
 
@@ -97,6 +106,7 @@ def add(total, level, count):
     for kind in CLASSES:
         total["cells"][kind] += level["cells"][kind] * count
         total["power"][kind] += level["power"][kind] * count
+    total["spare_leakage"] += level["spare_leakage"] * count
 
 
 def table_rows(name, level):
@@ -113,11 +123,17 @@ def table_rows(name, level):
     return rows
 
 
+def outside(level):
+    return sum(level["power"][kind] for kind in CLASSES if kind != "macros")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", required=True, metavar="LEVEL=FOLDER",
                         help="a level's sign-off run folder")
     parser.add_argument("--csv", help="write the table here as well")
+    parser.add_argument("--base-mw", type=float,
+                        help="the whole parser's power outside the macros may exceed this by the spares' leakage alone")
     args = parser.parse_args()
 
     levels = {}
@@ -126,6 +142,7 @@ def main():
         levels[level] = read_level(folder)
 
     rows = []
+    whole = None
     for level, data in levels.items():
         rows += table_rows(level, data)
     if "parser" in levels:
@@ -134,7 +151,7 @@ def main():
         missing = [p for p in placed if p not in levels]
         if missing:
             sys.exit(f"power-classes: the top places {' '.join(missing)}, give its run too")
-        whole = {"cells": {c: 0 for c in CLASSES}, "power": {c: 0.0 for c in CLASSES}}
+        whole = {"cells": {c: 0 for c in CLASSES}, "power": {c: 0.0 for c in CLASSES}, "spare_leakage": 0.0}
         add(whole, top, 1)
         for instance, master in sorted(top["partitions"].items()):
             add(whole, levels[master], 1)
@@ -145,7 +162,10 @@ def main():
     for level, kind, count, mw in rows:
         print(f"{level:<{width}}  {kind:<20} {count:>8} {mw:>10.2f}")
     for level, data in levels.items():
-        print(f"{level}: sign-off power_mw {data['signoff_mw']:.1f}, physical-only cells {data['physical']}")
+        print(f"{level}: sign-off power_mw {data['signoff_mw']:.1f}, physical-only cells {data['physical']}, "
+              f"{data['cells']['spare']} spare cells with {1e3 * data['spare_leakage']:.4f} uW of leakage")
+    if whole is not None:
+        print(f"parser, whole: {whole['cells']['spare']} spare cells with {1e3 * whole['spare_leakage']:.4f} uW of leakage")
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             out = csv.writer(handle)
@@ -153,6 +173,17 @@ def main():
             for level, kind, count, mw in rows:
                 out.writerow([level, kind, count, f"{mw:.3f}"])
 
+    if args.base_mw is not None:
+        if whole is None:
+            sys.exit("power-classes: --base-mw needs the top's run")
+        limit = args.base_mw + whole["spare_leakage"]
+        verdict = "PASS" if outside(whole) <= limit else "FAIL"
+        print(f"power-classes: {verdict}, {outside(whole):.3f} mW outside the macros, at most {args.base_mw:.2f} mW "
+              f"and the spares' leakage of {1e3 * whole['spare_leakage']:.4f} uW, {limit:.4f} mW")
+        if verdict == "FAIL":
+            return 1
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

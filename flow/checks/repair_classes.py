@@ -44,6 +44,8 @@ PREFIXES = [
 ]
 
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL"}
+# spare cells and their tie cells, placed under this name prefix
+SPARE = "spare_"
 
 
 def settings_value(path, name):
@@ -201,11 +203,18 @@ def classify(level, args, tool):
         return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
 
     added = {name: value for name, value in final.items()
-             if name not in synth and value[1] not in PHYSICAL_TYPES}
+             if name not in synth and value[1] not in PHYSICAL_TYPES and not name.startswith(SPARE)}
     physical = sum(1 for name, value in final.items() if name not in synth and value[1] in PHYSICAL_TYPES)
+    spares = {name: value for name, value in final.items() if name.startswith(SPARE)}
 
     print(f"\n=== {level}: {len(added)} cells added after synthesis "
-          f"({physical} fill, tap and end cells not counted)")
+          f"({physical} fill, tap and end cells not counted, {len(spares)} spare cells apart)")
+
+    # spare cells by master, never counted as repair
+    if spares:
+        by_master = collections.Counter(master for master, _ in spares.values())
+        rows = sorted(by_master.items()) + [("total", len(spares))]
+        table("spare cells by master", ["master", "count"], rows)
 
     # added cells by name prefix and stage
     groups = collections.Counter()
