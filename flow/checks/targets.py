@@ -8,12 +8,14 @@ from pathlib import Path
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 VT = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+SPARE = "spare_"
 
 
 def count_cells(def_path):
-    """Standard cells of a DEF by Vt, and the masters that are not standard cells."""
+    """Standard cells of a DEF by Vt, the masters that are not standard cells, and the spare cells apart."""
     by_vt = Counter()
     others = Counter()
+    spares = 0
     inside = False
     pending = ""
     with open(def_path) as handle:
@@ -23,7 +25,7 @@ def count_cells(def_path):
                 inside = stripped.startswith("COMPONENTS ")
                 continue
             if stripped.startswith("END COMPONENTS"):
-                return by_vt, others
+                return by_vt, others, spares
             pending += " " + stripped
             if not stripped.endswith(";"):
                 continue
@@ -33,6 +35,9 @@ def count_cells(def_path):
                 raise ValueError(f"{def_path}: unparsed component {' '.join(words)[:80]}")
             master = words[2]
             if PHYSICAL.match(master):
+                continue
+            if words[1].startswith(SPARE):
+                spares += 1
                 continue
             match = VT.search(master)
             if match:
@@ -88,11 +93,12 @@ def main():
         layouts[level] = (Path(path), kind)
     instances = dict(entry.split("=") for entry in args.instance)
     counts = {}
-    say("SLVT share of the standard cells (taps, fillers and decaps left out)")
-    say(f"{'level':14} {'layout':7} {'cells':>8} {'SLVT':>7} {'share %':>8}  file")
+    spare_counts = {}
+    say("SLVT share of the standard cells (taps, fillers, decaps and spare cells left out)")
+    say(f"{'level':14} {'layout':7} {'cells':>8} {'SLVT':>7} {'share %':>8} {'spares':>7}  file")
     for level, (path, kind) in layouts.items():
         try:
-            by_vt, others = count_cells(path)
+            by_vt, others, spares = count_cells(path)
         except (OSError, ValueError) as error:
             failures.append(f"SLVT {level}: {error}")
             continue
@@ -101,19 +107,23 @@ def main():
             failures.append(f"SLVT {level}: no standard cells in {path}")
             continue
         counts[level] = by_vt
+        spare_counts[level] = spares
         share = 100.0 * by_vt["SL"] / total
-        say(f"{level:14} {kind:7} {total:>8} {by_vt['SL']:>7} {share:>8.2f}  {path}")
+        say(f"{level:14} {kind:7} {total:>8} {by_vt['SL']:>7} {share:>8.2f} {spares:>7}  {path}")
         if share > args.slvt_pct:
             failures.append(f"SLVT {level}: {share:.2f}% of cells, more than {args.slvt_pct}%")
         if kind != "final":
             say(f"  note: {level} is not routed yet, so its {kind} layout was counted")
     if args.top in counts and all(level in counts for level in instances.values()):
         overall = Counter(counts[args.top])
+        spares = spare_counts[args.top]
         for level in instances.values():
             overall.update(counts[level])
+            spares += spare_counts[level]
         total = sum(overall.values())
         share = 100.0 * overall["SL"] / total
-        say(f"{'overall':14} {'':7} {total:>8} {overall['SL']:>7} {share:>8.2f}  top and {len(instances)} partition copies")
+        say(f"{'overall':14} {'':7} {total:>8} {overall['SL']:>7} {share:>8.2f} {spares:>7}  "
+            f"top and {len(instances)} partition copies")
         if share > args.slvt_pct:
             failures.append(f"SLVT overall: {share:.2f}% of cells, more than {args.slvt_pct}%")
     else:
