@@ -16,6 +16,7 @@ from pathlib import Path
 CELL = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 WRAPPER_CELL = re.compile(r"(^|\.)u_cell$")
+SPARE = "spare_"
 
 
 def main():
@@ -39,7 +40,9 @@ def main():
             status = 1
             continue
         cells = 0
+        spares = 0
         barred = collections.Counter()
+        barred_spares = collections.Counter()
         examples = {}
         for line in path.open():
             match = CELL.match(line)
@@ -47,23 +50,28 @@ def main():
                 continue
             master, name = match.group(1), match.group(2).lstrip("\\")
             cells += 1
+            spare = name.startswith(SPARE)
+            spares += spare
             if not any(fnmatch.fnmatchcase(master, p) for p in patterns):
                 continue
             if WRAPPER_CELL.search(name) and any(fnmatch.fnmatchcase(master, p) for p in wrapper):
                 continue
             barred[master] += 1
+            barred_spares[master] += spare
             examples.setdefault(master, name)
         if cells == 0:
             print(f"dont-use-check {level}: FAIL, no cells read from {path}")
             status = 1
         elif barred:
             total = sum(barred.values())
-            print(f"dont-use-check {level}: FAIL, {total} of {cells} cells are dont-use masters")
+            print(f"dont-use-check {level}: FAIL, {total} of {cells} cells are dont-use masters, "
+                  f"{sum(barred_spares.values())} of them among the {spares} spare cells")
             for master, count in barred.most_common():
-                print(f"  {count:6d} {master} (e.g. {examples[master]})")
+                print(f"  {count:6d} {master} (e.g. {examples[master]}), {barred_spares[master]} spare")
             status = 1
         else:
             print(f"dont-use-check {level}: pass, {cells} cells, none of a dont-use master")
+            print(f"dont-use-check {level}: {spares} of them spare cells")
     return status
 
 
