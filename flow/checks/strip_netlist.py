@@ -64,8 +64,9 @@ def names(text):
 def drop_spares(body, prefix, library):
     """Remove unused spare cells, their tie cells and the wires that only they use.
 
-    Return (body, cells, wires), or raise CheckError where a spare drives a
-    net that anything but another spare reads.
+    A spare whose output is read by a cell that stays, or by a port, is used:
+    it stays, and so does every spare that feeds it. Return (body, dropped,
+    wires, used) with the names of the spares that stay.
     """
     statements = re.split(r"(?<=;)", body)
     spares = {}
@@ -77,40 +78,47 @@ def drop_spares(body, prefix, library):
         if master not in library:
             raise CheckError(f"spare cell {name} is of {master}, which has no pin directions")
         pins = PIN.findall(match.group(3))
-        outputs = [net for pin, net in pins if net and library[master].get(pin) == "output"]
-        spares[index] = (name, outputs, names(" ".join(net for _, net in pins if net)))
+        outputs = set()
+        inputs = set()
+        for pin, net in pins:
+            if not net:
+                continue
+            direction = library[master].get(pin)
+            if direction is None:
+                raise CheckError(f"spare cell {name} has pin {pin}, which {master} lacks")
+            (outputs if direction == "output" else inputs).update(names(net))
+        spares[index] = (name, outputs, inputs)
 
     # every name that the rest of the module reads, but its wire declarations
-    readers = {}
+    readers = set()
     for index, statement in enumerate(statements):
         if index in spares or WIRE.match(statement):
             continue
-        match = INSTANCE.match(statement)
-        if match and match.group(1) not in KEYWORDS:
-            reader = match.group(2).lstrip("\\")
-        else:
-            reader = " ".join(statement.split()[:2])
-        for found in names(statement):
-            readers.setdefault(found, reader)
-    for name, outputs, _ in spares.values():
-        for net in outputs:
-            for found in names(net):
-                if found in readers:
-                    raise CheckError(f"spare cell {name} drives {net}, which {readers[found]} reads: "
-                                     "a used spare must be proved, not stripped")
+        readers.update(names(statement))
 
-    spare_nets = set().union(*(nets for _, _, nets in spares.values())) if spares else set()
+    # used spares, from the logic that stays back through spares feeding them
+    used = {index for index, (_, outputs, _) in spares.items() if outputs & readers}
+    while True:
+        read = set().union(*(spares[index][2] for index in used)) if used else set()
+        grown = used | {index for index, (_, outputs, _) in spares.items() if outputs & read}
+        if grown == used:
+            break
+        used = grown
+    for index in used:
+        readers.update(spares[index][1] | spares[index][2])
+
+    spare_nets = set().union(*(outputs | inputs for _, outputs, inputs in spares.values())) if spares else set()
     kept = []
     wires = 0
     for index, statement in enumerate(statements):
-        if index in spares:
+        if index in spares and index not in used:
             continue
         wire = WIRE.match(statement)
         if wire and wire.group(1) in spare_nets and wire.group(1) not in readers:
             wires += 1
             continue
         kept.append(statement)
-    return "".join(kept), len(spares), wires
+    return "".join(kept), len(spares) - len(used), wires, sorted(spares[index][0] for index in used)
 
 
 def main():
@@ -147,11 +155,12 @@ def main():
         try:
             if not args.lef_dir:
                 raise CheckError("--spare-prefix needs --lef-dir")
-            body, cells, wires = drop_spares(body, args.spare_prefix, cell_library(args.lef_dir))
+            body, cells, wires, used = drop_spares(body, args.spare_prefix, cell_library(args.lef_dir))
         except CheckError as error:
             print(f"strip_netlist: {args.top} in {args.netlist}: {error}")
             return 1
-        spares = f"{cells} unused spare cells ({args.spare_prefix}*) and {wires} of their wires taken off"
+        spares = (f"{cells} unused spare cells ({args.spare_prefix}*) and {wires} of their wires taken off, "
+                  f"{len(used)} used spares kept{': ' + ' '.join(used) if used else ''}")
 
     with open(args.out, "w") as handle:
         handle.write(text[:span[0]] + body + text[span[1]:])
