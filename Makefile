@@ -101,7 +101,8 @@ CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts
 ECO_SCRIPTS_parser = $(FLOW_COPY)/scripts/eco_window.tcl
 # settings and scripts of the floorplan and placement
 FLOOR_INPUTS = $(FLOW_COPY)/settings.mk $(addprefix $(FLOW_COPY)/scripts/,outline.tcl plan.tcl pins.tcl \
-  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl place_repair_pre.tcl place_report.tcl layer_rc.tcl)
+  scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl spares.tcl port_buffers.tcl place_repair_pre.tcl place_report.tcl \
+  layer_rc.tcl)
 
 # the top merges the partitions' layouts into its GDS
 GDS_INPUTS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/results/6_final.gds)
@@ -118,6 +119,7 @@ RESULTS_$(1) = build/$(1)/results
 $$(RESULTS_$(1))/3_6_place_repair_timing.odb: build/$(1)/results/1_2_yosys.v build/$(1)/results/1_2_yosys.sdc \
   $(FLOOR_INPUTS) $(FLOW_COPY)/$(1)/config.mk
 	$$(call flow,$(1)) place place_repair_timing
+	$$(call flow,$(1)) stage-def STAGE=3_3_place_gp
 
 scan-$(1): $$(RESULTS_$(1))/3_7_scan.odb
 $$(RESULTS_$(1))/3_7_scan.odb: $$(RESULTS_$(1))/3_6_place_repair_timing.odb $(FLOW_COPY)/scripts/scan_stitch.tcl

@@ -7,6 +7,7 @@ include $(FLOW_ROOT)/settings.mk
 $(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/plan.tcl \
   $(FLOW_ROOT)/settings.mk $(DESIGN_CONFIG) $(MACRO_PLACEMENT_TCL) $(TAPCELL_TCL) $(PDN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_SCRIPTS)/plan.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/plan.tcl
 $(RESULTS_DIR)/3_6_place_repair_timing.odb: $(POST_REPAIR_TIMING_POST_PLACE_TCL)
 
 # DEF of every stage, views and pictures, in the flow's environment

@@ -73,6 +73,20 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # global routing on (the collar rule of the specification)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/collar_keep.tcl
 
+# Spare cells, one group at each point of a grid over the core, placed after
+# global placement. A group is 6.264 um wide, the width of a row in the top's
+# channels between the partitions' halos, and two groups hold the lane's
+# first ECO (5 NAND2, 5 NOR2 and an inverter). The groups take 1.5% of the
+# netlist's cell area, which keeps them within 1% to 2% of the routed cell
+# area: the partitions' cells grew 10% and 24% from the netlist to routing
+# in release 1.1. The reach keeps 5 um inside the specification's 30 um.
+export SPARE_GROUP = TIELOx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 1 \
+  TIELOx1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 4 XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+export SPARE_SHARE    = 1.5
+export SPARE_REACH    = 25
+export SPARE_BY_REACH = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -17,9 +17,15 @@ export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(WORK_HOME)/../$(part
 export CTS_TRUNK_TCL   = $(FLOW_SCRIPTS)/cts_trunk.tcl
 export CTS_BALANCE_TCL = $(FLOW_SCRIPTS)/cts_balance.tcl
 
-# the die pins' buffers at their pins
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+# the die pins' buffers at their pins, ahead of the spare groups
+export PORT_BUFFERS_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PORT_BUFFERS_TCL)
+
+# The top's own cells lie in the port rows and along the band north of the
+# lanes, 1,685 um2 when routed in release 1.1. A count from the share (8
+# groups) would leave cells 70 um from a group, so here the grid narrows
+# until every cell lies within the reach, whatever the share.
+export SPARE_BY_REACH = 1
 
 # Hold is repaired by the ECO on extracted wires. With the partitions' margin
 # of 10 ps after the tree and at global routing, the vector outputs took two

@@ -6,7 +6,16 @@ source $::env(FLOW_SCRIPTS)/plan.tcl
 set level $::env(DESIGN_NAME)
 set margin $::env(PARTITION_MARGIN)
 lassign [netlist_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
+
+# spare groups that placement will add, counted as cells
+set group_area 0.0
+foreach {name count} $::env(SPARE_GROUP) {
+  set master [[ord::get_db] findMaster $name]
+  set group_area [expr {$group_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set spare_groups [expr {max(1, round($::env(SPARE_SHARE) / 100.0 * $cell_area / $group_area))}]
+set spare_area [expr {$spare_groups * $group_area}]
+set core_area [expr {($cell_area + $spare_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
 
 switch $level {
   parser_lane {
@@ -33,13 +42,16 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+set bare_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline of %s: die %.3f x %.3f um, cells %.1f um2, macros and partitions %.1f um2" \
   $level $die_width $die_height $cell_area $macro_area]
 if {$level ne "parser"} {
-  puts [format "utilization of %s with scan flops: %.1f%%" $level $utilization]
+  puts [format "spares of %s: %d groups, %.1f um2" $level $spare_groups $spare_area]
+  puts [format "utilization of %s with scan flops: %.1f%% with the spares, %.1f%% without" \
+    $level $utilization $bare_utilization]
 }
 
 write_outline [dict create level $level die_width $die_width die_height $die_height \
   core_width $core_width core_height $core_height cell_area $cell_area macro_area $macro_area \
-  utilization $utilization]
+  spare_groups $spare_groups spare_area $spare_area utilization $utilization]
