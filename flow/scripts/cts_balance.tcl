@@ -38,7 +38,8 @@ proc group_arrivals {insertion} {
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]] \
+        && ![string match spare_* [$inst getName]]} {
       set clock_pin [$inst findITerm CLK]
       if {$clock_pin eq "NULL"} { continue }
       set arrival [mean_arrival [$inst getName]/CLK]
@@ -156,7 +157,8 @@ set ::trim_sample {}
 set index 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]] \
+      && ![string match spare_* [$inst getName]]} {
     if {[$inst findITerm CLK] eq "NULL"} { continue }
     if {[incr index] % 8 == 0} {
       lappend ::trim_sample [$inst getName]/CLK

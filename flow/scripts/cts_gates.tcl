@@ -88,6 +88,7 @@ set ungated {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && [$master getType] ne "BLOCK" && ![string match ICG* [$master getName]] \
+      && ![string match spare_* [$inst getName]] \
       && [$inst findITerm CLK] ne "NULL" && ![dict exists $gated [$inst getName]/CLK]} {
     lappend ungated [$inst getName]/CLK
   }

@@ -34,9 +34,10 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Port buffers may be resized now, but setup repair takes no buffer out,
-# so that every port keeps one.
+# so that every port keeps one. Spare buffers stay dont_touch.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]] \
+      && ![string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -20,7 +20,9 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} { continue }
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed]} { continue }
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || [string match spare_* [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     while {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
       if {[path_slack min $end] >= $hold_margin} { break }

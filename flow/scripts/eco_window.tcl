@@ -67,7 +67,9 @@ foreach end $ends {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} { continue }
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch]} { continue }
+    if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+      continue
+    }
     if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} { continue }
     lappend buffers $inst
   }

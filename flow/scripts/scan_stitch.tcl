@@ -41,9 +41,11 @@ switch $level {
   parser { set chains 8; set first_port 72 }
 }
 
-# scan flops of this level, outside the partitions and memories
+# scan flops of this level, outside the partitions and memories; spare
+# flops stay out of the chains until an ECO takes one
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { continue }
   if {[$inst findITerm SI] ne "NULL" && [[$inst getMaster] getType] ne "BLOCK"} {
     lappend flops $inst
   }
@@ -300,7 +302,7 @@ puts "scan: $count flops in $chains chains of $shortest to $longest"
 
 # Tie cells left without a load are removed.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set net [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
       odb::dbInst_destroy $inst
