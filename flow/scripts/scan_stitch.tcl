@@ -77,23 +77,28 @@ if {$rst_net ne "NULL"} {
 set first_stages [dict create]
 foreach flop $flops {
   if {$rst_net ne "NULL" && [lsearch -exact $rst_nets [[$flop findITerm D] getNet]] >= 0} {
+    # Breadth first through the logic behind it. Following a single path,
+    # four cells deep, found none in the merge once the repair had split its
+    # output into two inverters and put an AND2 and two inverters ahead of
+    # the next flop.
     set reached ""
-    set net [[$flop findITerm QN] getNet]
-    for {set depth 0} {$depth < 4 && $reached eq ""} {incr depth} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set inst [$iterm getInst]
-        if {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
-          set reached $inst
-        } elseif {[llength [lsearch -all -inline [lmap term [$inst getITerms] {$term isOutputSignal}] 1]] == 1} {
-          foreach term [$inst getITerms] {
-            if {[$term isOutputSignal]} { set next [$term getNet] }
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 6 && $reached eq ""} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || $reached ne ""} { continue }
+          set inst [$iterm getInst]
+          if {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+            set reached $inst
+          } elseif {![[$inst getMaster] isSequential]} {
+            foreach term [$inst getITerms] {
+              if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend next [$term getNet] }
+            }
           }
         }
       }
-      if {$next eq ""} { break }
-      set net $next
+      set nets $next
     }
     if {$reached eq ""} {
       utl::error FLW 942 "no second stage behind [$flop getName]"
