@@ -175,6 +175,21 @@ switch $::env(DESIGN_NAME) {
       puts [format "%-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] [microns $px] [microns $py] $orientation]
     }
 
+    # The top's cells stay out of the channels between the lanes. No spare
+    # group fits in a channel row (6.048 um between its end caps), and global
+    # placement had spread 438 cells of the dispatch logic 60 um down the
+    # middle channel, out of reach of any group. The blockage leaves the end
+    # caps, which legalization checks in their rows, outside.
+    set cap 0.108
+    foreach {west east} {u_lane0 u_lane1 u_lane1 u_lane2 u_lane2 u_lane3} {
+      set west_box [[$block findInst $west] getBBox]
+      set east_box [[$block findInst $east] getBBox]
+      set x0 [expr {[snap_up [expr {[microns [$west_box xMax]] + $halo - $core_left}] $::site_width] + $core_left}]
+      set x1 [expr {[microns [$east_box xMin]] - $halo - $core_left}]
+      set x1 [expr {floor($x1 / $::site_width + 1e-6) * $::site_width + $core_left}]
+      odb::dbBlockage_create $block [dbu [expr {$x0 + $cap}]] [$west_box yMin] [dbu [expr {$x1 - $cap}]] [$west_box yMax]
+    }
+
     # tenant table in the west top region, against the north edge, pins
     # towards the register slave and the dispatch logic
     set table [find_macro u_tenant_table]
