@@ -227,6 +227,19 @@ scan-list:
 handoff-check:
 	@python3 flow/checks/handoff_check.py --handoff $(HANDOFF) $(LEVELS)
 
+# Spare cells of each routed level by master and by group, their share of
+# the level's standard-cell area and the cell farthest from a group.
+# SPARE_SINCE=3_3_place_gp also holds the spares to that stage's DEF, where
+# they were placed; SPARE_INVENTORY=1 writes views/spares/LEVEL.tsv for the
+# hand-off; SPARE_BUILD reads another build's layouts.
+SPARE_BUILD ?= build
+.PHONY: spare-report
+spare-report:
+	@python3 flow/checks/spare_report.py --lef-dir $(KIT_LEF_DIR) \
+	  $(foreach level,$(LEVELS),--def $(level)=$(SPARE_BUILD)/$(level)/results/6_final.def) \
+	  $(if $(SPARE_SINCE),$(foreach level,$(LEVELS),--since $(level)=$(SPARE_BUILD)/$(level)/results/$(SPARE_SINCE).def)) \
+	  $(if $(SPARE_INVENTORY),--inventory views/spares)
+
 # no final netlist may hold a master that the flow is barred from
 dont-use-check:
 	@python3 flow/checks/dont_use_check.py --patterns "$(FLOW_DONT_USE)" $(FINAL_NETLISTS)
