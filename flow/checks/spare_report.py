@@ -42,22 +42,38 @@ def read_sizes(lef_dir):
     return sizes
 
 
-def read_group(flow):
-    """Return the group's masters in order, from the flow's settings."""
+def group_setting(path, name):
+    """Masters in order of the group that a make file sets as NAME, or None."""
+    text = path.read_text().replace("\\\n", " ")
+    match = re.search(rf"^\s*export\s+{name}\s*[:?]?=\s*(.*)$", text, re.M)
+    if match is None:
+        return None
+    words = match.group(1).split()
+    if len(words) % 2:
+        raise CheckError(f"{path}: {name} is not a list of masters and counts")
+    masters = []
+    for master, count in zip(words[0::2], words[1::2]):
+        masters.extend([master] * int(count))
+    return masters
+
+
+def read_groups(flow, level):
+    """The groups a level may hold: the settings' group, and the level's
+    smaller group where its reach sets the count."""
     path = Path(flow) / "settings.mk"
     if not path.is_file():
         raise CheckError(f"no flow settings {path}")
-    text = path.read_text().replace("\\\n", " ")
-    match = re.search(r"^\s*export\s+SPARE_GROUP\s*[:?]?=\s*(.*)$", text, re.M)
-    if match is None:
+    group = group_setting(path, "SPARE_GROUP")
+    if group is None:
         raise CheckError(f"{path} sets no SPARE_GROUP")
-    words = match.group(1).split()
-    if len(words) % 2:
-        raise CheckError(f"{path}: SPARE_GROUP is not a list of masters and counts")
-    masters = []
-    for name, count in zip(words[0::2], words[1::2]):
-        masters.extend([name] * int(count))
-    return masters
+    groups = [group]
+    config = Path(flow) / level / "config.mk"
+    if not config.is_file():
+        raise CheckError(f"no flow settings {config}")
+    smaller = group_setting(config, "SPARE_REACH_GROUP")
+    if smaller is not None:
+        groups.append(smaller)
+    return groups
 
 
 class Layout:
@@ -129,7 +145,7 @@ class Layout:
         return {name: entry for name, entry in self.components.items() if name.startswith(PREFIX)}
 
 
-def describe(level, layout, sizes, group):
+def describe(level, layout, sizes, allowed):
     """Check one level; return its facts, inventory rows and problems."""
     problems = []
     scale = 1.0 / layout.units
@@ -169,10 +185,10 @@ def describe(level, layout, sizes, group):
 
     for group_name, entry in sorted(groups.items()):
         masters = [master for _, _, master in sorted(entry["cells"])]
-        if masters != group:
-            problems.append(f"group {group_name} holds {' '.join(masters)}, not the settings' group")
+        if masters not in allowed:
+            problems.append(f"group {group_name} holds {' '.join(masters)}, not a group of the settings")
         box = entry["box"]
-        if box[3] - box[1] > sizes[group[0]][1] + 1e-6 or abs((box[2] - box[0]) - sum(sizes[m][0] for m in masters)) > 1e-6:
+        if box[3] - box[1] > sizes[masters[0]][1] + 1e-6 or abs((box[2] - box[0]) - sum(sizes[m][0] for m in masters)) > 1e-6:
             problems.append(f"group {group_name} does not abut in one row")
         entry["centre"] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
@@ -245,11 +261,12 @@ def main():
     status = 0
     try:
         sizes = read_sizes(args.lef_dir)
-        group = read_group(args.flow)
+        groups = {entry.partition("=")[0]: read_groups(args.flow, entry.partition("=")[0]) for entry in args.defs}
     except CheckError as error:
         print(f"spare-report FAIL: {error}")
         return 1
-    missing = [master for master in group if master not in sizes]
+    missing = sorted({master for level_groups in groups.values() for group in level_groups
+                      for master in group if master not in sizes})
     if missing:
         print(f"spare-report FAIL: no LEF of {' '.join(missing)}")
         return 1
@@ -259,7 +276,7 @@ def main():
         level, _, path = entry.partition("=")
         try:
             layout = Layout(path)
-            facts, rows, problems = describe(level, layout, sizes, group)
+            facts, rows, problems = describe(level, layout, sizes, groups[level])
             if level in since:
                 problems += compare(level, Layout(since[level]), layout)
         except CheckError as error:

@@ -23,9 +23,17 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(PORT_BUFFERS_TCL)
 
 # The top's own cells lie in the port rows and along the band north of the
 # lanes, 1,685 um2 when routed in release 1.1. A count from the share (8
-# groups) would leave cells 70 um from a group, so here the grid narrows
-# until every cell lies within the reach, whatever the share.
-export SPARE_BY_REACH = 1
+# groups) would leave cells 70 um from a group, and the 68 whole groups that
+# reach every cell within 25 um take 6.9% of that area. So two whole groups
+# go where the free rows are widest (the band's west and east regions, beside
+# the dispatch and register logic), and a group of 2 INV, 2 NAND2, 2 NOR2, a
+# buffer and a tie cell (2.052 um, 0.554 um2) covers the port rows and the
+# band, its grid narrowing until every cell lies within the reach.
+export SPARE_BY_REACH     = 1
+export SPARE_WHOLE_GROUPS = 2
+export SPARE_REACH_GROUP  = TIELOx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+  BUFx2_ASAP7_75t_R 1
+export SPARE_REACH        = 28
 
 # Hold is repaired by the ECO on extracted wires. With the partitions' margin
 # of 10 ps after the tree and at global routing, the vector outputs took two

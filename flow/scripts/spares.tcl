@@ -14,19 +14,32 @@ set ::core [$block getCoreArea]
 set ::row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# group, west to east
-set group {}
-set ::group_width 0
-foreach {name count} $::env(SPARE_GROUP) {
-  set master [$db findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 960 "no spare master $name"
+# a group's masters, west to east, and its width
+proc read_group {spec} {
+  set masters {}
+  set width 0
+  foreach {name count} $spec {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 960 "no spare master $name"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lappend masters $master
+      incr width [$master getWidth]
+    }
   }
-  for {set i 0} {$i < $count} {incr i} {
-    lappend group $master
-    incr ::group_width [$master getWidth]
-  }
+  return [list $masters $width]
 }
+lassign [read_group $::env(SPARE_GROUP)] group ::group_width
+
+# Where the reach sets the count, a smaller group can keep it (the top's
+# port rows and channels), beside a few whole groups.
+set reach_group $group
+set reach_width $::group_width
+if {[env_var_exists_and_non_empty SPARE_REACH_GROUP]} {
+  lassign [read_group $::env(SPARE_REACH_GROUP)] reach_group reach_width
+}
+set ::narrowest [expr {min($::group_width, $reach_width)}]
 
 # Obstacles in the rows: fixed cells (the taps) by their row, and macros and
 # partitions with their halos and every placement blockage across rows.
@@ -75,13 +88,13 @@ foreach row [$block getRows] {
     lassign $cut x0 x1
     if {$x1 <= $origin || $x0 >= [$box xMax]} { continue }
     set end [expr {$origin + (($x0 - $origin) / $::site_dbu) * $::site_dbu}]
-    if {$end - $start >= $::group_width} {
+    if {$end - $start >= $::narrowest} {
       lappend stretches [list $start $end]
       incr free_area [expr {($end - $start) * $::row_dbu}]
     }
     set start [expr {max($start, $origin + (($x1 - $origin + $::site_dbu - 1) / $::site_dbu) * $::site_dbu)}]
   }
-  if {[$box xMax] - $start >= $::group_width} {
+  if {[$box xMax] - $start >= $::narrowest} {
     lappend stretches [list $start [$box xMax]]
     incr free_area [expr {([$box xMax] - $start) * $::row_dbu}]
   }
@@ -122,6 +135,7 @@ proc nearest_spot {x y} {
     foreach stretch $stretches {
       incr stretch_index
       lassign $stretch start end
+      if {$end - $start < $::group_width} { continue }
       set left [expr {$origin + round(double($x - $half - $origin) / $::site_dbu) * $::site_dbu}]
       set left [expr {min(max($left, $start), $end - $::group_width)}]
       set distance [expr {hypot($left + $half - $x, $dy)}]
@@ -141,14 +155,14 @@ proc take_spot {spot} {
   set stretches [lindex $row 3]
   lassign [lindex $stretches $stretch_index] start end
   set pieces {}
-  if {$left - $start >= $::group_width} {
+  if {$left - $start >= $::narrowest} {
     lappend pieces [list $start $left]
   }
-  if {$end - $left - $::group_width >= $::group_width} {
+  if {$end - $left - $::group_width >= $::narrowest} {
     lappend pieces [list [expr {$left + $::group_width}] $end]
   }
   lset ::rows $row_index 3 [lreplace $stretches $stretch_index $stretch_index {*}$pieces]
-  return [list $left [lindex $row 0] [lindex $row 1]]
+  return [list $left [lindex $row 0] [lindex $row 1] $::group_width]
 }
 
 # Grid cells of a pitch over the core that hold free rows, each with their
@@ -192,9 +206,9 @@ proc grid_cells {pitch} {
 
 # Groups at a pitch, one a grid cell at the free spot nearest to the
 # centroid of its free rows. With a count, the grid cells with the least
-# free area go beyond it.
-proc place_groups {pitch count} {
-  set ::rows $::free_rows
+# free area go beyond it. The free rows are the given ones, or else all.
+proc place_groups {pitch count {rows ""}} {
+  set ::rows [expr {$rows eq "" ? $::free_rows : $rows}]
   set grid [grid_cells $pitch]
   if {$count ne "" && [llength $grid] > $count} {
     set kept [lrange [lsort -real -decreasing -index 1 $grid] 0 [expr {$count - 1}]]
@@ -216,7 +230,7 @@ proc place_groups {pitch count} {
 # centre, in um
 proc reach_of {spots} {
   set centres [lmap spot $spots {
-    list [expr {[lindex $spot 0] + $::group_width / 2}] [expr {[lindex $spot 1] + $::row_dbu / 2}]
+    list [expr {[lindex $spot 0] + [lindex $spot 3] / 2}] [expr {[lindex $spot 1] + $::row_dbu / 2}]
   }]
   set worst 0.0
   foreach sample $::samples {
@@ -235,17 +249,28 @@ proc reach_of {spots} {
 }
 
 # The partitions take the outline's count, at the pitch whose grid holds the
-# fewest cells over it (in steps of 1%). The top's pitch narrows until every
-# point of its free rows is within reach.
+# fewest cells over it (in steps of 1%). At the top a few whole groups go
+# where the free rows are widest, and the pitch of the smaller groups then
+# narrows until every point of its free rows is within reach.
 set count [dict get [read_outline $level] spare_groups]
 set pitch [expr {sqrt(double($free_area) / $count)}]
+set full_group_width $::group_width
 if {$::env(SPARE_BY_REACH)} {
-  while {[reach_of [set spots [place_groups $pitch ""]]] > $::env(SPARE_REACH)} {
+  set whole_spots {}
+  set rows $::free_rows
+  if {[env_var_exists_and_non_empty SPARE_WHOLE_GROUPS] && $::env(SPARE_WHOLE_GROUPS) > 0} {
+    set whole_pitch [expr {sqrt(double($free_area) / $::env(SPARE_WHOLE_GROUPS))}]
+    set whole_spots [place_groups $whole_pitch $::env(SPARE_WHOLE_GROUPS)]
+    set rows $::rows
+  }
+  set ::group_width $reach_width
+  while {[reach_of [concat $whole_spots [set spots [place_groups $pitch "" $rows]]]] > $::env(SPARE_REACH)} {
     set pitch [expr {$pitch * 0.97}]
     if {$pitch < 2 * $::group_width} {
       utl::error FLW 962 "spare groups cannot reach every free row within $::env(SPARE_REACH) um"
     }
   }
+  set spots [concat $whole_spots $spots]
 } else {
   set start $pitch
   set best ""
@@ -271,12 +296,15 @@ if {$reach > $::env(SPARE_REACH)} {
 # inputs of the cells that follow it in the group, up to the next tie cell.
 set index 0
 set kept {}
+set area 0
 foreach spot $spots {
-  lassign $spot x y orient
+  lassign $spot x y orient width
+  set masters [expr {$width == $full_group_width ? $group : $reach_group}]
+  incr area [expr {$width * $::row_dbu}]
   set prefix [format spare_g%03d $index]
   set kinds [dict create]
   set tie ""
-  foreach master $group {
+  foreach master $masters {
     regexp {^([A-Z]+[0-9]*)x} [$master getName] -> kind
     set kind [string tolower $kind]
     dict incr kinds $kind
@@ -312,8 +340,9 @@ foreach object $kept {
   $object setDoNotTouch 1
 }
 
-puts [format "spares: %d groups of %d cells, %.3f um wide, at a pitch of %.1f um" \
-  $index [llength $group] [microns $::group_width] [microns [expr {round($pitch)}]]]
+set whole [llength [lsearch -all -index 3 $spots $full_group_width]]
+puts [format "spares: %d groups, %d of %d cells (%.3f um wide) and %d of %d cells (%.3f um), at a pitch of %.1f um" \
+  $index $whole [llength $group] [microns $full_group_width] [expr {$index - $whole}] [llength $reach_group] \
+  [microns $reach_width] [microns [expr {round($pitch)}]]]
 puts [format "spares: %.1f um2 on %.0f um2 of free rows, each point of them within %.1f um of a group" \
-  [expr {$index * [microns $::group_width] * [microns $::row_dbu]}] \
-  [expr {[microns $free_area] * [microns 1]}] $reach]
+  [expr {[microns $area] * [microns 1]}] [expr {[microns $free_area] * [microns 1]}] $reach]
