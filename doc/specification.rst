@@ -1035,30 +1035,41 @@ Engineering change of release 1.2): the new depth rule at the lane's
 ``depth_error1`` register takes 5 NAND2, 5 NOR2 and one inverter, so two
 groups next to the loop registers hold it with room left.
 
-Spare area is 1.5% of each level's standard-cell area at the floorplan,
-within the range of 1% to 2% of the routed standard-cell area, and no
-standard cell lies farther than 30 um from a group. The number of groups
-follows from the area, and the groups stand on a square grid over the
-level's free core (the core outside macro and partition halos), with a pitch
-of the square root of the free area over the number of groups. In the lane
-and the merge that pitch comes to about 15 um, so that every cell has a
-group within about 11 um and a patch net runs a few micrometres on M2 to
-M4. At the top the groups lie only where the top's own cells are: the port
-rows, the channels between the partitions and the west and east regions,
-spaced along them so that the distance limit holds. Spares are counted into
-the floorplan's utilization (63% in each partition) and not into the size
+Spare area lies within 1% to 2% of each level's routed standard-cell area,
+and no standard cell lies farther than 30 um from a group. In the lane and
+the merge the number of groups is 1.5% of the netlist's cell area at the
+floorplan over the group's area (87 and 32 groups), and the groups stand on
+a square grid over the free core (the core outside macro halos), one at the
+free spot nearest to the centre of the free rows of each grid cell. The
+pitch, the square root of the free area over the number of groups, comes to
+about 15 um, so that every cell has a group within about 20 um and a patch
+net runs a few micrometres on M2 to M4. Spares are counted into the
+floorplan's utilization (63% in each partition) and not into the size
 figure.
 
+The top's own cells, about 1,700 um² of them, lie along 600 um of port rows
+at the south and north edges and in the band between the lanes and the
+merge. A count from the area (8 groups) would leave cells 70 um from a
+group, and whole groups close enough to every cell would take about 7% of
+that area. The top therefore places two whole groups where its free rows
+are widest, in the band's west and east regions beside the dispatch and
+register logic, and covers its rows with a smaller group of 2 INV, 2 NAND2,
+2 NOR2, one ``BUFx2`` and one tie cell (2.052 um, 0.554 um²), on a grid
+that narrows until every free row lies within 28 um of a group. The
+channels between the lanes carry no spares, since their rows are kept free
+of cells.
+
 The flow places the groups after global placement, before the detailed
-placement that legalizes them, and marks every spare cell and tie net
-``dont_touch``. No repair, clock tree, scan stitch, hold fix or power
+placement that legalizes them, fixes their places and marks every spare
+cell and tie net ``dont_touch``. No repair, clock tree, scan stitch, hold fix or power
 recovery sizes, moves, removes or uses a spare. Every spare instance name
 starts with ``spare_`` followed by the group (``spare_g017_nand2_2``), and
 the project's own checks take that prefix as a class of its own: the scan
-count of the routed floorplan check, the scan chain lists, the cell and
-power classes, the dont-use check, the equivalence proofs of the final
-netlists (an unused spare is taken off the proof's copy, a used one is
-proved) and the size figure.
+count of the routed floorplan check, the scan chain lists and the shift
+simulation's count of unstitched flops, the cell and power classes, the
+dont-use check, the equivalence proofs of the final netlists (an unused
+spare is taken off the proof's copy, a used one is proved with every spare
+that feeds it) and the size figure.
 
 An ECO takes a spare as follows. The nearest free spares of the needed
 masters are picked by distance to the cone's registers, their inputs are
