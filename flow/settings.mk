@@ -52,6 +52,12 @@ export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
 export TAPCELL_TCL  = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL      = $(FLOW_SCRIPTS)/pdn.tcl
+# the partitions' M6 straps, which are their supply pins; the outline keeps
+# a partition's north edge clear of them
+export M6_STRAP_WIDTH   = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH   = 5.4
+export M6_STRAP_OFFSET  = 0.513
 
 # placement
 export PLACE_DENSITY_LB_ADDON    = 0.10

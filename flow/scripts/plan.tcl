@@ -57,13 +57,41 @@ proc netlist_area {} {
 # The lane's height follows from its width, because the die is twice as wide
 # as it is high: four lanes and three channels across, and the port rows, one
 # lane, the channel, the north band and the port rows again up.
+# Whether a core edge at this height above the core's south edge cuts a
+# pair of the grid's M6 straps (pdn.tcl), with 0.1 um to spare.
+proc cuts_m6_straps {height} {
+  set pair [expr {2 * $::env(M6_STRAP_WIDTH) + $::env(M6_STRAP_SPACING)}]
+  set above [expr {fmod($height - $::env(M6_STRAP_OFFSET), $::env(M6_STRAP_PITCH))}]
+  if {$above < 0} {
+    set above [expr {$above + $::env(M6_STRAP_PITCH)}]
+  }
+  return [expr {$above < $pair + 0.1 || $above > $::env(M6_STRAP_PITCH) - 0.1}]
+}
+
 proc lane_outline {core_area} {
   set margin $::env(PARTITION_MARGIN)
   set k [expr {2 * $margin + 0.5 * $::env(PARTITION_CHANNEL) - $::env(NORTH_BAND_HEIGHT) - $::env(TOP_MARGIN) \
     - 2 * $::env(PORT_ROWS_HEIGHT)}]
   set width [expr {(-$k + sqrt($k * $k + 8.0 * $core_area)) / 4.0}]
   set width [expr {[snap_up [expr {$width - $::pin_grid / 2}] $::pin_grid] + $::pin_grid / 2}]
+  set least [snap_up [expr {$core_area / $width}] $::row_height]
   set height [snap_up [expr {max($core_area / $width, 2 * $width + $k)}] $::row_height]
+
+  # The north edge keeps clear of the M6 straps. Where it cut a strap, the
+  # final stage's move of its vias onto the strap ran their M5 ends into a
+  # vector wire (an M5 spacing fault in the lane with the spares' outline).
+  # A lower edge is taken first while the cells still fit, since the top's
+  # channel north of the lanes then grows.
+  set lower $height
+  while {[cuts_m6_straps $lower] && $lower - $::row_height >= $least - 1e-6} {
+    set lower [expr {$lower - $::row_height}]
+  }
+  if {![cuts_m6_straps $lower]} {
+    return [list $width $lower]
+  }
+  while {[cuts_m6_straps $height]} {
+    set height [expr {$height + $::row_height}]
+  }
   return [list $width $height]
 }
 
