@@ -252,3 +252,4 @@ $(addprefix collar-check-,$(LEVELS)): collar-check-%:
 include tools/sim.mk
 include tools/checks.mk
 include ci.mk
+include eco_layout.mk
