@@ -113,7 +113,30 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A tie net with wire above the change's top layer can lose a jumper there
+# when one of its spares is taken, so such spares come last.
+set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+proc reaches_above {net top_level} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shape_iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > $top_level} { return 1 }
+  }
+  return 0
+}
+
 set free [dict create]
+set tied_high [dict create]
 set spare_count 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} { continue }
@@ -122,7 +145,11 @@ foreach inst [$block getInsts] {
   set usable 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {![tied $iterm]} { set usable 0 }
+      if {![tied $iterm]} {
+        set usable 0
+      } elseif {[reaches_above [$iterm getNet] $top_level]} {
+        dict set tied_high $inst 1
+      }
     } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       if {[llength [[$iterm getNet] getITerms]] > 1} { set usable 0 }
     }
@@ -131,36 +158,51 @@ foreach inst [$block getInsts] {
     dict lappend free $master $inst
   }
 }
-puts "eco: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free gates"
+puts "eco: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free gates,\
+  [dict size $tied_high] of them on tie nets above $::env(ECO_TOP_LAYER)"
 
-# Each gate takes the nearest free spare of its master to the mean of its
-# sources (flops or spares already taken); the last gate also counts the
-# register, which it drives.
-set source_point [dict create]
-foreach {name net} $signals {
-  dict set source_point $name [center [[driver_of $net] getInst]]
-}
-set register_point [center $register]
-set used {}
-set gate_count [expr {[llength $patch] / 3}]
-set index 0
-foreach {gate kind inputs} $patch {
-  incr index
-  set points [lmap input $inputs {dict get $source_point $input}]
-  if {$index == $gate_count} {
-    lappend points $register_point
-  }
+# Gates are placed from the register back. Each takes the nearest free
+# spare of its master to the mean of its reader (the register or a spare
+# already taken) and its sources, a source being a flop or the mean of the
+# flops behind a gate.
+proc mean {points} {
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
+}
+
+set anchor [dict create]
+foreach {name net} $signals {
+  dict set anchor $name [center [[driver_of $net] getInst]]
+}
+set reader [dict create]
+foreach {gate kind inputs} $patch {
+  dict set anchor $gate [mean [lmap input $inputs {dict get $anchor $input}]]
+  foreach input $inputs {
+    dict set reader $input $gate
+  }
+}
+
+set placed [dict create]
+set used {}
+foreach {inputs kind gate} [lreverse $patch] {
+  if {[dict exists $reader $gate]} {
+    set sink [center [dict get $placed [dict get $reader $gate]]]
+  } else {
+    set sink [center $register]
+  }
+  lassign [mean [concat [list $sink] [lmap input $inputs {dict get $anchor $input}]]] x y
   set best ""
   foreach master [dict keys $free] {
     if {![string match ${kind}_* $master]} { continue }
     foreach inst [dict get $free $master] {
       lassign [center $inst] sx sy
+      set late [dict exists $tied_high $inst]
       set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {$best eq "" || $late < $best_late || ($late == $best_late && $distance < $best_distance)} {
         set best $inst
         set best_master $master
+        set best_late $late
         set best_distance $distance
       }
     }
@@ -168,10 +210,9 @@ foreach {gate kind inputs} $patch {
   if {$best eq ""} {
     error "eco: no free spare $kind left for $gate"
   }
-  set remaining [lsearch -all -inline -not -exact [dict get $free $best_master] $best]
-  dict set free $best_master $remaining
-  dict set source_point $gate [center $best]
-  lappend used [list $gate $best $inputs]
+  dict set free $best_master [lsearch -all -inline -not -exact [dict get $free $best_master] $best]
+  dict set placed $gate $best
+  set used [linsert $used 0 [list $gate $best $inputs]]
 }
 
 # rewire
@@ -321,5 +362,13 @@ foreach corner {slow fast} {
   report_checks -corner $corner -path_delay min -to $endpoint -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
 slack_summary change
+
+# the changed paths keep the margins of the routed level's own ECO
+set setup [get_property $endpoint slack_max]
+set hold [get_property $endpoint slack_min]
+puts [format "eco: changed paths setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
+  error "eco: the changed paths miss the margins of $::env(ECO_SETUP_MARGIN) ps (setup) and $::env(ECO_HOLD_MARGIN) ps (hold)"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
