@@ -5,10 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export FLOW_VARIANT  = eco
 export ECO_TOP_LAYER = M4
 
-# other nets with wire this many microns around the change's cells stay
-# as they are while it routes
-export ECO_NEIGHBOUR_MARGIN = 5
-
 .PHONY: do-eco-spares
 do-eco-spares:
 	$(TIME_CMD) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/eco_spares.tcl > $(LOG_DIR)/6_0_eco_spares.log 2>&1

@@ -11,6 +11,25 @@ proc slack_summary {label} {
 read_spef $::env(RESULTS_DIR)/6_0_base.spef
 slack_summary base
 
+# router violations of the base, which the change leaves as they are
+proc violations {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {all type sources box} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+    lappend found "$type | $sources | $box"
+  }
+  return $found
+}
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_0_base_drc.rpt
+set base_violations [violations $::env(REPORTS_DIR)/6_0_base_drc.rpt]
+puts "eco: [llength $base_violations] router violations in the base"
+foreach violation $base_violations {
+  puts "eco:   $violation"
+}
+
 set block [ord::get_db_block]
 set register_name {u_loop.depth_error1$_DFF_P_}
 set register [$block findInst $register_name]
@@ -219,6 +238,7 @@ foreach {inputs kind gate} [lreverse $patch] {
 set dbu [$block getDbUnitsPerMicron]
 set touched [dict create]
 set grown [dict create]
+set kept [dict create]
 global_route -start_incremental
 
 foreach entry $used {
@@ -230,7 +250,12 @@ foreach entry $used {
   }]]
   foreach pin $pins input $inputs {
     set iterm [$inst findITerm $pin]
-    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    set tie [$iterm getNet]
+    dict set touched [$tie getName] $tie
+    if {[$tie isDoNotTouch]} {
+      $tie setDoNotTouch 0
+      dict set kept $tie 1
+    }
     $iterm disconnect
     if {![dict exists $signals $input]} {
       dict set signals $input [odb::dbNet_create $block eco_$input]
@@ -241,6 +266,7 @@ foreach entry $used {
   set output [$inst findITerm Y]
   if {[$output getNet] ne "NULL"} {
     set stub [$output getNet]
+    $stub setDoNotTouch 0
     $output disconnect
     if {[llength [$stub getITerms]] == 0 && [llength [$stub getBTerms]] == 0} {
       odb::dbNet_destroy $stub
@@ -254,6 +280,9 @@ foreach entry $used {
   lassign [center $inst] x y
   puts [format "eco: %-14s %-24s %-20s at %.3f %.3f, inputs %s" $gate [$inst getName] \
     [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inputs]
+}
+foreach net [dict keys $kept] {
+  $net setDoNotTouch 1
 }
 set d_pin [$register findITerm D]
 $d_pin disconnect
@@ -280,20 +309,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -end_incremental
 
 # The detailed router moves other wires to make way, M5 and M6 too, and
-# neither a fixed wire type nor dont_touch stops it. Every other net with
-# wire near the change is therefore special while it routes, with its
-# shapes as special wires, and gets its own wire back after.
-set margin [expr {round($::env(ECO_NEIGHBOUR_MARGIN) * $dbu)}]
-set region [odb::Rect]
-$region mergeInit
-foreach net [dict values $routed] {
-  foreach iterm [$net getITerms] {
-    $region merge [[[$iterm getInst] getBBox] getBox]
-  }
-}
-$region init [expr {[$region xMin] - $margin}] [expr {[$region yMin] - $margin}] \
-  [expr {[$region xMax] + $margin}] [expr {[$region yMax] + $margin}]
-
+# neither a fixed wire type nor dont_touch stops it. Every other net is
+# therefore special while the change routes, with its shapes as special
+# wires, and gets its own wire back after.
 set held [dict create]
 set shape_iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -301,8 +319,6 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed [$net getName]]} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
-  set box [$wire getBBox]
-  if {$box eq "NULL" || ![$region intersects $box]} { continue }
   set shapes {}
   $shape_iterator begin $wire
   while {[$shape_iterator next $shape]} {
@@ -322,7 +338,7 @@ foreach net [$block getNets] {
   }
   dict set held $net $wire
 }
-puts "eco: [dict size $held] nets held near the change"
+puts "eco: [dict size $held] nets held"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
@@ -334,8 +350,14 @@ foreach {net wire} $held {
 if {![design_is_routed]} {
   error "eco: unrouted nets left"
 }
-if {[file size $::env(REPORTS_DIR)/6_0_eco_drc.rpt] > 0} {
-  error "eco: router violations left, see 6_0_eco_drc.rpt"
+set new_violations {}
+foreach violation [violations $::env(REPORTS_DIR)/6_0_eco_drc.rpt] {
+  if {$violation ni $base_violations} {
+    lappend new_violations $violation
+  }
+}
+if {[llength $new_violations]} {
+  error "eco: [llength $new_violations] router violations beyond the base's, see 6_0_eco_drc.rpt"
 }
 
 # spares taken and left
