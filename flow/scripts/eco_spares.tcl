@@ -23,7 +23,8 @@ proc violations {report} {
   }
   return $found
 }
-drt::check_drc -output_file $::env(REPORTS_DIR)/6_0_base_drc.rpt
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_0_base_drc.rpt -marker_name eco_base
+odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory eco_base]
 set base_violations [violations $::env(REPORTS_DIR)/6_0_base_drc.rpt]
 puts "eco: [llength $base_violations] router violations in the base"
 foreach violation $base_violations {
