@@ -79,6 +79,7 @@ $(ECO_LANE)/views/done: $(ECO_LANE)/results/6_final.gds $(FLOW_COPY)/scripts/abs
 eco-parser: $(ECO_TOP)/results/6_final.gds
 $(ECO_TOP)/results/6_final.gds: $(ECO_CHECKED) build/parser/results/6_final.gds $(ECO_LANE)/results/6_final.gds \
   build/parser_merge/results/6_final.gds $(FLOW_COPY)/scripts/gds_swap_cells.py
+	rm -f $@
 	mkdir -p $(@D) $(ECO_TOP)/logs
 	cp build/parser/results/6_final.gds $(@D)/6_final.part.gds
 	$(KLAYOUT) -zz -rd gds=$(@D)/6_final.part.gds \

@@ -1,21 +1,35 @@
 import pya
 
 # Each named cell is drawn anew from its source, shapes and instances both,
-# since a change in metal also adds and removes via cells. Child cells keep
-# the target's own copy where it has one.
+# since a change in metal also adds and removes via cells. The cells that it
+# places keep the target's copy, which must match the source's: a via cell of
+# the same name but another enclosure would otherwise change silently.
 layout = pya.Layout()
 layout.read(gds)
 
 
-def copy_cell(source, mapping, source_cell, target_cell):
+def drawing(owner, cell):
+    shapes = []
+    for index in owner.layer_indexes():
+        info = owner.get_info(index)
+        for shape in cell.shapes(index).each():
+            shapes.append((info.layer, info.datatype, str(shape)))
+    return sorted(shapes)
+
+
+def copy_cell(source, mapping, source_cell, target_cell, checked):
     target_cell.copy_shapes(source_cell, mapping)
     for instance in source_cell.each_inst():
         child = source.cell(instance.cell_index)
         target_child = layout.cell(child.name)
         if target_child is None:
             target_child = layout.create_cell(child.name)
-            copy_cell(source, mapping, child, target_child)
+            copy_cell(source, mapping, child, target_child, checked)
             print("new cell %s" % child.name)
+        elif child.name not in checked:
+            if drawing(source, child) != drawing(layout, target_child):
+                raise RuntimeError("cell %s differs between %s and its source" % (child.name, gds))
+        checked.add(child.name)
         array = instance.cell_inst.dup()
         array.cell_index = target_child.cell_index()
         if instance.prop_id:
@@ -40,6 +54,6 @@ for entry in cells.split():
     mapping = pya.LayerMapping()
     mapping.create_full(layout, source)
     target.clear()
-    copy_cell(source, mapping, source_cell, target)
+    copy_cell(source, mapping, source_cell, target, set())
     print("%s drawn from %s: %d instances" % (name, source_file, target.child_instances()))
 layout.write(gds)
