@@ -268,3 +268,4 @@ include tools/sim.mk
 include tools/checks.mk
 include ci.mk
 include eco.mk
+include eco_layout.mk
