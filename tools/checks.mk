@@ -76,15 +76,15 @@ equiv_final_sh = ( \
 	work=$$root/$(1); \
 	rm -rf $$work && mkdir -p $$work/in; \
 	echo "equiv-final $(1): $$netlist against designs/$(1).json in $$work"; \
-	$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
+	$(SYNTHESIS) ref --top $(call synth_top,$(1)) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
 	  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) --remove-port scan_out --threads $(CHECK_THREADS) \
 	  --findings $$work/findings.txt -o $$work/in/ref.v $(call design_files,$(1)) > $$work/ref.log 2>&1 || \
 	  { tail -5 $$work/ref.log; echo "equiv-final $(1): FAIL, no reference"; exit 1; }; \
-	python3 flow/checks/strip_netlist.py --top $(1) --remove-output scan_out \
+	python3 flow/checks/strip_netlist.py --top $(call synth_top,$(1)) --remove-output scan_out \
 	  $(addprefix --drop-cell ,$(EQUIV_PHYSICAL_CELLS)) --spare-prefix $(EQUIV_SPARE_PREFIX) --lef-dir $(EQUIV_CELL_LEF_DIR) \
 	  $$netlist $$work/in/net.v || { echo "equiv-final $(1): FAIL"; exit 1; }; \
 	cp -r build/$(1)/synth/stages $$work/in/stages; \
-	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))|" \
+	sed -e 's|@TOP@|$(call synth_top,$(1))|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))|" \
 	  -e 's|^threads:.*|threads: $(CHECK_THREADS)|' -e 's|^budget_wall_s:.*|budget_wall_s: $(EQUIV_FINAL_WALL)|' \
 	  $(CHECKS_TOOLS)/equivalence.yaml.in > $$work/job.yaml; \
 	grep -q '^budget_wall_s: $(EQUIV_FINAL_WALL)$$' $$work/job.yaml || { echo "equiv-final $(1): FAIL, no wall budget in the job"; exit 1; }; \
@@ -99,6 +99,12 @@ equiv_final_sh = ( \
 .PHONY: equiv-final $(addprefix equiv-final-,$(CHECK_LEVELS))
 equiv-final: $(addprefix equiv-final-,$(CHECK_LEVELS))
 $(foreach level,$(CHECK_LEVELS),$(eval equiv-final-$(level): $$(if $$(call routed,$(level)),$$(EQUIV_NETLIST_$(level))) ; @$$(call equiv_final_sh,$(level))))
+
+# the lane's ECO against the patched RTL, with its used spares in the proof
+EQUIV_NETLIST_parser_lane_eco ?= build/parser_lane_eco/results/6_final.v
+.PHONY: equiv-final-parser_lane_eco
+equiv-final-parser_lane_eco: eco-src build/parser_lane_eco/synth/synth.v
+	@$(call equiv_final_sh,parser_lane_eco)
 
 # scan shift at 100 MHz from a random start state
 
@@ -150,6 +156,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval scan-shift-$(level): scan-cells $$(scan_n
 FLAT_BUILD     = $(CHECKS_BUILD)/flat
 FLAT_SDC_DIR  ?= flow/sdc
 FLAT_HIER_REPORT ?= build/signoff/parser/report.json
+FLAT_KEY         ?= flat-timing
 CHECK_PENDING    ?= signoff/pending
 FLAT_MODES     = func mbist shift
 FLAT_CORNERS   = slow fast
@@ -189,7 +196,7 @@ flat_instance_names = $(foreach entry,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(e
 flat-timing: flat-timing-runs
 	@python3 flow/checks/flat_summary.py --runs $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --instances $(flat_instance_names) --hierarchical $(FLAT_HIER_REPORT) \
-	  --pending $(CHECK_PENDING) --key flat-timing
+	  --pending $(CHECK_PENDING) --key $(FLAT_KEY)
 
 flat-timing-runs: $(FLAT_NETLISTS)
 	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
@@ -210,9 +217,9 @@ targets-check:
 	@python3 flow/checks/targets.py \
 	  $(foreach level,$(CHECK_LEVELS),--layout $(level)=$(TARGET_LAYOUT_$(level))=$(call level_stage,$(level))) \
 	  $(foreach entry,$(FLAT_INSTANCES),--instance $(subst :,=,$(entry))) \
-	  $(foreach level,$(CHECK_LEVELS),--report $(level)=$(TARGET_REPORT_DIR)/$(level)/report.json) \
+	  $(foreach level,$(CHECK_LEVELS),--report $(level)=$(or $(TARGET_REPORT_$(level)),$(TARGET_REPORT_DIR)/$(level)/report.json)) \
 	  --top parser --slvt-pct $(TARGET_SLVT_PCT) --ir-top-pct 2 --ir-partition-pct 1 --ir-sum-pct 3 \
 	  --sdc-dir $(TARGET_SDC_DIR) --cts-log build/parser/logs/4_1_cts.log --spread-ps 30 \
-	  --out $(CHECKS_BUILD)/targets
+	  --out $(or $(TARGET_OUT),$(CHECKS_BUILD)/targets)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
