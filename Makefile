@@ -249,7 +249,10 @@ dont-use-check:
 # passes only while signoff/pending lists it as collar-check/LEVEL, and a
 # listed level that passes fails until its row is removed.
 COLLAR_LIBS_parser = $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).slow.lib)
-collar_check_sh = python3 flow/checks/collar_check.py --level $(1) --netlist build/$(1)/results/6_final.v \
+COLLAR_NETLIST_parser_lane ?= build/parser_lane/results/6_final.v
+COLLAR_NETLIST_parser_merge ?= build/parser_merge/results/6_final.v
+COLLAR_NETLIST_parser ?= build/parser/results/6_final.v
+collar_check_sh = python3 flow/checks/collar_check.py --level $(1) --netlist $(COLLAR_NETLIST_$(1)) \
   --sdc flow/sdc/$(1)_func.sdc $(addprefix --liberty ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(COLLAR_LIBS_$(1)))
 collar_pending = $(shell grep -s '^collar-check/$(1) ' signoff/pending | cut -d' ' -f1)
 collar_judge_sh = if $(call collar_check_sh,$(1)); then \

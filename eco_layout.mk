@@ -3,7 +3,7 @@
 # level's rebuilt final DEF has the SHA-256 recorded in eco/base.sha256.
 
 ECO_BASE_SUMS = eco/base.sha256
-ECO_CHECKED   = build/eco/base.checked
+ECO_CHECKED   = $(foreach level,$(LEVELS),build/eco/base-$(level).checked)
 ECO_LANE      = build/parser_lane_eco
 ECO_TOP       = build/parser_eco
 BASE_FINALS   = $(foreach level,$(LEVELS),build/$(level)/results/6_final.gds)
@@ -22,30 +22,27 @@ flow_eco = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   ASAP7_USE_VT="$(SYNTH_VT)" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: eco-guard eco-record-base eco-parser_lane eco-parser eco-force
-eco-force: ;
+.PHONY: eco-guard eco-record-base eco-parser_lane eco-parser eco-layout-force
+eco-layout-force: ;
 
-# SHA-256 guard on every level's base. It runs on each call, and the stamp
-# keeps its date while the sums stay the same, so that an unchanged base
-# redoes nothing.
+# SHA-256 guard on each level's base. It runs on each call, and a stamp
+# keeps its date while the sum stays the same, so that an unchanged base
+# redoes nothing. The lane's change waits for the lane's base alone, so
+# that it can run beside the top's layout.
 eco-guard: $(ECO_CHECKED)
-$(ECO_CHECKED): $(BASE_FINALS) eco-force
+build/eco/base-%.checked: build/%/results/6_final.gds eco-layout-force
 	@mkdir -p $(@D)
-	@status=0; \
-	for level in $(LEVELS); do \
-	  def=build/$$level/results/6_final.def; \
-	  recorded=$$(awk -v def=$$def '$$2 == def { print $$1 }' $(ECO_BASE_SUMS)); \
-	  rebuilt=$$(sha256sum $$def | cut -d' ' -f1); \
-	  if test -z "$$recorded"; then \
-	    echo "eco guard: $$level has no SHA-256 in $(ECO_BASE_SUMS)"; status=1; \
-	  elif test "$$rebuilt" != "$$recorded"; then \
-	    echo "eco guard: $$level differs from its base ($$def $$rebuilt, recorded $$recorded)"; status=1; \
-	  else \
-	    echo "eco guard: $$level matches its base"; \
-	  fi; \
-	done; \
-	test $$status = 0 || { rm -f $@; exit 1; }
-	@sha256sum $(BASE_DEFS) > $@.new
+	@def=build/$*/results/6_final.def; \
+	recorded=$$(awk -v def=$$def '$$2 == def { print $$1 }' $(ECO_BASE_SUMS)); \
+	rebuilt=$$(sha256sum $$def | cut -d' ' -f1); \
+	if test -z "$$recorded"; then \
+	  echo "eco guard: $* has no SHA-256 in $(ECO_BASE_SUMS)"; rm -f $@; exit 1; \
+	elif test "$$rebuilt" != "$$recorded"; then \
+	  echo "eco guard: $* differs from its base ($$def $$rebuilt, recorded $$recorded)"; rm -f $@; exit 1; \
+	else \
+	  echo "eco guard: $* matches its base"; \
+	fi
+	@sha256sum build/$*/results/6_final.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # once the base is final, its sums are written here and committed
@@ -54,9 +51,9 @@ eco-record-base: $(BASE_FINALS)
 
 # the lane's change, then the flow's final report, GDS and views
 eco-parser_lane: $(ECO_LANE)/views/done
-$(ECO_LANE)/results/6_1_fill.odb: $(ECO_CHECKED) build/parser_lane/results/6_final.gds \
+$(ECO_LANE)/results/6_1_fill.odb: build/eco/base-parser_lane.checked build/parser_lane/results/6_final.gds \
   $(FLOW_COPY)/scripts/eco_spares.tcl $(FLOW_COPY)/parser_lane/eco.mk
-	rm -rf $(ECO_LANE)
+	rm -rf $(addprefix $(ECO_LANE)/,results logs reports objects views)
 	mkdir -p $(ECO_LANE)/results $(ECO_LANE)/logs $(ECO_LANE)/reports $(ECO_LANE)/objects
 	cp build/parser_lane/results/6_final.odb $(ECO_LANE)/results/6_0_base.odb
 	cp build/parser_lane/results/6_final.sdc $(ECO_LANE)/results/6_0_base.sdc
@@ -68,6 +65,7 @@ $(ECO_LANE)/results/6_1_fill.odb: $(ECO_CHECKED) build/parser_lane/results/6_fin
 $(ECO_LANE)/results/6_final.gds: $(ECO_LANE)/results/6_1_fill.odb $(FLOW_COPY)/scripts/final_pre.tcl
 	$(call flow_eco,parser_lane) do-6_report
 	$(call flow_eco,parser_lane) do-gds
+	echo "parser_lane changed on spares to $@" > $(ECO_LANE)/ROUTED
 
 $(ECO_LANE)/views/done: $(ECO_LANE)/results/6_final.gds $(FLOW_COPY)/scripts/abstract.tcl \
   $(FLOW_COPY)/scripts/timing_view.tcl $(FLOW_COPY)/sdc/parser_lane_views.sdc
