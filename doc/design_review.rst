@@ -10,7 +10,12 @@ run, and SR-5 from the bench. Cases R3-1 to R3-4 come from reading the
 first whole sign-off pass, and FP-1 onwards from a review of the top's
 floorplan with rows for the die pins' buffers, made by a reviewer who had no
 part in it. Cases GC-1 to GC-4 come from a review of the clock gating plan
-of release 1.1, made by the same rule before its RTL. The state of a row is
+of release 1.1, made by the same rule before its RTL. Cases EC-1 to EC-5
+come from reading the plan of release 1.2 (spare cells and a metal-only
+change of the lane) against the requirements and release 1.1, and SP-1 to
+SP-4 and PF-1 to PF-4 from a reviewer who had no part in the specification's
+section on spare cells or in the ECO's patch flow and worked cases through
+both before the base was built. The state of a row is
 set once its test or run exists.
 
 .. list-table::
@@ -435,6 +440,136 @@ set once its test or run exists.
      - the lane's whole sign-off run of release 1.1 (setup and hold in
        every mode and corner) and the bench's reset runs (``test=reset``)
      - closed
+   * - EC-1
+     - high
+     - Spare flip-flops fail the routed floorplan check's scan count. Once
+       chains are stitched, every sequential cell without a scan input in a
+       chain counts as a plain flop, so a base with one spare flop a group
+       fails at every level.
+     - Spares carry the prefix ``spare_``, and the project's checks take
+       them as a class of their own: scan count, chain lists, shift
+       simulation, cell and power classes, dont-use check, equivalence of
+       the final netlists and the size figure.
+     - ``make check-routed`` on the base, passing with the spare flops
+       counted apart; a copy with one functional flop's scan input cut
+       fails (568 flops outside a chain)
+     - open
+   * - EC-2
+     - high
+     - ``test=errors`` asks for status *depth* from a tenant whose depth
+       limit is 0. Under the new rule that four-header packet ends with
+       *done*, so the patched bench fails wherever the error test runs.
+       Under the new rule no packet ends with *depth* at its first step,
+       so DR-7's first-step depth case becomes a *done* case.
+     - The patch changes that case to ask for *done* and adds a tenant with
+       limit 1 (tenant 14) for the earliest depth ending, at step 2. The run
+       record lists each test that the patch changed.
+     - ``test=errors`` and ``test=depth0`` on the patched copy; both fail on
+       the base's RTL and model with the bench patch alone
+     - open
+   * - EC-3
+     - high
+     - A fresh synthesis of the patched compare cannot be mapped gate for
+       gate onto spares. Only 21,045 of the patched lane's 49,319 cells keep
+       both their name and their master, and synthesis is free to use gates
+       that no spare group holds.
+     - The patch is computed against the base netlist at
+       ``u_loop.depth_error1``'s D input (new = old AND (depth != 0 OR step
+       > 16)), mapped onto 5 NAND2, 5 NOR2 and one inverter of the spares,
+       and proved by the sign-off command's equivalence check against the
+       patched RTL's synthesis.
+     - the lane's ECO configuration, its equivalence and frozen checks, and
+       ``make equiv-final-parser_lane_eco``
+     - open
+   * - EC-4
+     - medium
+     - A frozen table at the top would compare the top's layout with
+       itself, and the SHA-256 guard covered only the lane.
+     - The top's configuration with the patched lane has no frozen table.
+       The guard holds each level's rebuilt final DEF to the SHA-256 of its
+       base.
+     - the guard, seen failing once with one flow setting changed
+     - open
+   * - EC-5
+     - medium
+     - A CI bound of 70 minutes gave away release 1.1's 58.
+     - CI stays within release 1.1's time. The four function configurations
+       run at once, the lane's ECO runs beside the top's layout, and each
+       step's time is recorded.
+     - a CI run on a clean clone, its step times in the run record
+     - open
+   * - SP-1
+     - high
+     - The top could not hold whole groups both within 2% of its cells and
+       within 30 um of each cell. Its 1,680 um² of cells lie along 600 um of
+       port rows and the band, so a count from the area gave 8 groups and
+       cells 70 um from one, while the 68 whole groups that reach every cell
+       took 6.85% of that area.
+     - Two whole groups at the top's widest free rows, and groups of 2 INV,
+       2 NAND2, 2 NOR2, a buffer and a tie cell on a grid that narrows until
+       every free row lies within 28 um.
+     - ``make spare-report`` on the routed top
+     - open
+   * - SP-2
+     - medium
+     - ``dont_touch`` does not keep a cell in place. A detailed placement
+       moved a ``dont_touch`` cell of release 1.1's lane by 0.27 um, and
+       35.6% of the lane's cells move between scan stitch and the final
+       database.
+     - The spares are fixed (placement status ``FIRM``) once placed.
+     - ``make spare-report SPARE_SINCE=3_3_place_gp``: every spare's master,
+       place and connections as at global placement
+     - open
+   * - SP-3
+     - low
+     - The ECO's first step took ``dont_touch`` off every buffer that had
+       it, the spare buffers among them, ahead of its repairs.
+     - That step passes spares by.
+     - ``make spare-report SPARE_SINCE=3_3_place_gp`` on the final database
+     - open
+   * - SP-4
+     - low
+     - The shift simulation's bench counts a flop whose scan input is its
+       own D net as unstitched. A spare flop has both on its tie net, so
+       every build printed a count that would hide a real one.
+     - The bench counts spare flops apart.
+     - ``make scan-shift``: 0 unstitched at every level
+     - open
+   * - PF-1
+     - medium
+     - Flat timing, the target checks and the collar rule read only the
+       base's runs, so the path through the patch was never timed flat.
+     - ``make signoff`` and CI run flat timing, the target checks and the
+       collar rule again with the patched lane's netlist, parasitics and
+       reports.
+     - ``make flat-timing-eco``, ``make targets-check-eco``
+     - open
+   * - PF-2
+     - medium
+     - Nothing proved the ECO lane's final netlist, and the strip of the
+       final netlists' proof refused any spare that drives the logic, so
+       that proof could not run.
+     - The strip keeps a used spare and every spare feeding it, and takes
+       off only the unused ones. The ECO lane's final netlist is proved
+       against the patched RTL in CI.
+     - ``make equiv-final-parser_lane_eco``; a test copy with one spare
+       NAND2 on ``depth_error1`` keeps that gate and its tie cell
+     - open
+   * - PF-3
+     - medium
+     - The ECO's steps, run one after another, would add about 14 minutes
+       to CI.
+     - See EC-5.
+     - a CI run on a clean clone
+     - open
+   * - PF-4
+     - medium
+     - The ECO's layout rule removed its whole folder, the patched
+       synthesis that the sign-off configuration proves against included.
+     - It removes only the layout's folders.
+     - ``make synth-parser_lane_eco eco-parser_lane`` followed by the
+       configuration's equivalence check
+     - open
 
 Test weaknesses
 ---------------

@@ -1,3 +1,3 @@
-54e45078fd1a0c4e520b71a9db81fbb6317636606195d541788250eea2c5269c  build/parser_lane/results/6_final.def
-a35ef1e57e69829e70d435b7d5a4cd20d479a14985a952b94c32377979215b02  build/parser_merge/results/6_final.def
-97bf7f94d9fdc558e42d8e9d66c7b61bc7beb135236e82b0270f02a53190ae7d  build/parser/results/6_final.def
+5c607c4b96c327ffde02a6d4e980a9571e60e2f13bc7343ec90733c7615a2adc  build/parser/results/6_final.def
+b2e1a6b4571a96c8ad6c4b27bbc4ff47cf667f7ae71e1ea5d0363ee172f2ce21  build/parser_lane/results/6_final.def
+b4227f0c8fbdacda25df1c60560560ca072f6b0b5a9ca36787b07a127591d75a  build/parser_merge/results/6_final.def
