@@ -14,3 +14,6 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(wildcard $(WORK_HOME)/../parser_lane/outline
 
 # memory pins entered along M4, and the collars kept from global routing on
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre_merge.tcl
+
+# registers behind narrow-window input ports go onto the leaf that suits them
+export CTS_BALANCE_TCL = $(FLOW_SCRIPTS)/cts_window.tcl
