@@ -69,36 +69,96 @@ proc window_score {name hold_margin} {
   return [list [expr {min($setup, $hold - $hold_margin)}] $setup $hold [register_setup $name]]
 }
 
+# the nets above a leaf, nearest first, up to the clock port's net
+proc feeds {net} {
+  set feeds {}
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { break }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { break }
+    set net [[$inst findITerm A] getNet]
+    lappend feeds $net
+  }
+  return $feeds
+}
+
+proc move_clock {pin net} {
+  $pin disconnect
+  $pin connect $net
+}
+
+# The ungated leaves lie within a few picoseconds of each other at both
+# corners, while vec_credit needs its register about 16 ps earlier at FF
+# and no more than that at SS. A leaf of the LVT tree scales by about 1.46
+# from FF to SS, and the reference register behind an RVT clock gate by
+# about 2.0, so the register also may take a buffer of its own, of the
+# regular or a lower threshold voltage, on one of the three nets above its
+# leaf.
+set window_masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set window_index 0
 foreach name $ends {
-  set clock_pin [[$block findInst $name] findITerm CLK]
+  set register [$block findInst $name]
+  set clock_pin [$register findITerm CLK]
   set home [$clock_pin getNet]
-  lassign [[$block findInst $name] getLocation] x y
+  lassign [$register getLocation] x y
   lassign [window_score $name $hold_margin] best setup hold
-  set best_net $home
+  set best_choice [list net $home]
   puts [format "cts: %s on %s, setup %.1f ps at SS, hold %.1f ps at FF" $name [$home getName] $setup $hold]
+
+  # other leaves nearby
   dict for {net_name registers} $leaves {
     set net [$block findNet $net_name]
     if {$net eq $home} { continue }
     lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
     set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDbUnitsPerMicron])}]
     if {$distance > 40.0} { continue }
-    $clock_pin disconnect
-    $clock_pin connect $net
+    move_clock $clock_pin $net
     lassign [window_score $name $hold_margin] score setup hold other
     puts [format "cts:   %s at %.1f um, setup %.1f ps, hold %.1f ps, others' setup %.1f ps" $net_name $distance \
       $setup $hold $other]
     if {$other >= 0.0 && $score > $best + 1.0} {
       set best $score
-      set best_net $net
+      set best_choice [list net $net]
     }
-    $clock_pin disconnect
-    $clock_pin connect $home
   }
-  if {$best_net ne $home} {
-    $clock_pin disconnect
-    $clock_pin connect $best_net
+
+  # a buffer of its own beside the register
+  incr window_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $window_masters 0]] clkbuf_window_$window_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set own [odb::dbNet_create $block clknet_window_$window_index]
+  $own setSigType CLOCK
+  [$buffer findITerm Y] connect $own
+  move_clock $clock_pin $own
+  foreach feed [lrange [feeds $home] 0 2] {
+    move_clock [$buffer findITerm A] $feed
+    foreach master $window_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      lassign [window_score $name $hold_margin] score setup hold other
+      puts [format "cts:   %s from %s, setup %.1f ps, hold %.1f ps, others' setup %.1f ps" $master [$feed getName] \
+        $setup $hold $other]
+      if {$other >= 0.0 && $score > $best + 1.0} {
+        set best $score
+        set best_choice [list buffer $feed $master]
+      }
+    }
+  }
+  if {[lindex $best_choice 0] eq "buffer"} {
+    lassign $best_choice - feed master
+    move_clock [$buffer findITerm A] $feed
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set where "a $master of its own on [$feed getName]"
+  } else {
+    move_clock $clock_pin [lindex $best_choice 1]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own
+    set where [[lindex $best_choice 1] getName]
   }
   lassign [window_score $name $hold_margin] score setup hold
-  puts [format "cts: %s to %s, setup %.1f ps at SS, hold %.1f ps at FF" $name [$best_net getName] $setup $hold]
+  puts [format "cts: %s on %s, setup %.1f ps at SS, hold %.1f ps at FF" $name $where $setup $hold]
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
