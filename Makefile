@@ -188,22 +188,29 @@ floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 # once and the same SPEF serves the slow, typical and fast corners. The
 # corners differ in their Liberty alone.
 HANDOFF = build/handoff
+# Release 1.2 hands off the lane as its ECO left it, and the top's GDS with
+# that lane's cell; the merge and the top's own layout are the base's.
+HANDOFF_FROM_parser_lane = build/parser_lane_eco
+HANDOFF_PROOF_parser_lane = parser_lane_eco
+HANDOFF_GDS_parser = build/parser_eco/results/6_final.gds
+handoff_from  = $(or $(HANDOFF_FROM_$(1)),build/$(1))
+handoff_proof = $(or $(HANDOFF_PROOF_$(1)),$(1))
 HANDOFF_NEEDS_parser = mbist-list scan-list
 HANDOFF_LISTS_parser = views/mbist/mbist_list.tsv views/scan/chains.tsv
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(LEVELS))
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): views-$(1) $(HANDOFF_NEEDS_$(1))
-	@test -f $$(EQUIV_FINAL_BUILD)/$(1)/in/net.v || { echo "handoff-$(1): no netlist from make equiv-final-$(1)"; exit 1; }
+handoff-$(1): views-$(1) $(HANDOFF_NEEDS_$(1)) eco-parser_lane eco-parser
+	@test -f $$(EQUIV_FINAL_BUILD)/$(call handoff_proof,$(1))/in/net.v || { echo "handoff-$(1): no netlist from make equiv-final-$(call handoff_proof,$(1))"; exit 1; }
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp build/$(1)/results/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/results/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $$(EQUIV_FINAL_BUILD)/$(1)/in/net.v $(HANDOFF)/$(1)/$(1).equiv.v
-	cp build/$(1)/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).slow.lib build/$(1)/views/$(1).typical.lib \
-	  build/$(1)/views/$(1).fast.lib $(HANDOFF)/$(1)/
+	cp $(or $(HANDOFF_GDS_$(1)),$(call handoff_from,$(1))/results/6_final.gds) $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_from,$(1))/results/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $$(EQUIV_FINAL_BUILD)/$(call handoff_proof,$(1))/in/net.v $(HANDOFF)/$(1)/$(1).equiv.v
+	cp $(call handoff_from,$(1))/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(call handoff_from,$(1))/views/$(1).lef $(call handoff_from,$(1))/views/$(1).slow.lib \
+	  $(call handoff_from,$(1))/views/$(1).typical.lib $(call handoff_from,$(1))/views/$(1).fast.lib $(HANDOFF)/$(1)/
 	$$(call flow,$(1)) handoff-sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1)
 	cp doc/partition_budgets.rst views/scan/$(1).chains.tsv $(HANDOFF_LISTS_$(1)) $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
@@ -237,9 +244,14 @@ SPARE_BUILD ?= build
 .PHONY: spare-report
 spare-report:
 	@python3 flow/checks/spare_report.py --lef-dir $(KIT_LEF_DIR) \
-	  $(foreach level,$(LEVELS),--def $(level)=$(SPARE_BUILD)/$(level)/results/6_final.def) \
+	  $(foreach level,$(LEVELS),--def $(level)=$(or $(SPARE_DEF_$(level)),$(SPARE_BUILD)/$(level)/results/6_final.def)) \
 	  $(if $(SPARE_SINCE),$(foreach level,$(LEVELS),--since $(level)=$(SPARE_BUILD)/$(level)/results/$(SPARE_SINCE).def)) \
 	  $(if $(SPARE_INVENTORY),--inventory views/spares)
+
+# the inventory of the hand-off, with the lane as its ECO left it
+.PHONY: spare-inventory
+spare-inventory:
+	$(MAKE) --no-print-directory spare-report SPARE_INVENTORY=1 SPARE_DEF_parser_lane=build/parser_lane_eco/results/6_final.def
 
 # no final netlist may hold a master that the flow is barred from
 dont-use-check:

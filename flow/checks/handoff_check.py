@@ -180,9 +180,10 @@ def same_logic(final, proven):
     ports = {name: kind for name, kind in final.ports.items() if name != "scan_out"}
     if proven.ports != ports:
         return "ports differ"
-    # the strip refuses a spare that drives anything, so the proof's copy holds none
+    # the strip keeps used spares, whose connections must then match too
     kept = {name for name, master in final.instances.items()
-            if not (PHYSICAL_CELLS.match(master) and not final.connections[name]) and not name.startswith(SPARE)}
+            if not (PHYSICAL_CELLS.match(master) and not final.connections[name])
+            and (not name.startswith(SPARE) or name in proven.instances)}
     if set(proven.instances) != kept:
         difference = sorted(set(proven.instances) ^ kept)
         return f"{len(difference)} instances differ, {difference[0]} among them"
