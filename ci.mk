@@ -35,7 +35,7 @@ CI_STEPS = \
   dont-use-check \
   spare-report \
   $(addprefix ci-early-,$(LEVELS)) \
-  $(addprefix ci-signoff-,$(LEVELS) parser_lane_eco) \
+  ci-signoff \
   xcheck \
   $(addprefix equiv-,$(LEVELS)) \
   ci-equiv-final \
@@ -94,6 +94,11 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%: scan-%
 CI_LAYOUT_CHECKS ?= routing,slack,constrained,sdc,macros,placement,grid
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
 	signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$*-signoff
+
+# two levels at a time, each run taking about a fifth of the machine's memory
+.PHONY: ci-signoff
+ci-signoff:
+	$(MAKE) --no-print-directory -j2 $(addprefix ci-signoff-,$(LEVELS) parser_lane_eco)
 
 # the lane's ECO also keeps to its frozen table
 ci-signoff-parser_lane_eco: eco-parser_lane synth-parser_lane_eco
