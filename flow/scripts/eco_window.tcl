@@ -11,7 +11,10 @@ load_design 5_4_eco.odb 5_4_eco.sdc
 # read its setup 20.4 ps lower, at -1.5 ps. Here each path buffer of such an
 # end takes SLVT and one SLVT buffer goes ahead of its last buffer; of the
 # candidates, the one with the most hold whose setup keeps the window's
-# margin is kept, and only if it gains hold without losing setup.
+# margin is kept, and only if it gains hold. An end whose setup is already
+# under that margin takes a candidate that loses no setup: with release
+# 1.2's merge the top read vec_credit at hold 4.5 and setup 19.3 ps, and an
+# SLVT BUFx2 gave 8.3 and 19.6 ps, where sign-off read hold -2.1 ps before.
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
@@ -97,7 +100,7 @@ foreach end $ends {
     set try_setup [end_slack max $end]
     puts [format "eco window: %s with %s, hold %.2f setup %.2f ps (was %.2f and %.2f)" \
       $name $cell $try_hold $try_setup $hold $setup]
-    if {$try_setup >= $window_margin && $try_setup >= $setup && $try_hold > $best_hold} {
+    if {$try_setup >= min($window_margin, $setup) && $try_hold > $best_hold} {
       set best $cell
       set best_hold $try_hold
     }
