@@ -110,17 +110,27 @@ check-routed:
 	$(foreach level,$(LEVELS),CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-$(level) CHECK_DEF=$(CURDIR)/build/$(level)/results/6_final.def &&) true
 	CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-parser_lane CHECK_DEF=$(CURDIR)/build/parser_lane_eco/results/6_final.def
 
-# Whole sign-off runs, one level at a time since each takes most of the
-# machine's memory, then the project's own checks that read their reports.
-# A release gives SIGNOFF_FLAGS=--release, after whole runs with --record
-# (each in a run of its own: the sign-off command refuses both at once).
-# The base's levels come first, then the ECO's configurations and the same
-# checks with the patched lane.
+# Whole sign-off runs, two at a time: a lane's or the top's whole run took
+# at most 12 GB here, and the top's runs look for those of the partitions,
+# so each round waits for the one before. Then the project's own checks that
+# read their reports, for the base and then with the patched lane. A release
+# gives SIGNOFF_FLAGS=--release, after whole runs with --record (each in a
+# run of its own: the sign-off command refuses both at once).
 SIGNOFF_FLAGS ?=
+SIGNOFF_ROUNDS = parser_lane,parser_merge parser,parser_lane_eco parser_eco
 .PHONY: signoff
 signoff: ci-layout
-	@status=0; \
-	for config in $(LEVELS) $(ECO_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	@status=0; mkdir -p build/signoff-logs; \
+	for round in $(SIGNOFF_ROUNDS); do \
+	  jobs=""; \
+	  for config in $$(echo $$round | tr , ' '); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff-logs/$$config.log 2>&1 & \
+	    jobs="$$jobs $$!:$$config"; \
+	  done; \
+	  for job in $$jobs; do \
+	    wait $${job%%:*} || status=1; cat build/signoff-logs/$${job#*:}.log; \
+	  done; \
+	done; \
 	$(MAKE) --no-print-directory targets-check || status=1; \
 	$(MAKE) --no-print-directory collar-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
