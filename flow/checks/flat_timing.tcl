@@ -126,6 +126,11 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set name [get_full_name $pin]
+
+  # spare flops have their clock tied low and no arrival
+  if {[string match spare_* [file tail [get_full_name $cell]]]} {
+    continue
+  }
   set level top
   foreach instance $partition_instances {
     if {[string match "$instance/*" $name]} {
@@ -134,7 +139,7 @@ foreach pin [all_registers -clock_pins] {
     }
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || [string is alpha $arrival]} {
+  if {$arrival eq "" || [string is alpha $arrival] || [string match -nocase *inf* $arrival]} {
     continue
   }
   dict lappend groups $level [sta::time_ui_sta $arrival]
