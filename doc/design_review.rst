@@ -450,10 +450,10 @@ set once its test or run exists.
        them as a class of their own: scan count, chain lists, shift
        simulation, cell and power classes, dont-use check, equivalence of
        the final netlists and the size figure.
-     - ``make check-routed`` on the base, passing with the spare flops
-       counted apart; a copy with one functional flop's scan input cut
-       fails (568 flops outside a chain)
-     - open
+     - ``make check-routed`` on the base of release 1.2, spare flops counted
+       apart at every level; a lane copy with one functional flop's scan input
+       cut fails (568 flops outside a chain)
+     - closed
    * - EC-2
      - high
      - ``test=errors`` asks for status *depth* from a tenant whose depth
@@ -464,9 +464,10 @@ set once its test or run exists.
      - The patch changes that case to ask for *done* and adds a tenant with
        limit 1 (tenant 14) for the earliest depth ending, at step 2. The run
        record lists each test that the patch changed.
-     - ``test=errors`` and ``test=depth0`` on the patched copy; both fail on
-       the base's RTL and model with the bench patch alone
-     - open
+     - ``test=errors`` and ``test=depth0`` pass on the patched copy (2,902 and
+       384 vectors); with the bench's patch alone on the base both fail
+       (runs/release-1.2.rst)
+     - closed
    * - EC-3
      - high
      - A fresh synthesis of the patched compare cannot be mapped gate for
@@ -478,9 +479,10 @@ set once its test or run exists.
        > 16)), mapped onto 5 NAND2, 5 NOR2 and one inverter of the spares,
        and proved by the sign-off command's equivalence check against the
        patched RTL's synthesis.
-     - the lane's ECO configuration, its equivalence and frozen checks, and
-       ``make equiv-final-parser_lane_eco``
-     - open
+     - the lane's ECO configuration with ``--record``: equiv and frozen pass;
+       ``make equiv-final-parser_lane_eco`` passes, and fails on a copy whose
+       first patch gate reads a step bit
+     - closed
    * - EC-4
      - medium
      - A frozen table at the top would compare the top's layout with
@@ -488,16 +490,18 @@ set once its test or run exists.
      - The top's configuration with the patched lane has no frozen table.
        The guard holds each level's rebuilt final DEF to the SHA-256 of its
        base.
-     - the guard, seen failing once with one flow setting changed
-     - open
+     - the guard stopped a lane rebuilt with 2 ps more ECO hold margin ("differs
+       from its base"), and passed the CI trial's clean rebuild
+     - closed
    * - EC-5
      - medium
      - A CI bound of 70 minutes gave away release 1.1's 58.
      - CI stays within release 1.1's time. The four function configurations
        run at once, the lane's ECO runs beside the top's layout, and each
        step's time is recorded.
-     - a CI run on a clean clone, its step times in the run record
-     - open
+     - step times of a CI trial on a clean clone (runs/release-1.2.rst); the
+       trial ran beside whole sign-off runs, so its times are not CI's
+     - open: not measured on an idle machine
    * - SP-1
      - high
      - The top could not hold whole groups both within 2% of its cells and
@@ -508,8 +512,9 @@ set once its test or run exists.
      - Two whole groups at the top's widest free rows, and groups of 2 INV,
        2 NAND2, 2 NOR2, a buffer and a tie cell on a grid that narrows until
        every free row lies within 28 um.
-     - ``make spare-report`` on the routed top
-     - open
+     - ``make spare-report`` on the routed top: 1.78% of its cells, every cell
+       within 26.4 um of a group
+     - closed
    * - SP-2
      - medium
      - ``dont_touch`` does not keep a cell in place. A detailed placement
@@ -518,23 +523,24 @@ set once its test or run exists.
        database.
      - The spares are fixed (placement status ``FIRM``) once placed.
      - ``make spare-report SPARE_SINCE=3_3_place_gp``: every spare's master,
-       place and connections as at global placement
-     - open
+       place and connections as at global placement, at every level
+     - closed
    * - SP-3
      - low
      - The ECO's first step took ``dont_touch`` off every buffer that had
        it, the spare buffers among them, ahead of its repairs.
      - That step passes spares by.
-     - ``make spare-report SPARE_SINCE=3_3_place_gp`` on the final database
-     - open
+     - ``make spare-report SPARE_SINCE=3_3_place_gp`` on the final databases
+     - closed
    * - SP-4
      - low
      - The shift simulation's bench counts a flop whose scan input is its
        own D net as unstitched. A spare flop has both on its tie net, so
        every build printed a count that would hide a real one.
      - The bench counts spare flops apart.
-     - ``make scan-shift``: 0 unstitched at every level
-     - open
+     - the shift simulation's bench on a lane copy with spares: no spare counted
+       as unstitched, spare flops counted apart
+     - closed
    * - PF-1
      - medium
      - Flat timing, the target checks and the collar rule read only the
@@ -542,8 +548,9 @@ set once its test or run exists.
      - ``make signoff`` and CI run flat timing, the target checks and the
        collar rule again with the patched lane's netlist, parasitics and
        reports.
-     - ``make flat-timing-eco``, ``make targets-check-eco``
-     - open
+     - ``make flat-timing-eco``, ``make targets-check-eco``, ``make
+       collar-check-eco`` in ``make signoff``; ``ci-flat-timing-eco`` in CI
+     - closed
    * - PF-2
      - medium
      - Nothing proved the ECO lane's final netlist, and the strip of the
@@ -552,24 +559,25 @@ set once its test or run exists.
      - The strip keeps a used spare and every spare feeding it, and takes
        off only the unused ones. The ECO lane's final netlist is proved
        against the patched RTL in CI.
-     - ``make equiv-final-parser_lane_eco``; a test copy with one spare
-       NAND2 on ``depth_error1`` keeps that gate and its tie cell
-     - open
+     - ``make equiv-final-parser_lane_eco``: 11 used spares kept, 1,555 unused
+       taken off, equivalent; a test copy with one spare NAND2 on
+       ``depth_error1`` keeps that gate and its tie cell
+     - closed
    * - PF-3
      - medium
      - The ECO's steps, run one after another, would add about 14 minutes
        to CI.
      - See EC-5.
-     - a CI run on a clean clone
-     - open
+     - See EC-5.
+     - open: not measured on an idle machine
    * - PF-4
      - medium
      - The ECO's layout rule removed its whole folder, the patched
        synthesis that the sign-off configuration proves against included.
      - It removes only the layout's folders.
-     - ``make synth-parser_lane_eco eco-parser_lane`` followed by the
-       configuration's equivalence check
-     - open
+     - ``make synth-parser_lane_eco eco-parser_lane`` in the release clone,
+       then the lane ECO configuration's equivalence check
+     - closed
 
 Test weaknesses
 ---------------

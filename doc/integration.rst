@@ -11,21 +11,19 @@ controller on the west edge. The behaviour at the ports is given in the
 Interface manual. These notes give what the chip must provide around a copy
 and how to use the views that ``make handoff`` writes.
 
-The layout figures below were read from the routed layouts of commit
-``b8f3fb9``, which commit ``b1e0c86`` repeats byte for byte: the top's final
-DEF, its abstract and timing views, the final netlists, and the mean clock
-arrival written beside each level's views. Release 1.1 (tag
-``release-1.1``, commit ``2ed5923``) keeps the partitions' layouts. At the
-top, 218 supply vias along the core's north edge move by 10 nm onto their
-M6 strap at the final stage, and the ECO's window step makes the two
-buffers of ``vec_credit`` SLVT and adds a third, ``hold_window10603``
-(section Pin map); no pin and no other cell changes. The timing, clock,
-power and IR-drop figures come from the whole sign-off runs of commit
-``3cc4f24`` (partitions) and ``cee5e9a`` (top), which the release run
-repeated (logs in runs/signoff/). The hand-off views were written by
-``make ci-handoff`` from the release build, and ``make handoff-check``
-passed on them. Coordinates are in um with the origin at the
-die's south-west corner, and they move whenever the outline changes.
+The layout figures below were read from the routed layouts of release
+1.2: the base built at commit ``7b8981f`` (final DEFs as in eco/base.sha256)
+and the lane as its metal-only ECO left it (doc/eco.rst). The ECO changes
+no cell, pin, outline or clock tree of the lane, so its abstract and the
+figures of every level stand for both. Against release 1.1 every level
+carries spare cells (Specification, section Spare cells), the lanes are
+0.432 um wider and 0.54 um taller, the merge is 1.566 um wider, and the die
+grows to match. The timing, clock, power and IR-drop figures come from the
+whole sign-off runs with ``--record`` of release 1.2 (runs/release-1.2.rst,
+logs in runs/signoff/). Figures below that were read from release 1.1's
+layouts and not measured again say so. Coordinates are in um with the
+origin at the die's south-west corner, and they move whenever the outline
+changes.
 
 Outline
 -------
@@ -43,19 +41,19 @@ core's north edge.
    * - item
      - figure
    * - die
-     - 603.72 x 301.86 um
+     - 605.448 x 302.67 um
    * - core
-     - 599.4 x 297.54 um
+     - 601.128 x 298.35 um
    * - lanes ``u_lane0`` to ``u_lane3``
-     - 141.912 x 217.89 um each, at x = 2.16, 154.656, 307.152 and 459.648,
+     - 142.344 x 218.43 um each, at x = 2.16, 155.088, 308.016 and 460.944,
        y = 7.56, with ``u_lane2`` and ``u_lane3`` mirrored (MY)
    * - merge ``u_merge``
-     - 176.688 x 58.32 um at x = 213.408, y = 235.968
+     - 178.254 x 58.32 um at x = 213.408, y = 236.928
    * - channel between the lane row and the north band
-     - 10.518 um
+     - 10.80 um
    * - port rows
-     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.412 um over the merge
-       (y = 294.288 to 299.7)
+     - 5.4 um under the lanes (y = 2.16 to 7.56), 5.262 um over the merge
+       (y = 295.248 to 300.51)
    * - signal layers
      - M1 to M7 at the top, M1 to M6 inside the partitions
    * - supply layers
