@@ -8,19 +8,41 @@ parser,bench_parse_loop_cycles,5
 parser,bench_short_packets_per_cycle,0.25
 parser,bench_workload_end_ns,2228.1
 parser,bench_workload_start_ns,848.9
-parser,cell_area_um2,1685.14
-parser,core_area_um2,178345
-parser,die_area_um2,182239
+parser,cell_area_um2,1713.24
+parser,core_area_um2,179347
+parser,die_area_um2,183251
 parser,excepted_endpoints,3758
 parser,exceptions,14
-parser,hold_slack_ns,0.002284
+parser,hold_slack_ns,0.001664
 parser,max_delays_ns,0.6896
 parser,period_ns,0.6896
-parser,power_mw,771.957
-parser,setup_slack_ns,0.018974
-parser,synth_cells,5523
+parser,power_mw,771.357
+parser,setup_slack_ns,0.016028
+parser,synth_cells,5490
 parser,timed_endpoints,23943
-parser,wire_length_um,425206
+parser,wire_length_um,422611
+parser_eco,bench_bist_cycles,2599
+parser_eco,bench_commit_cost_cycles,1.07
+parser_eco,bench_commit_run_cost_cycles,1.09
+parser_eco,bench_latency_cycles,34
+parser_eco,bench_packets_per_cycle,1
+parser_eco,bench_parse_loop_cycles,5
+parser_eco,bench_short_packets_per_cycle,0.25
+parser_eco,bench_workload_end_ns,2228.1
+parser_eco,bench_workload_start_ns,848.9
+parser_eco,cell_area_um2,1713.24
+parser_eco,core_area_um2,179347
+parser_eco,die_area_um2,183251
+parser_eco,excepted_endpoints,3758
+parser_eco,exceptions,14
+parser_eco,hold_slack_ns,0.001664
+parser_eco,max_delays_ns,0.6896
+parser_eco,period_ns,0.6896
+parser_eco,power_mw,771.352
+parser_eco,setup_slack_ns,0.016028
+parser_eco,synth_cells,5490
+parser_eco,timed_endpoints,23943
+parser_eco,wire_length_um,422611
 parser_lane,bench_bist_cycles,2599
 parser_lane,bench_commit_cost_cycles,1.07
 parser_lane,bench_commit_run_cost_cycles,1.09
@@ -30,18 +52,39 @@ parser_lane,bench_parse_loop_cycles,5
 parser_lane,bench_short_packets_per_cycle,0.25
 parser_lane,bench_workload_end_ns,2228.1
 parser_lane,bench_workload_start_ns,848.9
-parser_lane,cell_area_um2,10727.4
-parser_lane,core_area_um2,30148.7
-parser_lane,die_area_um2,30921.2
+parser_lane,cell_area_um2,10862
+parser_lane,core_area_um2,30317.6
+parser_lane,die_area_um2,31092.2
 parser_lane,excepted_endpoints,34232
 parser_lane,exceptions,11
-parser_lane,hold_slack_ns,0.004911
+parser_lane,hold_slack_ns,0.00502
 parser_lane,period_ns,0.6896
-parser_lane,power_mw,163.794
-parser_lane,setup_slack_ns,0.004903
+parser_lane,power_mw,163.653
+parser_lane,setup_slack_ns,0.011401
 parser_lane,synth_cells,50166
 parser_lane,timed_endpoints,75920
-parser_lane,wire_length_um,647204
+parser_lane,wire_length_um,655947
+parser_lane_eco,bench_bist_cycles,2599
+parser_lane_eco,bench_commit_cost_cycles,1.07
+parser_lane_eco,bench_commit_run_cost_cycles,1.09
+parser_lane_eco,bench_latency_cycles,34
+parser_lane_eco,bench_packets_per_cycle,1
+parser_lane_eco,bench_parse_loop_cycles,5
+parser_lane_eco,bench_short_packets_per_cycle,0.25
+parser_lane_eco,bench_workload_end_ns,2228.1
+parser_lane_eco,bench_workload_start_ns,848.9
+parser_lane_eco,cell_area_um2,10862
+parser_lane_eco,core_area_um2,30317.6
+parser_lane_eco,die_area_um2,31092.2
+parser_lane_eco,excepted_endpoints,34232
+parser_lane_eco,exceptions,11
+parser_lane_eco,hold_slack_ns,0.00502
+parser_lane_eco,period_ns,0.6896
+parser_lane_eco,power_mw,163.652
+parser_lane_eco,setup_slack_ns,0.011344
+parser_lane_eco,synth_cells,49304
+parser_lane_eco,timed_endpoints,75920
+parser_lane_eco,wire_length_um,656101
 parser_merge,bench_bist_cycles,2599
 parser_merge,bench_commit_cost_cycles,1.07
 parser_merge,bench_commit_run_cost_cycles,1.09
@@ -51,15 +94,15 @@ parser_merge,bench_parse_loop_cycles,5
 parser_merge,bench_short_packets_per_cycle,0.25
 parser_merge,bench_workload_end_ns,2228.1
 parser_merge,bench_workload_start_ns,848.9
-parser_merge,cell_area_um2,4531.33
-parser_merge,core_area_um2,9801.49
-parser_merge,die_area_um2,10304.4
+parser_merge,cell_area_um2,4550.77
+parser_merge,core_area_um2,9889.44
+parser_merge,die_area_um2,10395.8
 parser_merge,excepted_endpoints,15082
 parser_merge,exceptions,11
-parser_merge,hold_slack_ns,0.005358
+parser_merge,hold_slack_ns,0.001681
 parser_merge,period_ns,0.6896
-parser_merge,power_mw,100.285
-parser_merge,setup_slack_ns,0.009196
+parser_merge,power_mw,100.345
+parser_merge,setup_slack_ns,0.00934
 parser_merge,synth_cells,16832
 parser_merge,timed_endpoints,34068
-parser_merge,wire_length_um,292362
+parser_merge,wire_length_um,294730
