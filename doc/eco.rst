@@ -40,12 +40,12 @@ nothing.
      - 23.4 um
    * - top
      - 2 whole, 48 smaller
-     - 468
-     - 30.0 um², 1.77%
+     - 420
+     - 30.0 um², 1.78%
      - 26.4 um
 
-The figures come from the build of commit ``968dce8``, the base of
-release 1.2 (runs/release-1.2.rst).
+The figures come from the base of release 1.2, built at commit ``7b8981f``
+(runs/release-1.2.rst).
 
 Making a change
 ---------------

@@ -32,3 +32,10 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,parser,flat,-1.5,-1.5,4.9,,,,runs/release-1.1.rst
 2026-12-25,parser,signoff,19.0,0.0,2.3,0,0,,runs/release-1.1.rst
 2026-12-25,parser,flat,5.4,0.0,4.9,,,,runs/release-1.1.rst
+2026-12-26,parser_lane,signoff,11.4,0.0,5.0,0,0,31092,runs/release-1.2.rst
+2026-12-26,parser_merge,signoff,2.6,0.0,-1.5,0,0,10396,runs/release-1.2.rst
+2026-12-26,parser_merge,signoff,9.3,0.0,1.7,0,0,10396,runs/release-1.2.rst
+2026-12-26,parser,signoff,,,-2.1,0,,183251,runs/release-1.2.rst
+2026-12-26,parser,signoff,16.0,0.0,1.7,0,0,183251,runs/release-1.2.rst
+2026-12-26,parser_lane_eco,signoff,11.3,0.0,5.0,0,0,31092,runs/release-1.2.rst
+2026-12-26,parser_eco,signoff,16.0,0.0,1.7,0,0,183251,runs/release-1.2.rst
