@@ -110,15 +110,15 @@ check-routed:
 	$(foreach level,$(LEVELS),CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-$(level) CHECK_DEF=$(CURDIR)/build/$(level)/results/6_final.def &&) true
 	CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-parser_lane CHECK_DEF=$(CURDIR)/build/parser_lane_eco/results/6_final.def
 
-# Whole sign-off runs in two rounds, the three partition configurations and
-# then the top's two: a whole run took at most 12 GB here, and the top's
-# runs look for those of the partitions, so the second round waits for the
-# first. Then the project's own checks that
+# Whole sign-off runs two at a time, in three rounds: the top's runs look
+# for those of the partitions, so each round waits for the one before. Two
+# whole runs fitted beside each other on this machine's 47 GB; three
+# partition runs at once ran it out of memory. Then the project's own checks that
 # read their reports, for the base and then with the patched lane. A release
 # gives SIGNOFF_FLAGS=--release, after whole runs with --record (each in a
 # run of its own: the sign-off command refuses both at once).
 SIGNOFF_FLAGS ?=
-SIGNOFF_ROUNDS = parser_lane,parser_merge,parser_lane_eco parser,parser_eco
+SIGNOFF_ROUNDS = parser_lane,parser_merge parser,parser_lane_eco parser_eco
 .PHONY: signoff
 signoff: ci-layout
 	@status=0; mkdir -p build/signoff-logs; \

@@ -438,12 +438,32 @@ apart from the sign-off command's in release 1.1, so these figures are a
 stand-in until the release run's flat timing, which reads the sign-off
 runs' own netlists and parasitics.
 
-@RELEASE_RUN@
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on the release
+clone at commit ``98717c5`` with the record committed, was not completed.
+The first attempt, at 02:42 UTC, stopped about two minutes in, when the
+shell that had started it was restarted. The second, at 03:20, ran the
+three partition configurations at once, as ``make signoff`` then did, and
+ran the machine's 47 GB out of memory; the kernel ended runs of it, and it
+was stopped at 04:15. No check failed in what it reached (the merge's run
+had passed 13 checks, slack among them, and the lane's 8 and the lane ECO's
+6). ``make signoff`` now runs two whole runs at a time, in three rounds, as
+the record runs above did without trouble; that form has not been run
+whole.
 
 What was not run or not met
 ---------------------------
 
-* Release run: @RELEASE@
+* The release run was not completed (section "Flat timing and the release
+  run"), so release 1.2 is not signed off with the release bars, and flat
+  timing, the target checks and the collar rule have not been run on the
+  sign-off runs' own outputs of release 1.2. The target checks were not
+  run for release 1.2 at all; the collar rule passed on the final netlists
+  (the ECO lane's too), and flat timing on the flow's extraction.
+* Power outside the macros for the whole parser was not computed: the
+  top's classes need the partitions' run folders, which the stopped
+  release run emptied. Lane 33.16 mW (release 1.1: 33.27) and merge 11.02
+  mW (10.96) come from their record runs; the spares' leakage is 0.14 uW a
+  lane and 0.05 uW the merge.
 * CI's own time for release 1.2 was not measured on an idle machine
   (EC-5 and PF-3 stay open); the trial's times above ran beside other
   runs.
