@@ -18,10 +18,11 @@ no cell, pin, outline or clock tree of the lane, so its abstract and the
 figures of every level stand for both. Against release 1.1 every level
 carries spare cells (Specification, section Spare cells), the lanes are
 0.432 um wider and 0.54 um taller, the merge is 1.566 um wider, and the die
-grows to match. The timing, clock, power and IR-drop figures come from the
-whole sign-off runs with ``--record`` of release 1.2 (runs/release-1.2.rst,
-logs in runs/signoff/). Figures below that were read from release 1.1's
-layouts and not measured again say so. Coordinates are in um with the
+grows to match. The outline table below is release 1.2's. The pin
+coordinates, insertion delays, power, IR-drop and sign-off tables in the
+later sections are still those of release 1.1's layouts (commit
+``2ed5923``) and were not read again from release 1.2's; release 1.2's
+sign-off figures are in runs/release-1.2.rst. Coordinates are in um with the
 origin at the die's south-west corner, and they move whenever the outline
 changes.
 
