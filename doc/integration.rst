@@ -87,17 +87,15 @@ when the outline changes, while the coordinates follow the partitions.
 
 Each of the 2,718 stream, vector and credit pins meets exactly one buffer of
 the top, which stands in the port row at the pin, centred on its track, and
-whose other side runs to the partition's pin on the same track. The chip therefore
-sees a standard cell at each of these pins and never a partition's pin. The
-581 outputs (``hdr<i>_ready``, ``vec_valid``, ``vec_data``, ``vec_meta``) and
-the 2,137 inputs each meet one buffer of the top, ``BUFx2`` at 2,640 of
-them and ``BUFx3`` or ``BUFx4`` at the rest. No ``HB1xp67`` delay cell is left
-at these pins. The top's hold repair added a second buffer in the port rows
-on 120 stream data inputs (69 of ``hdr0_data`` and 51 of ``hdr1_data``) and
-on ``vec_credit``, where the hold buffer meets the pin, an SLVT ``BUFx2``
-from the ECO's window step follows it, and the input buffer comes last, all
-three SLVT. The timing repair after global routing added one on 9 inputs
-(``hdr0_length[0]`` and eight ``hdr<i>_tenant`` bits).
+whose other side runs to the partition's pin on the same track. The chip
+therefore sees a standard cell at each of these pins and never a
+partition's pin. The 581 outputs (``hdr<i>_ready``, ``vec_valid``,
+``vec_data``, ``vec_meta``) and the 2,137 inputs each meet one buffer of the
+top, ``BUFx2`` at 2,704 of them and ``BUFx3`` or ``BUFx4`` at the rest. No
+``HB1xp67`` delay cell is left at these pins. ``vec_credit`` alone has more
+than one cell in the port row: the hold buffer meets the pin, an SLVT
+``BUFx2`` from the ECO's window step follows it, and the input buffer comes
+last, all three SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +108,18 @@ three SLVT. The timing repair after global routing added one on 9 inputs
    * - south
      - 2,140
      - M5
-     - x = 3.372 to 600.348
-     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.261 um on average
+     - x = 3.372 to 602.076
+     - 0.24 or 0.288 um (5 or 6 M5 tracks), 0.262 um on average
    * - north
      - 578
      - M5
-     - x = 214.62 to 388.86
-     - 0.288 or 0.336 um (6 or 7 M5 tracks), 0.302 um on average
+     - x = 214.62 to 390.444
+     - 0.288 or 0.336 um (6 or 7 M5 tracks), 0.305 um on average
    * - west
      - 282
      - M4 and M6 alternately, ``clk`` on M4
-     - y = 230.700 (``clk``), 236.076 to 299.580
-     - 0.172 to 0.276 um, 0.227 um on average
+     - y = 231.372 (``clk``), 236.892 to 300.396
+     - 0.18 to 0.276 um, 0.227 um on average
    * - east
      - 0
      -
@@ -136,49 +134,49 @@ three SLVT. The timing repair after global routing added one on 9 inputs
      - pins
      - span
    * - south
-     - stream 0 (``hdr0_*``), controls at 70.236 to 75.996
+     - stream 0 (``hdr0_*``), controls at 70.428 to 76.236
      - 535
-     - x = 3.372 to 142.86
+     - x = 3.372 to 143.292
    * - south
-     - stream 1 (``hdr1_*``), controls at 222.732 to 228.492
+     - stream 1 (``hdr1_*``), controls at 223.356 to 229.164
      - 535
-     - x = 155.868 to 295.356
+     - x = 156.3 to 296.22
    * - south
-     - stream 2 (``hdr2_*``), controls at 375.228 to 380.988
+     - stream 2 (``hdr2_*``), controls at 376.284 to 382.092
      - 535
-     - x = 308.364 to 447.852
+     - x = 309.228 to 449.148
    * - south
-     - stream 3 (``hdr3_*``), controls at 527.724 to 533.484
+     - stream 3 (``hdr3_*``), controls at 529.212 to 535.02
      - 535
-     - x = 460.86 to 600.348
+     - x = 462.156 to 602.076
    * - north
      - ``vec_data``, ``vec_meta``, ``vec_valid``, ``vec_credit``
      - 578
-     - x = 214.62 to 388.86
+     - x = 214.62 to 390.444
    * - west
      - ``clk``
      - 1
-     - y = 230.700
+     - y = 231.372
    * - west
      - AXI4-Lite (``axi_*``) with ``axi_phase``
      - 115
-     - y = 236.076 to 261.948
+     - y = 236.892 to 262.764
    * - west
      - ``bist_done``, ``bist_fail``, ``bist_mode``, ``rst_n``, ``scan_en``
      - 5
-     - y = 262.160 to 263.056
+     - y = 262.992 to 263.888
    * - west
      - ``scan_in[0]`` to ``[79]``
      - 80
-     - y = 263.292 to 281.232
+     - y = 264.108 to 282.0
    * - west
      - ``scan_out[0]`` to ``[79]``
      - 80
-     - y = 281.436 to 299.344
+     - y = 282.252 to 300.176
    * - west
      - ``test_mode``
      - 1
-     - y = 299.580
+     - y = 300.396
 
 Abutment
 --------
@@ -198,8 +196,8 @@ at most.
 
 The supply straps of the top stop 2.151 um inside the south and north edges.
 The outermost strap is VSS on both sides, with its edge 6.36 um from the west
-edge and 1.76 um from the east edge. Two copies abutted at their east edges
-therefore put VSS beside VSS, 3.52 um apart, and the 5.4 um strap pitch does
+edge and 3.488 um from the east edge. Two copies abutted at their east edges
+therefore put VSS beside VSS, 6.976 um apart, and the 5.4 um strap pitch does
 not continue across the joint.
 
 Clocks
@@ -247,13 +245,13 @@ in the final netlists. The figures below include them.
      - TT
      - FF
    * - lane, from its clock pin
-     - 281.0 ps
-     - 210.5 ps
-     - 169.8 ps
+     - 276.0 ps
+     - 205.7 ps
+     - 165.6 ps
    * - merge, from its clock pin
-     - 207.9 ps
-     - 152.1 ps
-     - 120.5 ps
+     - 215.2 ps
+     - 158.1 ps
+     - 125.6 ps
 
 Every port delay of the parser counts from the mean clock arrival at its own
 registers, not from the ``clk`` pin (Partition budgets). In the top's whole
@@ -417,12 +415,12 @@ core. Each VDD strap lies 2.6 um east of a VSS strap.
      - 110
      - 1.6 um
      - x = 9.76 to 598.36, every 5.4 um
-     - y = 2.151 to 299.709
+     - y = 2.151 to 300.519
    * - ``VSS``
      - 111
      - 1.6 um
      - x = 7.16 to 601.16, every 5.4 um
-     - y = 2.151 to 299.709
+     - y = 2.151 to 300.519
 
 Below them the top's M8 straps, also 1.6 um wide and 5.4 um apart for each
 net, run east to west over the whole core (VDD at y = 9.76 to 295.96, VSS at
@@ -597,8 +595,8 @@ through the final netlists.
    * - top
      - 8
      - 72 to 79
-     - 214 to 216
-     - 2
+     - 214 or 215
+     - 4
 
 A lane's chain *c* is on bit 16\ *i* + *c* in each of the four copies. The
 chains are stitched from each flop's inverted output to the next scan input,
@@ -606,7 +604,10 @@ so data inverts at every stage. Within a chain, the flops of one clock gate,
 or of the ungated clock, follow one another, so a chain passes from one gated
 subtree to another only where such a group ends. A chain with an odd number
 of flops delivers its data inverted at ``scan_out``, and the inversion column
-of the chain list gives the same for every flop.
+of the chain list gives the same for every flop. The spare flip-flops (87 in
+each lane, 32 in the merge and 2 in the top) stand outside every chain until
+an ECO uses one, and the chain list of the die counts them apart. The lane's
+ECO of release 1.2 used none, so its final netlist has the base's chains.
 
 Shifting is done with ``test_mode`` and ``scan_en`` at 1, ``bist_mode`` at 0
 and ``clk`` at 100 MHz. A full load takes 1,068 shift cycles, 10.68 us. The
@@ -666,11 +667,12 @@ to the level.
    * - MANIFEST.sha256
      - checksum of every file above
 
-The hand-off folders must be written again (``make handoff``) from a build
-of the release commit before they are handed over: in the build that the
-figures here come from, the top's folder was written before the top's final
-layout. The chain lists in views/scan/ come from the final stitch of every
-level.
+In release 1.2 the lane's folder holds the lane as its metal-only ECO left
+it (layout, netlist, parasitics, abstract and models), and the top's GDS
+holds that lane's layout. The merge's folder and the rest of the top's are
+the base's. The folders of the release build were written after the last
+layout of every level, and ``make handoff-check`` passes on them. The chain
+lists in views/scan/ come from the final stitch of every level.
 
 The kit's memory macros have no layout, so every GDS holds them as empty
 cells under their own names. The top's netlist and parasitics stop at the
@@ -690,7 +692,7 @@ leave the following out or treat it as noted.
   clock-tree arcs of ``clk``. The chip must not add that delay again as a
   latency on the pin, and balances its own tree at the pin against those
   arcs. For a rising ``clk`` with an input transition of 0, the top's slow
-  model gives 551 ps as the minimum and 710 ps as the maximum.
+  model gives 545 ps as the minimum and 717 ps as the maximum.
 * The models hold no input driver, so the chip's drivers and loads are
   added by the chip's timer as for any cell.
 * The models were written with the 5% OCV derate of cells and nets in force.
@@ -707,8 +709,8 @@ leave the following out or treat it as noted.
   mode's exclusion of setup on scan paths (from ``scan_in``, to ``scan_out``
   and into the registers' scan inputs). The models therefore time those
   paths at 689.6 ps. The top's slow model states a minimum period of
-  892.8 ps on ``clk`` (typical 612.5 ps, fast 479.2 ps). The partitions' slow
-  models state 678.8 ps (lane) and 650.8 ps (merge), below the period. The
+  802.8 ps on ``clk`` (typical 547.3 ps, fast 498.7 ps). The partitions' slow
+  models state 680.2 ps (lane) and 649.3 ps (merge), below the period. The
   chip must exclude setup on the parser's scan paths in ``func`` as the
   parser's own constraints do, and must not read the slow model's minimum
   period as a limit on ``clk``.
