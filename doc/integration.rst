@@ -15,16 +15,21 @@ The layout figures below were read from the routed layouts of release
 1.2: the base built at commit ``7b8981f`` (final DEFs as in eco/base.sha256)
 and the lane as its metal-only ECO left it (doc/eco.rst). The ECO changes
 no cell, pin, outline or clock tree of the lane, so its abstract and the
-figures of every level stand for both. Against release 1.1 every level
-carries spare cells (Specification, section Spare cells), the lanes are
-0.432 um wider and 0.54 um taller, the merge is 1.566 um wider, and the die
-grows to match. The outline table below is release 1.2's. The pin
-coordinates, insertion delays, power, IR-drop and sign-off tables in the
-later sections are still those of release 1.1's layouts (commit
-``2ed5923``) and were not read again from release 1.2's; release 1.2's
-sign-off figures are in runs/release-1.2.rst. Coordinates are in um with the
-origin at the die's south-west corner, and they move whenever the outline
-changes.
+figures of every level stand for both. The slack, clock, IR-drop and power
+figures of the partitions come from the release run of commit ``a0590eb``
+(``make signoff SIGNOFF_FLAGS=--release``), which found every level's final
+DEF equal to the base's and rebuilt none. The top's figures from that run
+(clock arrival, IR drop, power, slack, flat timing and the open items) are
+still release 1.1's, from the release run of commit ``2ed5923``, since the
+run had not reached the top when these notes were written.
+
+Against release 1.1 every level carries spare cells (Specification, section
+Spare cells), the lanes are 0.432 um wider and 0.54 um taller, the merge is
+1.566 um wider, and the die grows to match, so every coordinate moved. The
+pin counts, order and layers, the clock gates, the chains of the lanes and
+the merge, and the port budgets did not change. Coordinates are in um with
+the origin at the die's south-west corner, and they move whenever the
+outline changes.
 
 Outline
 -------
@@ -444,12 +449,12 @@ die from the M9 straps.
      - ``VSS``
      - limit
    * - lane
-     - 0.65% (4.54 mV)
-     - 0.71% (4.94 mV)
+     - 0.61% (4.25 mV)
+     - 0.74% (5.19 mV)
      - 1%
    * - merge
-     - 0.58% (4.09 mV)
-     - 0.79% (5.53 mV)
+     - 0.59% (4.15 mV)
+     - 0.50% (3.47 mV)
      - 1%
    * - top
      - 1.11% (7.8 mV, over ``u_merge`` at (301.75, 264.95))
@@ -481,7 +486,7 @@ the standard cells twice and is not used.
    * - part
      - power
    * - lane, from its own run
-     - 125.8 mW each, 503.2 mW for four
+     - 125.7 mW each, 502.6 mW for four
    * - merge, from its own run
      - 82.3 mW
    * - top logic and tenant table, from the top's run
@@ -741,33 +746,33 @@ level, register and port checks together, in ps.
      - setup FF
      - hold FF
    * - lane, ``func`` and ``mbist``
-     - 4.9
-     - 13.1
-     - 68.9
-     - 8.6
-     - 89.8
-     - 4.9
+     - 11.4
+     - 18.1
+     - 73.4
+     - 10.0
+     - 91.6
+     - 5.0
    * - lane, ``shift``
-     - 2,000.6
-     - 13.1
-     - 2,140.7
-     - 8.6
-     - 2,212.1
-     - 4.9
+     - 2,046.8
+     - 18.1
+     - 2,174.7
+     - 10.0
+     - 2,236.1
+     - 5.0
    * - merge, ``func`` and ``mbist``
-     - 9.2
-     - 6.0
-     - 41.3
-     - 7.3
-     - 58.4
-     - 5.4
+     - 9.3
+     - 5.8
+     - 44.6
+     - 6.5
+     - 65.2
+     - 1.7
    * - merge, ``shift``
-     - 2,168.2
-     - 6.0
-     - 2,259.8
-     - 7.3
-     - 2,314.5
-     - 5.4
+     - 2,162.3
+     - 5.8
+     - 2,253.3
+     - 6.5
+     - 2,305.7
+     - 1.7
    * - top, ``func`` and ``mbist``
      - 19.0
      - 7.5
