@@ -16,12 +16,12 @@ The layout figures below were read from the routed layouts of release
 and the lane as its metal-only ECO left it (doc/eco.rst). The ECO changes
 no cell, pin, outline or clock tree of the lane, so its abstract and the
 figures of every level stand for both. The slack, clock, IR-drop and power
-figures of the partitions come from the release run of commit ``a0590eb``
-(``make signoff SIGNOFF_FLAGS=--release``), which found every level's final
-DEF equal to the base's and rebuilt none. The top's figures from that run
-(clock arrival, IR drop, power, slack, flat timing and the open items) are
-still release 1.1's, from the release run of commit ``2ed5923``, since the
-run had not reached the top when these notes were written.
+figures come from the release run of commit ``a0590eb`` (``make signoff
+SIGNOFF_FLAGS=--release``), which found every level's final DEF equal to the
+base's and rebuilt none. Its run of the top with the patched lane, flat
+timing and the target checks had not finished when these notes were
+written, so the flat-timing figure under Open items is still release 1.1's
+(release run of commit ``2ed5923``).
 
 Against release 1.1 every level carries spare cells (Specification, section
 Spare cells), the lanes are 0.432 um wider and 0.54 um taller, the merge is
@@ -259,9 +259,9 @@ in the final netlists. The figures below include them.
      - 125.6 ps
 
 Every port delay of the parser counts from the mean clock arrival at its own
-registers, not from the ``clk`` pin (Partition budgets). In the top's whole
-sign-off run these arrivals, counted from the ``clk`` pin in ``func``, were as
-follows.
+registers, not from the ``clk`` pin (Partition budgets). In the top's run of
+the release run of commit ``a0590eb`` these arrivals, counted from the
+``clk`` pin in ``func``, were as follows.
 
 .. list-table::
    :header-rows: 1
@@ -271,18 +271,18 @@ follows.
      - TT
      - FF
    * - ``clk``
-     - 611.7 ps
-     - 459.1 ps
-     - 372.8 ps
+     - 608.6 ps
+     - 455.6 ps
+     - 367.4 ps
    * - ``axi_clk``
-     - 734.6 ps
-     - 548.7 ps
-     - 443.0 ps
+     - 746.2 ps
+     - 557.2 ps
+     - 448.1 ps
 
-The same run read a spread of at most 6.7 ps between the ``clk`` port
-registers and their mean at SS (34.5 ps allowed), 0.7 ps for ``axi_clk``
-(69.0 ps allowed), and a clock slew of at most 32.8 ps at TT (60 ps
-allowed). In ``shift`` the mean arrival at SS is 619.7 ps.
+The same run read a spread of at most 2.5 ps between the ``clk`` port
+registers and their mean at SS (34.5 ps allowed), 1.7 ps for ``axi_clk``
+(69.0 ps allowed), and a clock slew of at most 31.8 ps at TT (60 ps
+allowed). In ``shift`` the mean arrival at SS is 617.5 ps.
 
 The budgets below hold only when the chip's registers on the other side of a
 port (arbiters, stage 0, the AXI4-Lite master, the test controller) are
@@ -457,28 +457,28 @@ die from the M9 straps.
      - 0.50% (3.47 mV)
      - 1%
    * - top
-     - 1.11% (7.8 mV, over ``u_merge`` at (301.75, 264.95))
-     - 1.90% (13.3 mV, over ``u_merge`` at (301.75, 264.56))
+     - 1.96% (13.7 mV, over ``u_merge`` at (302.54, 265.91))
+     - 0.83% (5.8 mV, over ``u_merge`` at (302.54, 265.52))
      - 2%
 
-Every level meets its share; the top's ``VSS`` keeps only 0.10 points of its
-2%. The top's run takes in the partitions' currents from their own runs
-once its check of the partitions' GDS passes, as it does in the runs of
-commit ``3cc4f24`` and in the release run; the first runs of this release,
-which failed that check, fed the top's own cells alone and read 0.99% and
-0.91%. Release 1.0 read 1.36% and 1.50%. Added worst to worst, the top and
-a partition come to at most 1.763% on ``VDD``, with a lane, and 2.687% on
-``VSS``, with the merge, against the 3% of a rail. The project's own target
-check (``make targets-check``), which adds each partition's drop to the
-top's, passes on the release run.
+Every level meets its share, but the top's ``VDD`` keeps only 0.04 points
+of its 2%. The top's run takes in the partitions' currents from their own
+runs, so its drop over the merge includes the merge's own current. Added
+worst to worst, the top and a partition come to at most 2.56% on ``VDD``
+and 1.58% on ``VSS``, both with a lane, against the 3% of a rail. The
+project's own target check (``make targets-check``), which adds each
+partition's drop to the top's, had not yet run on the release run's reports
+when these figures were read.
 
-The parser takes 600.0 mW at TT (0.70 V, 25 C), with the activity of the
+The parser takes 599.4 mW at TT (0.70 V, 25 C), with the activity of the
 bench's sustained workload (``test=workload``, four streams saturated, 1.000
 packets a cycle) in a run of 3,591 ns. The figures below are the sums over
-the instances of each level's whole sign-off run, as
-flow/checks/power_classes.py adds them from the run's power report. The
-total that the sign-off command prints (772.0 mW for the top's run) counts
-the standard cells twice and is not used.
+the instances of each level's run in the release run of commit ``a0590eb``,
+as flow/checks/power_classes.py adds them from the run's power report. The
+total that the sign-off command prints (771.4 mW for the top's run) counts
+the standard cells twice and is not used. The 7,260 spare cells of the
+parser take 0.64 uW, all of it leakage. With the lane as its ECO left it,
+the parser takes 599.35 mW, 0.01 mW less.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +490,11 @@ the standard cells twice and is not used.
    * - merge, from its own run
      - 82.3 mW
    * - top logic and tenant table, from the top's run
-     - 14.5 mW
+     - 14.4 mW
    * - parser
-     - 600.0 mW
+     - 599.4 mW
+   * - parser outside the macros
+     - 150.1 mW
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The macros' power comes from the kit's Liberty and the
@@ -726,14 +728,15 @@ leave the following out or treat it as noted.
 Sign-off results
 ----------------
 
-The whole sign-off runs of commits ``3cc4f24`` (partitions) and
-``cee5e9a`` (top) and the release run of commit ``2ed5923`` read ``SIGNOFF
-PASS`` at every level. The partitions' slack is that of the first runs of
-commit ``b8f3fb9``, which had failed the top on its DRC and levels checks
-(see Open items). Each level was timed with extracted parasitics and the 5%
-derate in every mode at SS, TT and FF, the top with the partitions' timing
-views in place of their netlists. The table gives the worst slack of each
-level, register and port checks together, in ps.
+The release run of commit ``a0590eb`` (``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone) read ``SIGNOFF PASS`` with the
+release bars at every level: 29 checks passed for the lane and the merge,
+and 30 for the top. The lane after its ECO (signoff/parser_lane_eco.toml)
+passed 30 checks in the same run, its frozen check among them. Each level was
+timed with extracted parasitics and the 5% derate in every mode at SS, TT
+and FF, the top with the partitions' timing views in place of their
+netlists. The table gives the worst slack of each level, register and port
+checks together, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -773,24 +776,39 @@ level, register and port checks together, in ps.
      - 6.5
      - 2,305.7
      - 1.7
+   * - lane after its ECO, ``func`` and ``mbist``
+     - 11.3
+     - 18.1
+     - 73.8
+     - 10.0
+     - 91.6
+     - 5.0
+   * - lane after its ECO, ``shift``
+     - 2,046.8
+     - 18.1
+     - 2,173.6
+     - 10.0
+     - 2,236.3
+     - 5.0
    * - top, ``func`` and ``mbist``
-     - 19.0
-     - 7.5
-     - 68.6
-     - 5.3
-     - 96.6
-     - 2.3
+     - 16.0
+     - 12.5
+     - 68.8
+     - 8.0
+     - 100.7
+     - 1.7
    * - top, ``shift``
-     - 605.0
-     - 15.7
-     - 634.7
-     - 10.2
-     - 648.3
-     - 6.6
+     - 596.2
+     - 17.2
+     - 628.7
+     - 13.5
+     - 644.2
+     - 6.7
 
-The worst setup path of the top is ``vec_credit`` to the merge's credit
-register at SS, and the worst hold path of the top in ``func`` and
-``mbist`` is the same path at every corner.
+The worst setup and hold paths of the top in ``func`` and ``mbist`` run
+from the ``vec_credit`` pin to the merge's ``vec_credit`` pin at every
+corner, and the merge's own worst hold at FF continues that path into its
+``credit_pin`` register.
 
 Open items
 ----------
