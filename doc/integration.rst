@@ -549,10 +549,11 @@ mbist-list`` writes it from the final netlists. The march is run as follows.
    slave works.
 #. Wait for ``bist_done``, or poll ``STATUS`` (0x0008) until bit 1 reads 1.
    The march took 2,599 ``clk`` cycles from the release of ``rst_n`` to
-   ``bist_done`` on the RTL (bench ``test=mbist``) in the whole sign-off runs
-   of commit ``b8f3fb9``, against the specification's limit of 20,000. At
-   1.45 GHz that is 1.79 us. Each level's run passed ``test=mbist`` on that
-   level's synthesized and final netlists.
+   ``bist_done`` on the RTL (bench ``test=mbist``) in every level's run of
+   the release run of commit ``a0590eb``, against the specification's limit
+   of 20,000. At 1.45 GHz that is 1.79 us. Each level's run, the lane's after
+   its ECO included, passed ``test=mbist`` on that level's synthesized and
+   final netlists.
 #. Read ``bist_fail`` while ``bist_done`` is high, or ``STATUS`` bit 2. The
    fail bit of each macro is in ``BIST_FAIL0`` (0x0024), ``BIST_FAIL1``
    (0x0028) and ``BIST_FAIL2`` (0x002C), numbered as in Interface, section
