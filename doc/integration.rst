@@ -15,13 +15,10 @@ The layout figures below were read from the routed layouts of release
 1.2: the base built at commit ``7b8981f`` (final DEFs as in eco/base.sha256)
 and the lane as its metal-only ECO left it (doc/eco.rst). The ECO changes
 no cell, pin, outline or clock tree of the lane, so its abstract and the
-figures of every level stand for both. The slack, clock, IR-drop and power
-figures come from the release run of commit ``a0590eb`` (``make signoff
-SIGNOFF_FLAGS=--release``), which found every level's final DEF equal to the
-base's and rebuilt none. Its run of the top with the patched lane, flat
-timing and the target checks had not finished when these notes were
-written, so the flat-timing figure under Open items is still release 1.1's
-(release run of commit ``2ed5923``).
+figures of every level stand for both. The slack, clock, IR-drop, power,
+MBIST and flat-timing figures come from the release run of commit
+``a0590eb`` (``make signoff SIGNOFF_FLAGS=--release``), which found every
+level's final DEF equal to the base's and rebuilt none.
 
 Against release 1.1 every level carries spare cells (Specification, section
 Spare cells), the lanes are 0.432 um wider and 0.54 um taller, the merge is
@@ -467,8 +464,8 @@ runs, so its drop over the merge includes the merge's own current. Added
 worst to worst, the top and a partition come to at most 2.56% on ``VDD``
 and 1.58% on ``VSS``, both with a lane, against the 3% of a rail. The
 project's own target check (``make targets-check``), which adds each
-partition's drop to the top's, had not yet run on the release run's reports
-when these figures were read.
+partition's drop to the top's, passes on the release run, with the base lane
+and with the lane after its ECO.
 
 The parser takes 599.4 mW at TT (0.70 V, 25 C), with the activity of the
 bench's sustained workload (``test=workload``, four streams saturated, 1.000
@@ -477,8 +474,8 @@ the instances of each level's run in the release run of commit ``a0590eb``,
 as flow/checks/power_classes.py adds them from the run's power report. The
 total that the sign-off command prints (771.4 mW for the top's run) counts
 the standard cells twice and is not used. The 7,260 spare cells of the
-parser take 0.64 uW, all of it leakage. With the lane as its ECO left it,
-the parser takes 599.35 mW, 0.01 mW less.
+parser take 0.64 uW, all of it leakage. The runs of the lane after its ECO
+and of the top with that lane give the same figures to within 0.01 mW.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +730,9 @@ The release run of commit ``a0590eb`` (``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone) read ``SIGNOFF PASS`` with the
 release bars at every level: 29 checks passed for the lane and the merge,
 and 30 for the top. The lane after its ECO (signoff/parser_lane_eco.toml)
-passed 30 checks in the same run, its frozen check among them. Each level was
+passed 30 checks in the same run, its frozen check among them, and so did
+the top with that lane (signoff/parser_eco.toml), with exactly the base
+top's slack and IR drop. Each level was
 timed with extracted parasitics and the 5% derate in every mode at SS, TT
 and FF, the top with the partitions' timing views in place of their
 netlists. The table gives the worst slack of each level, register and port
@@ -811,35 +810,57 @@ from the ``vec_credit`` pin to the merge's ``vec_credit`` pin at every
 corner, and the merge's own worst hold at FF continues that path into its
 ``credit_pin`` register.
 
+Flat timing across the levels (``make flat-timing``) read the release run's
+netlists and extraction of every level and passed, with the base lane and
+with the lane after its ECO. Its worst paths in ``func`` and ``mbist`` also
+run from ``vec_credit`` into the merge's ``credit_pin`` register. Worst
+slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - with the lane after its ECO
+     - the top's own
+   * - setup, ``func`` and ``mbist``, SS
+     - 10.2
+     - 9.0
+     - 16.0
+   * - hold, ``func`` and ``mbist``, FF
+     - 3.1
+     - 4.1
+     - 1.7
+   * - setup and hold, ``shift``, SS and FF
+     - 596.3, 3.9
+     - 596.3, 3.2
+     - 596.2, 6.7
+
 Open items
 ----------
 
-Every level passes its whole sign-off run and the release run with the
-release bars. The 128 markers of rule M6.AUX.3 (M6 may not bend) that the
-top's first runs found along the core's north edge came from the vias of
-the last M6 strap, which the core's edge runs through; the final stage now
-moves them onto the strap, and the top's DRC and its check that each
-partition's GDS was judged by the partition's own run both pass.
-
-The collar rule passes on the final netlists of every level (``make
-collar-check``). Flat timing across the levels on the release run's
-netlists and extraction meets setup with +5.4 ps at SS (at
-``vec_credit``) and hold with +4.9 ps at FF. None of the items below fails
-sign-off.
+Every level, the lane after its ECO and the top with that lane pass their
+runs in the release run of commit ``a0590eb`` with the release bars. The
+collar rule (``make collar-check``), the target checks and flat timing pass
+on that run, for the base and with the lane after its ECO, and
+``test=depth0`` passes on the ECO lane's final netlist beside the merge's
+and the top's. None of the items below fails sign-off, but each is a thin
+margin.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
+   * - hold at ``vec_credit``
+     - +1.7 ps at FF in the merge (into ``credit_pin``) and in the top (at
+       the merge's pin), the thinnest figures of the three levels
+   * - the top's ``VDD`` drop
+     - 1.96% over the merge against 2%
    * - die area
-     - 182,239 um², 2,761 um² under the top's goal of 185,000 um² (Design
+     - 183,251 um², 1,749 um² under the top's goal of 185,000 um² (Design
        review, case FP-6, accepted)
-   * - the top's own hold at ``vec_credit``
-     - +2.3 ps at FF, the thinnest figure of the three levels
-   * - the top's ``VSS`` drop
-     - 1.90% over the merge against 2%
 
 The hold at ``vec_credit`` lies at a die pin, so the chip must keep the
 budget's minimum input delay of 0 there exactly. The top's own run leaves
-only 7.5 ps at SS, 5.3 ps at TT and 2.3 ps at FF beyond it.
+only 12.5 ps at SS, 8.0 ps at TT and 1.7 ps at FF beyond it.
