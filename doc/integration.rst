@@ -426,7 +426,8 @@ core. Each VDD strap lies 2.6 um east of a VSS strap.
 
 Below them the top's M8 straps, also 1.6 um wide and 5.4 um apart for each
 net, run east to west over the whole core (VDD at y = 9.76 to 295.96, VSS at
-y = 7.16 to 298.76). Over the partitions, M7 straps of 0.544 um every 1.8 um
+y = 7.16 to 298.76), with one strap of 0.4 um for each net over the south
+port row (VDD at y = 3.556, VSS at y = 4.036). Over the partitions, M7 straps of 0.544 um every 1.8 um
 meet every M6 pin strap of the partition below.
 
 The static IR-drop target is 3% a rail, measured from ideal supplies at the
@@ -460,7 +461,7 @@ die from the M9 straps.
 
 Every level meets its share, but the top's ``VDD`` keeps only 0.04 points
 of its 2%. The top's run takes in the partitions' currents from their own
-runs, so its drop over the merge includes the merge's own current. Added
+runs. Added
 worst to worst, the top and a partition come to at most 2.56% on ``VDD``
 and 1.58% on ``VSS``, both with a lane, against the 3% of a rail. The
 project's own target check (``make targets-check``), which adds each
@@ -612,7 +613,8 @@ of flops delivers its data inverted at ``scan_out``, and the inversion column
 of the chain list gives the same for every flop. The spare flip-flops (87 in
 each lane, 32 in the merge and 2 in the top) stand outside every chain until
 an ECO uses one, and the chain list of the die counts them apart. The lane's
-ECO of release 1.2 used none, so its final netlist has the base's chains.
+ECO of release 1.2 took no spare flip-flop, and the chain lists hold on its
+final netlist as on the base's.
 
 Shifting is done with ``test_mode`` and ``scan_en`` at 1, ``bist_mode`` at 0
 and ``clk`` at 100 MHz. A full load takes 1,068 shift cycles, 10.68 us. The
@@ -732,10 +734,9 @@ release bars at every level: 29 checks passed for the lane and the merge,
 and 30 for the top. The lane after its ECO (signoff/parser_lane_eco.toml)
 passed 30 checks in the same run, its frozen check among them, and so did
 the top with that lane (signoff/parser_eco.toml), with exactly the base
-top's slack and IR drop. Each level was
-timed with extracted parasitics and the 5% derate in every mode at SS, TT
-and FF, the top with the partitions' timing views in place of their
-netlists. The table gives the worst slack of each level, register and port
+top's slack and IR drop. Each level was timed with extracted parasitics and
+the 5% derate in every mode at SS, TT and FF, the top with the partitions'
+timing views in place of their netlists. The table gives the worst slack of each level, register and port
 checks together, in ps.
 
 .. list-table::
