@@ -97,7 +97,8 @@ top, ``BUFx2`` at 2,704 of them and ``BUFx3`` or ``BUFx4`` at the rest. No
 ``HB1xp67`` delay cell is left at these pins. ``vec_credit`` alone has more
 than one cell in the port row: the hold buffer meets the pin, an SLVT
 ``BUFx2`` from the ECO's window step follows it, and the input buffer comes
-last, all three SLVT.
+last, all three SLVT. These cells and the tables below were read from the
+top's final DEF and the partitions' abstracts of the base.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +234,8 @@ equals ``clk``.
 The top's clock trunk runs from the ``clk`` pin along the channel and taps
 each partition's clock pin. Each partition's mean clock arrival at its own
 registers, on its routed and extracted layout, is written beside its views
-(``LEVEL.CORNER.latency``), and the trunk is balanced against the SS and
-FF figures, so that the registers of every level meet the clock together.
+(``LEVEL.CORNER.latency``, below from the base build and equal for the lane
+after its ECO), and the trunk is balanced against the SS and FF figures, so that the registers of every level meet the clock together.
 Clock gates (``ICGx1``) drive parts of the trees inside the levels: 73 in
 each lane, 11 in the merge and the ``axi_clk`` gate in the top, as counted
 in the final netlists. The figures below include them.
@@ -403,7 +404,8 @@ Supply and power
 ----------------
 
 The supply pins are the top's M9 straps, which run north to south over the
-core. Each VDD strap lies 2.6 um east of a VSS strap.
+core. Each VDD strap lies 2.6 um east of a VSS strap. The straps below were
+read from the top's final DEF of the base.
 
 .. list-table::
    :header-rows: 1
