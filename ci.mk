@@ -140,6 +140,7 @@ signoff: ci-layout
 	$(MAKE) --no-print-directory collar-check-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory depth0-netlist-eco || status=1; \
+	if test $$status = 0; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
 
 # the project's own checks with the patched lane in place of the base's
