@@ -32,6 +32,8 @@ in eco/base.sha256. Whole sign-off runs with ``--record``:
   vec_credit") and were stopped during their DRC;
 * top and top with the patched lane at ``7b8981f``, side by side, 02:08 to
   02:41: ``SIGNOFF PASS``, 29 checks each.
+* the release run at ``a0590eb``, 05:10 to 06:18: ``SIGNOFF PASS`` in all
+  five configurations with the release bars (section "The release run").
 
 The lane's layout did not change after ``968dce8``, nor the lane ECO's
 after ``41b31b9`` (SHA-256 ``3754922b...``, the same in the CI trial), so
@@ -200,7 +202,7 @@ widest free rows and 48 smaller groups of eight cells (2.052 um) by reach
 within 28 um: 30.0 um², 1.78%, the farthest cell 26.4 um from a group.
 
 The merge's hold at ``vec_credit``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge's first whole run of this release failed hold at FF at one end,
 by 1.5 ps in every mode::
@@ -404,14 +406,66 @@ flat-timing-eco`` only in where it reads the runs, and was not run. CI's
 own time for release 1.2 is therefore not known here; release 1.1's CI
 took 2,947 s at commit ``c5eb47d``.
 
-Flat timing and the release run
--------------------------------
+The release run
+---------------
 
-Flat timing across the hierarchy was run at commit ``98717c5`` on the
-flow's final netlists and extraction (``make flat-timing`` with each level's
-``6_final.v`` and ``6_final.spef``, the top's report from its record run),
-since the record runs' folders of the partitions had been emptied by the
-first release run (below). Worst slack in ps, the top's own beside it:
+``make signoff SIGNOFF_FLAGS=--release`` ran on the release clone at commit
+``a0590eb``, whose files differ from ``98717c5`` in documents and in
+``make signoff``'s rounds alone, from 05:10:08 to 06:18:40 UTC (68 min).
+``make ci-layout`` redid no stage first, and the guard passed every level.
+The five whole runs went two at a time in three rounds (lane and merge,
+then the top and the lane's ECO, then the top with the patched lane). A
+sample in the first round read 24 GB in use of the machine's 47. Every configuration gave ``SIGNOFF
+PASS`` with the release bars, and each run's ``record`` check found its
+figures as recorded::
+
+  SIGNOFF PASS parser_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS parser_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS parser_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  frozen       10 of 10 items passed, 273 s
+  PASS  record       24 of 24 items passed, 0 s
+
+The excerpt is runs/signoff/release-1.2.log. The base's slack is that of
+section "Base" in every mode and corner. The ECO's configurations, in ps
+(func and mbist alike; shift setup in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - lane with the ECO
+     - +11.3 (+2,046.8)
+     - +73.8 (+2,173.6)
+     - +91.6 (+2,236.3)
+     - +18.1
+     - +10.0
+     - +5.0
+   * - top with the patched lane
+     - +16.0 (+596.2)
+     - +68.8 (+628.7)
+     - +100.7 (+644.2)
+     - +12.5 (+17.2 in shift)
+     - +8.0 (+13.5)
+     - +1.7 (+6.7)
+
+The lane ECO's frozen figures are those of section "ECO of the lane":
+cells added, removed, resized and moved 0, 0, 0 and 0, and 27 nets
+rerouted.
+
+Flat timing
+~~~~~~~~~~~
+
+The same run timed the parser flat on the sign-off runs' own netlists and
+extraction (``make flat-timing`` and ``make flat-timing-eco``). Worst slack
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -420,58 +474,299 @@ first release run (below). Worst slack in ps, the top's own beside it:
      - base
      - with the patched lane
      - the top's own
+     - base, on the flow's extraction
    * - setup, func and mbist, SS
-     - +9.4
-     - +9.4
+     - +10.2
+     - +9.0
      - +16.0
+     - +9.4
    * - hold, func and mbist, FF
-     - +0.8
-     - +1.3
+     - +3.1
+     - +4.1
      - +1.7
+     - +0.8
    * - setup and hold, shift, SS and FF
-     - +593.5, +1.1
-     - +593.5, +1.1
+     - +596.3, +3.9
+     - +596.3, +3.9
      - +596.2, +6.7
+     - +593.5, +1.1
 
-Both passed. The flow's extraction read the die's pins a few picoseconds
-apart from the sign-off command's in release 1.1, so these figures are a
-stand-in until the release run's flat timing, which reads the sign-off
-runs' own netlists and parasitics.
+Both passed. The flat hold at FF is 1.4 ps above the top's own figure,
+which counts each partition's output through its timing view, and 2.3 ps
+above the flow's own extraction at commit ``98717c5``. In the flat run the
+mean clock arrival at each level's registers lies between 650.4 ps (lane 3)
+and 661.3 ps (the merge) at SS, and between 393.2 and 400.3 ps at FF.
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` on the release
-clone at commit ``98717c5`` with the record committed, was not completed.
-The first attempt, at 02:42 UTC, stopped about two minutes in, when the
-shell that had started it was restarted. The second, at 03:20, ran the
-three partition configurations at once, as ``make signoff`` then did, and
-ran the machine's 47 GB out of memory; the kernel ended runs of it, and it
-was stopped at 04:15. No check failed in what it reached (the merge's run
-had passed 13 checks, slack among them, and the lane's 8 and the lane ECO's
-6). ``make signoff`` now runs two whole runs at a time, in three rounds, as
-the record runs above did without trouble; that form has not been run
-whole.
+Target checks, collar rule and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make targets-check`` passed on the base and with the patched lane, with
+the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - SLVT share of the standard cells, whole parser
+     - 5.63% (lane 5.46%, merge 4.79%, top 10.02%)
+     - 6.13%
+   * - IR drop, lane ``VDD`` and ``VSS``
+     - 0.61%, 0.74%
+     - 0.65%, 0.71%
+   * - IR drop, merge
+     - 0.59%, 0.50%
+     - 0.58%, 0.79%
+   * - IR drop, top
+     - 1.96%, 0.83%
+     - 1.11%, 1.90%
+   * - IR drop, top and lane together (at most 3%)
+     - 2.56%, 1.58%
+     - 1.76%, 2.60%
+   * - clock arrival spread across the levels at SS (at most 30 ps)
+     - 7.3 ps
+     - 8.6 ps
+
+The collar rule passed on every final netlist, the ECO lane's included
+(at most one collar level on 2,050, 720 and 78 macro inputs, none on the
+read data). ``make spare-report`` passed at every level with the figures of
+section "Base". ``make depth0-netlist-eco`` gave ``BENCH PASS``, 384
+vectors, on the ECO lane's final netlist.
+
+Power and cells
+~~~~~~~~~~~~~~~
+
+``flow/checks/power_classes.py --base-mw 150.61`` on the release run's
+folders of the lane, the merge and the top, at TT on the activity of
+``test=workload``::
+
+  power-classes: PASS, 150.120 mW outside the macros, at most 150.61 mW and the spares' leakage of 0.6395 uW, 150.6106 mW
+
+With the patched lane's and the top ECO's folders it read 150.115 mW and
+passed. The 7,260 spare cells of the parser (four lanes of 1,566, the
+merge's 576 and the top's 420) leak 0.64 uW and switch nothing. Power in
+mW, each level's own cells, the parser with four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane, 1.1
+     - lane, 1.2
+     - merge, 1.1
+     - merge, 1.2
+     - top, own, 1.1
+     - top, own, 1.2
+     - parser, 1.1
+     - parser, 1.2
+   * - macros
+     - 92.52
+     - 92.50
+     - 71.33
+     - 71.33
+     - 7.93
+     - 7.93
+     - 449.35
+     - 449.24
+   * - registers
+     - 16.30
+     - 16.20
+     - 5.48
+     - 5.54
+     - 2.98
+     - 2.99
+     - 73.64
+     - 73.33
+   * - clock tree
+     - 5.70
+     - 5.68
+     - 2.35
+     - 2.36
+     - 1.94
+     - 1.90
+     - 27.07
+     - 26.97
+   * - clock gates
+     - 0.04
+     - 0.04
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.18
+     - 0.18
+   * - synthesized logic
+     - 7.67
+     - 7.76
+     - 1.28
+     - 1.24
+     - 0.11
+     - 0.11
+     - 32.06
+     - 32.37
+   * - repair
+     - 2.82
+     - 2.69
+     - 0.96
+     - 1.01
+     - 0.37
+     - 0.37
+     - 12.60
+     - 12.14
+   * - hold
+     - 0.54
+     - 0.58
+     - 0.34
+     - 0.32
+     - 0.04
+     - 0.02
+     - 2.54
+     - 2.67
+   * - port buffers
+     - 0.21
+     - 0.20
+     - 0.55
+     - 0.54
+     - 1.13
+     - 1.08
+     - 2.50
+     - 2.44
+   * - scan buffers
+     - 0.01
+     - 0.01
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.02
+     - 0.03
+   * - spare
+     - (none)
+     - 0.00
+     - (none)
+     - 0.00
+     - (none)
+     - 0.00
+     - (none)
+     - 0.00
+   * - outside the macros
+     - 33.27
+     - 33.16
+     - 10.96
+     - 11.02
+     - 6.57
+     - 6.47
+     - 150.61
+     - 150.12
+   * - repair and hold
+     - 3.36
+     - 3.28
+     - 1.30
+     - 1.33
+     - 0.40
+     - 0.38
+     - 15.14
+     - 14.81
+   * - all cells
+     - 125.79
+     - 125.65
+     - 82.29
+     - 82.34
+     - 14.49
+     - 14.40
+     - 599.96
+     - 599.36
+
+Cells of release 1.2, by the same classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane
+     - merge
+     - top, own
+     - parser
+   * - macros
+     - 15
+     - 9
+     - 1
+     - 70
+   * - registers
+     - 17,084
+     - 7,525
+     - 1,716
+     - 77,577
+   * - clock tree
+     - 855
+     - 310
+     - 113
+     - 3,843
+   * - clock gates
+     - 73
+     - 11
+     - 1
+     - 304
+   * - synthesized logic
+     - 31,768
+     - 9,673
+     - 3,822
+     - 140,567
+   * - repair
+     - 3,223
+     - 1,535
+     - 5,044
+     - 19,471
+   * - hold
+     - 4,245
+     - 5,453
+     - 754
+     - 23,187
+   * - port buffers
+     - 1,252
+     - 2,940
+     - 2,941
+     - 10,889
+   * - scan buffers
+     - 1,187
+     - 177
+     - 94
+     - 5,019
+   * - spare
+     - 1,566
+     - 576
+     - 420
+     - 7,260
+   * - outside the macros
+     - 61,253
+     - 28,200
+     - 14,905
+     - 288,117
+   * - repair and hold
+     - 7,468
+     - 6,988
+     - 5,798
+     - 42,658
+   * - all cells
+     - 61,268
+     - 28,209
+     - 14,906
+     - 288,187
+
+The whole parser holds 288,187 cells against release 1.1's 280,894, of
+which 7,260 are the spares. Taps, fillers and decaps are not counted
+(126,127 in the top's own layout, 69,482 a lane and 17,094 in the merge).
 
 What was not run or not met
 ---------------------------
 
-* The release run was not completed (section "Flat timing and the release
-  run"), so release 1.2 is not signed off with the release bars, and flat
-  timing, the target checks and the collar rule have not been run on the
-  sign-off runs' own outputs of release 1.2. The target checks were not
-  run for release 1.2 at all; the collar rule passed on the final netlists
-  (the ECO lane's too), and flat timing on the flow's extraction.
-* Power outside the macros for the whole parser was not computed: the
-  top's classes need the partitions' run folders, which the stopped
-  release run emptied. Lane 33.16 mW (release 1.1: 33.27) and merge 11.02
-  mW (10.96) come from their record runs; the spares' leakage is 0.14 uW a
-  lane and 0.05 uW the merge.
-* CI's own time for release 1.2 was not measured on an idle machine
-  (EC-5 and PF-3 stay open); the trial's times above ran beside other
-  runs.
 * The merge's hold and repair cells are 6,988 against the 5,583 aimed at in
   release 1.1, and that row stays in signoff/pending.
 * Thin margins, met: hold +1.7 ps at FF at ``vec_credit`` in the merge
   (release 1.1: +5.4 ps for the merge) and at the top (release 1.1: +2.3
-  ps), and the top's ``VDD`` drop of 1.96% against its 2%.
+  ps), and the top's ``VDD`` drop of 1.96% against its 2%. Flat timing
+  reads +3.1 ps there.
 * The top's spares hold two whole groups only; a change there that needs a
   register, an AOI or an XOR has two of each.
 * The ECO's spares are chosen greedily, nearest first, and the register
@@ -480,6 +775,9 @@ What was not run or not met
   RTL.
 * The unused spares' strip for the proofs also takes off a spare whose
   output only other unused spares read.
-* The lane ECO's bench check took 41 s against the design file's budget of
-  40 s; the sign-off command passed it.
+* The lane ECO's bench check took 41 s in its record run against the design
+  file's budget of 40 s; the sign-off command passed it.
+* ``make signoff`` printed no line of its own for its overall status in
+  the release run, so each step's verdict line is the record of it. It
+  prints one from this record's commit on.
 * FP-6: the die leaves 1,749 um² under its area goal (accepted).
