@@ -499,9 +499,10 @@ set once its test or run exists.
      - CI stays within release 1.1's time. The four function configurations
        run at once, the lane's ECO runs beside the top's layout, and each
        step's time is recorded.
-     - step times of a CI trial on a clean clone (runs/release-1.2.rst); the
-       trial ran beside whole sign-off runs, so its times are not CI's
-     - open: not measured on an idle machine
+     - CI's own run of commit ``a0590eb``, 3,075 s, and a trial on a clean
+       clone of it on an idle machine, 2,913 s with each step's time
+       (runs/release-1.2.rst, section CI)
+     - closed
    * - SP-1
      - high
      - The top could not hold whole groups both within 2% of its cells and
@@ -567,9 +568,11 @@ set once its test or run exists.
      - medium
      - The ECO's steps, run one after another, would add about 14 minutes
        to CI.
-     - See EC-5.
-     - See EC-5.
-     - open: not measured on an idle machine
+     - See EC-5. The ECO's layout runs beside the top's, and its sign-off
+       checks beside the others, two at a time.
+     - See EC-5. ``ci-layout``, which holds the lane's ECO beside the top's
+       layout, took 416 s in the trial.
+     - closed
    * - PF-4
      - medium
      - The ECO's layout rule removed its whole folder, the patched

@@ -24,7 +24,7 @@ in eco/base.sha256. Whole sign-off runs with ``--record``:
 * merge at ``968dce8``, 00:32 to 00:45: ``SIGNOFF FAIL`` on hold at
   ``vec_credit`` (section "The merge's hold at vec_credit");
 * top at ``968dce8``: killed for lack of memory beside the lane ECO's run and
-  a helper's scratch runs, then stopped once the merge changed;
+  scratch layout runs, then stopped once the merge changed;
 * lane ECO at ``41b31b9``, 00:45 to 01:10: ``SIGNOFF PASS``, 29 checks;
 * merge at ``b7f5200``, 01:26 to 01:39: ``SIGNOFF PASS``, 28 checks;
 * top and top with the patched lane at ``b7f5200``: both failed hold at
@@ -364,12 +364,13 @@ since the ECO changes nothing at the lane's pins::
 CI
 --
 
-CI gives each step's time from this release on. A trial of ``.ci/run`` on a
-clean clone of commit ``193a68b``, with an empty ``HOME`` and at a lower
-priority, ran beside the whole sign-off runs above and the helpers' layout
-runs (a load of 20 to 47 on 15 cores), so its times are far above CI's own
-and do not measure EC-5. It was stopped once the merge's clock step made
-its base out of date. Its steps, all passed:
+CI's own run of commit ``a0590eb``, the commit of the release run, passed
+in 3,075 s (51 min), against release 1.1's 58 minutes (3,497 s) and 2,947 s
+for its last commit ``c5eb47d``. A trial of ``.ci/run`` on a clean clone of
+``a0590eb``, with an empty ``HOME``, on this machine while it ran nothing
+else but document edits, passed all 22 steps in 48 min 33 s (8.7 GB of
+memory at most). Its steps, in seconds (``build/ci/times.tsv``, 2,913 s in
+all):
 
 .. list-table::
    :header-rows: 1
@@ -377,34 +378,55 @@ its base out of date. Its steps, all passed:
    * - step
      - seconds
    * - ci-function (four configurations at once)
-     - 1,045
-   * - ci-layout (with the lane's ECO and the patched lane's synthesis)
-     - 582
+     - 357
+   * - ci-layout (every level, the lane's ECO beside the top)
+     - 416
    * - check-floorplan
-     - 12
+     - 11
    * - check-routed (with the ECO lane)
-     - 284
+     - 34
    * - dont-use-check
-     - 4
+     - 1
    * - spare-report
-     - 17
-   * - ci-early-parser_lane, ci-early-parser_merge, ci-early-parser
-     - 967, 55, 46
-   * - ci-signoff-parser_lane
-     - 1,060
+     - 4
+   * - ci-early-parser_lane
+     - 139
+   * - ci-early-parser_merge
+     - 46
+   * - ci-early-parser
+     - 39
+   * - ci-signoff (four configurations two at a time, the ECO lane with its frozen table)
+     - 1,660
+   * - xcheck
+     - 3
+   * - equiv-parser_lane
+     - 9
+   * - equiv-parser_merge
+     - 4
+   * - equiv-parser
+     - 2
+   * - ci-equiv-final
+     - 18
+   * - ci-handoff
+     - 28
+   * - collar-check
+     - 16
+   * - scan-shift
+     - 5
+   * - mbist-netlist-final
+     - 7
+   * - depth0-netlist-eco
+     - 2
+   * - ci-flat-timing
+     - 56
+   * - ci-flat-timing-eco
+     - 56
 
-The trial's layouts gave the base DEFs of commit ``968dce8`` by SHA-256,
-the guard passed every level, and its ECO lane equalled the release
-clone's (``3754922b...``). After it, the CI's sign-off layout checks run two
-configurations at a time (commit ``43612d2``). The steps after
-``ci-signoff`` were not reached in the trial. They were run by hand in the
-release clone at commit ``7b8981f``: the four final netlists' proofs two at
-a time (1 min 23 s with the hand-off, all equivalent), the hand-off with
-its check and the scan chain lists (passed), and ``make
-depth0-netlist-eco`` (passed). ``ci-flat-timing-eco`` differs from ``make
-flat-timing-eco`` only in where it reads the runs, and was not run. CI's
-own time for release 1.2 is therefore not known here; release 1.1's CI
-took 2,947 s at commit ``c5eb47d``.
+The sign-off checks of the four routed configurations are most of it. The
+clean clone's layouts gave the base DEFs of eco/base.sha256 (the guard
+passed every level) and the release clone's ECO lane (``3754922b...``). An
+earlier trial of commit ``193a68b``, beside the record runs, had passed the
+13 steps that it reached in 1.4 to 8 times these times.
 
 The release run
 ---------------
@@ -413,7 +435,10 @@ The release run
 ``a0590eb``, whose files differ from ``98717c5`` in documents and in
 ``make signoff``'s rounds alone, from 05:10:08 to 06:18:40 UTC (68 min).
 ``make ci-layout`` redid no stage first, and the guard passed every level.
-The five whole runs went two at a time in three rounds (lane and merge,
+Two earlier attempts at ``98717c5`` did not complete: the first stopped
+when the shell that had started it was restarted, and the second ran the
+three partition runs at once and ran the machine out of memory. The five
+whole runs went two at a time in three rounds (lane and merge,
 then the top and the lane's ECO, then the top with the patched lane). A
 sample in the first round read 24 GB in use of the machine's 47. Every configuration gave ``SIGNOFF
 PASS`` with the release bars, and each run's ``record`` check found its

@@ -39,3 +39,5 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-26,parser,signoff,16.0,0.0,1.7,0,0,183251,runs/release-1.2.rst
 2026-12-26,parser_lane_eco,signoff,11.3,0.0,5.0,0,0,31092,runs/release-1.2.rst
 2026-12-26,parser_eco,signoff,16.0,0.0,1.7,0,0,183251,runs/release-1.2.rst
+2026-12-26,parser,flat,10.2,0.0,3.1,,,,runs/release-1.2.rst
+2026-12-26,parser_eco,flat,9.0,0.0,4.1,,,,runs/release-1.2.rst
