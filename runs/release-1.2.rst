@@ -432,7 +432,7 @@ The release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on the release clone at commit
-``a0590eb``, whose files differ from ``98717c5`` in documents and in
+``a0590eb`` (tag ``release-1.2``), whose files differ from ``98717c5`` in documents and in
 ``make signoff``'s rounds alone, from 05:10:08 to 06:18:40 UTC (68 min).
 ``make ci-layout`` redid no stage first, and the guard passed every level.
 Two earlier attempts at ``98717c5`` did not complete: the first stopped
