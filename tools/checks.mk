@@ -100,12 +100,6 @@ equiv_final_sh = ( \
 equiv-final: $(addprefix equiv-final-,$(CHECK_LEVELS))
 $(foreach level,$(CHECK_LEVELS),$(eval equiv-final-$(level): $$(if $$(call routed,$(level)),$$(EQUIV_NETLIST_$(level))) ; @$$(call equiv_final_sh,$(level))))
 
-# the lane's ECO against the patched RTL, with its used spares in the proof
-EQUIV_NETLIST_parser_lane_eco ?= build/parser_lane_eco/results/6_final.v
-.PHONY: equiv-final-parser_lane_eco
-equiv-final-parser_lane_eco: eco-src build/parser_lane_eco/synth/synth.v
-	@$(call equiv_final_sh,parser_lane_eco)
-
 # scan shift at 100 MHz from a random start state
 
 SCAN_CHAIN_DIR ?= views/scan

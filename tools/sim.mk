@@ -167,16 +167,10 @@ mbist-netlist-final-pass: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
 mbist-netlist-final-fault: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
 	$(call mbist_run,mbist_final_fault,+test=mbist_fault +macro_fault=$(MBIST_FAULT_MACRO) +macro_fault_bit=$(MBIST_FAULT_BIT) $(MBIST_PLUSARGS),0,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_FINAL_NETLISTS))
 
-# test=depth0 of the patched bench and model on the engineering change's
-# final lane netlist, placed four times under the last netlists of the top
-# and the merge, as the march runs above
-SIM_ECO_SOURCES      ?= build/eco/src
-SIM_ECO_LANE_NETLIST ?= build/parser_lane_eco/results/6_final.v
-SIM_ECO_NETLISTS = $(SIM_ECO_LANE_NETLIST) $(SIM_FINAL_MERGE_NETLIST) $(SIM_FINAL_TOP_NETLIST)
-
-.PHONY: depth0-netlist-eco
-depth0-netlist-eco: SIM_BENCH_ROOT = $(SIM_ECO_SOURCES)
-depth0-netlist-eco: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists eco-src
-	$(call mbist_run,depth0_eco_final,+test=depth0,0,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_ECO_NETLISTS))
+# test=depth0 on the final netlists, the lane's placed four times under the
+# top's and the merge's, as the march runs above
+.PHONY: depth0-netlist-final
+depth0-netlist-final: $(SIM_CELLS_CLOCK_TO_Q) mbist-final-netlists
+	$(call mbist_run,depth0_final,+test=depth0,0,$(SIM_CELLS_CLOCK_TO_Q),$(SIM_FINAL_NETLISTS))
 
 .DEFAULT_GOAL := $(SIM_TOOLS_DEFAULT_GOAL)

@@ -39,15 +39,9 @@ SYNTH_VIEWS_parser = $(wildcard $(foreach box,$(SYNTH_BLACKBOXES_parser),build/$
 SYNTH_LEVELS = parser_lane parser_merge parser
 
 # each level's own constraints
-SYNTH_SDCS_parser_lane  = $(wildcard flow/sdc/parser_lane_*.sdc) flow/sdc/margins.sdc
-SYNTH_SDCS_parser_merge = $(wildcard flow/sdc/parser_merge_*.sdc) flow/sdc/margins.sdc
-SYNTH_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,flow/sdc/parser_$(mode).sdc) flow/sdc/margins.sdc
-
-# the lane of the engineering change, from its patched copy, under the
-# lane's own name and constraints
-SYNTH_ECO_LEVELS = parser_lane_eco
-SYNTH_TOP_parser_lane_eco  = parser_lane
-SYNTH_SDCS_parser_lane_eco = $(SYNTH_SDCS_parser_lane)
+SYNTH_SDCS_parser_lane  = $(wildcard flow/sdc/parser_lane_*.sdc) flow/sdc/margins.sdc flow/sdc/clock_period.sdc
+SYNTH_SDCS_parser_merge = $(wildcard flow/sdc/parser_merge_*.sdc) flow/sdc/margins.sdc flow/sdc/clock_period.sdc
+SYNTH_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,flow/sdc/parser_$(mode).sdc) flow/sdc/margins.sdc flow/sdc/clock_period.sdc
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 synth_top    = $(or $(SYNTH_TOP_$(1)),$(1))
@@ -55,16 +49,16 @@ synth_sdc    = flow/sdc/$(call synth_top,$(1))_flow.sdc
 
 # the stamp changes only when the content of an input changes, so that new
 # dates alone redo nothing
-.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS)) synth-force
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) synth-force
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
-$(addprefix synth-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS)): synth-%: build/%/synth/synth.v
+$(addprefix synth-,$(SYNTH_LEVELS)): synth-%: build/%/synth/synth.v
 
 .PRECIOUS: build/%/synth/inputs.sha256 build/%/synth/synth.done
 
 build/%/synth/inputs.sha256: synth-force
 	@mkdir -p $(@D)
 	@sha256sum designs/$*.json $(call design_files,$*) $(SYNTH_VIEWS_$*) $(SYNTH_SDCS_$*) $(TOOLS_DIR)/synth.tcl > $@.files
-	@{ cat $@.files; echo '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*)'; } | sha256sum > $@.new
+	@{ cat $@.files; echo '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*) period $(CORE_PERIOD_PS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synthesis inputs of $* changed"; fi
 
 # a netlist equal to the last one keeps its date, so that the layout flow
@@ -91,8 +85,8 @@ synth-force: ;
 # sides and scan_en held low; the checker wants a real folder, not a link,
 # with its inputs one folder below
 EQUIV_ROOT = $(realpath build)/signoff_work
-.PHONY: $(addprefix equiv-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS))
-$(addprefix equiv-,$(SYNTH_LEVELS) $(SYNTH_ECO_LEVELS)): equiv-%: build/%/synth/synth.v
+.PHONY: $(addprefix equiv-,$(SYNTH_LEVELS))
+$(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: build/%/synth/synth.v
 	rm -rf $(EQUIV_ROOT)/$*-equiv
 	mkdir -p $(EQUIV_ROOT)/$*-equiv/in
 	$(SYNTHESIS) ref --top $(call synth_top,$*) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) \
