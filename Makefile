@@ -17,10 +17,12 @@ FLOW_COPY := $(BUILD)/flow
 $(shell mkdir -p $(BUILD) && rsync -rc --delete flow/ $(FLOW_COPY)/)
 export REPO_ROOT := $(CURDIR)
 
+
 # each level's own constraints
 LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc)
 LEVEL_SDCS_parser_merge = $(wildcard $(FLOW_COPY)/sdc/parser_merge_*.sdc)
-LEVEL_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,$(FLOW_COPY)/sdc/parser_$(mode).sdc)
+LEVEL_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,$(FLOW_COPY)/sdc/parser_$(mode).sdc) \
+ 
 
 # Scan twins are swapped in after the floorplan, so the flow may size them.
 # Clock gates come from the RTL only.
@@ -188,11 +190,6 @@ floorplan-parser place-parser: $(addprefix views-,$(PARTITIONS))
 # once and the same SPEF serves the slow, typical and fast corners. The
 # corners differ in their Liberty alone.
 HANDOFF = build/handoff
-# Release 1.2 hands off the lane as its ECO left it, and the top's GDS with
-# that lane's cell; the merge and the top's own layout are the base's.
-HANDOFF_FROM_parser_lane = build/parser_lane_eco
-HANDOFF_PROOF_parser_lane = parser_lane_eco
-HANDOFF_GDS_parser = build/parser_eco/results/6_final.gds
 handoff_from  = $(or $(HANDOFF_FROM_$(1)),build/$(1))
 handoff_proof = $(or $(HANDOFF_PROOF_$(1)),$(1))
 HANDOFF_NEEDS_parser = mbist-list scan-list
@@ -201,7 +198,7 @@ HANDOFF_LISTS_parser = views/mbist/mbist_list.tsv views/scan/chains.tsv
 handoff: $(addprefix handoff-,$(LEVELS))
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): views-$(1) $(HANDOFF_NEEDS_$(1)) eco-parser_lane eco-parser
+handoff-$(1): views-$(1) $(HANDOFF_NEEDS_$(1))
 	@test -f $$(EQUIV_FINAL_BUILD)/$(call handoff_proof,$(1))/in/net.v || { echo "handoff-$(1): no netlist from make equiv-final-$(call handoff_proof,$(1))"; exit 1; }
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
@@ -248,10 +245,10 @@ spare-report:
 	  $(if $(SPARE_SINCE),$(foreach level,$(LEVELS),--since $(level)=$(SPARE_BUILD)/$(level)/results/$(SPARE_SINCE).def)) \
 	  $(if $(SPARE_INVENTORY),--inventory views/spares)
 
-# the inventory of the hand-off, with the lane as its ECO left it
+# the inventory of the hand-off
 .PHONY: spare-inventory
 spare-inventory:
-	$(MAKE) --no-print-directory spare-report SPARE_INVENTORY=1 SPARE_DEF_parser_lane=build/parser_lane_eco/results/6_final.def
+	$(MAKE) --no-print-directory spare-report SPARE_INVENTORY=1
 
 # no final netlist may hold a master that the flow is barred from
 dont-use-check:
@@ -283,5 +280,3 @@ $(addprefix collar-check-,$(LEVELS)): collar-check-%:
 include tools/sim.mk
 include tools/checks.mk
 include ci.mk
-include eco.mk
-include eco_layout.mk

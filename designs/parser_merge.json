@@ -68,6 +68,7 @@
       "+test=reset",
       "+test=config_live",
       "+test=errors",
+      "+test=depth0",
       "+test=traffic",
       "+test=hash",
       "+test=drain",
