@@ -17,12 +17,19 @@ FLOW_COPY := $(BUILD)/flow
 $(shell mkdir -p $(BUILD) && rsync -rc --delete flow/ $(FLOW_COPY)/)
 export REPO_ROOT := $(CURDIR)
 
+# clk's period of the build in ps, which the constraints read
+# (flow/sdc/clock_period.sdc); a stamp with the value redoes the layout when
+# it changes
+CORE_PERIOD_PS ?= 689.6
+export CORE_PERIOD_PS
+PERIOD_STAMP := $(BUILD)/period.ps
+$(shell echo $(CORE_PERIOD_PS) | cmp -s - $(PERIOD_STAMP) || echo $(CORE_PERIOD_PS) > $(PERIOD_STAMP))
 
 # each level's own constraints
-LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc)
-LEVEL_SDCS_parser_merge = $(wildcard $(FLOW_COPY)/sdc/parser_merge_*.sdc)
+LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc
+LEVEL_SDCS_parser_merge = $(wildcard $(FLOW_COPY)/sdc/parser_merge_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc
 LEVEL_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,$(FLOW_COPY)/sdc/parser_$(mode).sdc) \
- 
+  $(FLOW_COPY)/sdc/clock_period.sdc
 
 # Scan twins are swapped in after the floorplan, so the flow may size them.
 # Clock gates come from the RTL only.
@@ -67,7 +74,7 @@ build/$(1)/results/1_2_yosys.v: build/$(1)/synth/synth.v
 	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 
-build/$(1)/results/1_2_yosys.sdc: $(FLOW_COPY)/sdc/margins.sdc $$(LEVEL_SDCS_$(1))
+build/$(1)/results/1_2_yosys.sdc: $(FLOW_COPY)/sdc/margins.sdc $$(LEVEL_SDCS_$(1)) $(PERIOD_STAMP)
 	mkdir -p $$(@D)
 	echo "source $(FLOW_COPY)/sdc/$(1)_flow.sdc" > $$@
 	rm -f $$(@D)/1_synth.odb

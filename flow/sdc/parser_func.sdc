@@ -1,4 +1,5 @@
-set period 689.6
+source [file join [file dirname [info script]] clock_period.sdc]
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 
 # the AXI4-Lite clock is clk behind the gate that axi_phase opens on every

@@ -1,6 +1,7 @@
 # constraints of the layout flow: the functional mode with the memory test
 # timed as well; sign-off runs the modes one at a time
-set period 689.6
+source [file join [file dirname [info script]] clock_period.sdc]
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 
 # The layout flow times the functional and the memory-test mode in one

@@ -1,4 +1,5 @@
-set period 689.6
+source [file join [file dirname [info script]] clock_period.sdc]
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 
 # scan stays off while the memory test runs

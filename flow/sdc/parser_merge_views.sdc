@@ -1,4 +1,5 @@
-set period 689.6
+source [file join [file dirname [info script]] clock_period.sdc]
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 
 # The views are timed in functional mode, with the scan ports' arcs kept,
