@@ -5,8 +5,17 @@ From release 1.2 every level carries spare cells (Specification, section
 Spare cells), so that a logic change found after the base layers are fixed
 is made in metal alone. The base layout stays as make rebuilds it from the
 checkout, and the change is a scripted stage on the routed base database
-with its own sign-off configuration. Release 1.2 makes one such change in
-the lane (Specification, section Engineering change of release 1.2).
+with its own sign-off configuration. Release 1.2 made one such change in
+the lane (Specification, section Depth-limit rule).
+
+Release 2.0 is a full-layer respin that takes the change into the RTL, so
+the machinery below (the patches, the change's configurations, the SHA-256
+guard and their make targets) builds at release 1.2's commit, tag
+``release-1.2``, and is no longer in this checkout. The spare cells and the
+change's stage (``flow/scripts/eco_spares.tcl``) stay. At release, a new
+eco/base.sha256 records release 2.0's final DEFs, so that the next
+metal-only change starts from that base. The sections below describe the
+method and release 1.2's change as they were built there.
 
 Spare inventory
 ---------------

@@ -215,10 +215,10 @@ A step on the header at byte offset *O*, in state *S*, with step number *k*
    position, length rule, extract instruction and final flag (the entry's
    end bit).
 
-Rule 1 is that of release 1.2. Software writes a depth limit of 0 for a
-tenant that sets no limit of its own, and in release 1.1 such a tenant's
-packets ended at their first step with status *depth* (Specification,
-section Engineering change of release 1.2).
+Rule 1 is that of release 1.2 and later. Software writes a depth limit of 0
+for a tenant that sets no limit of its own, and in release 1.1 such a
+tenant's packets ended at their first step with status *depth*
+(Specification, section Depth-limit rule).
 
 A step that ends the parse by rule 1, 2 or 4 writes no field. The first step
 of every packet writes all sixteen containers: containers that receive no

@@ -1031,7 +1031,7 @@ regular voltage threshold is used because spares leak for the life of the
 part and an ECO path seldom is the critical one.
 
 The first case that sized the group is the change of release 1.2 (section
-Engineering change of release 1.2): the new depth rule at the lane's
+Depth-limit rule): the new depth rule at the lane's
 ``depth_error1`` register takes 5 NAND2, 5 NOR2 and one inverter, so two
 groups next to the loop registers hold it with room left.
 
@@ -1397,70 +1397,63 @@ from a functional path and its wires are short register-to-register hops.
 Its broadcast part is 13 nets, and the fail bits are 15 from each lane, 9
 from the merge and 1 in the top.
 
-Engineering change of release 1.2
----------------------------------
+Depth-limit rule
+----------------
 
-Release 1.2 changes rule 1 of the parse step (Interface, section Parsing) in
-the lane alone, as a change in metal on the lane's base layout. The base,
-like release 1.1, ends the parse with status *depth* at a step whose number
-*k* is greater than the tenant's depth limit or than 16:
+Rule 1 of the parse step (Interface, section Parsing) was changed in release
+1.2, first as a change in metal on the lane's base layout and from release
+2.0 in the RTL, the reference model and the testbench. Release 1.1 ended the
+parse with status *depth* at a step whose number *k* is greater than the
+tenant's depth limit or than 16:
 
 .. code-block:: text
 
    depth = (k > limit) | (k > 16)
 
 The management software writes a depth limit of 0 for a tenant that sets no
-limit of its own, and under the base's rule every packet of such a tenant
-ends at its first step with status *depth*. From release 1.2 a limit of 0
-leaves only the limit of 16 steps, and limits 1 to 31 keep their meaning:
+limit of its own, and under that rule every packet of such a tenant ended at
+its first step with status *depth*. A limit of 0 now leaves only the limit
+of 16 steps, and limits 1 to 31 keep their meaning:
 
 .. code-block:: text
 
    depth = ((limit != 0) & (k > limit)) | (k > 16)
 
-No register, port, table format or other rule changes. The check is made in
-stage L0 and registered as ``depth_error1`` in ``lane_loop``, so the change
-lies in that register's input cone. No packet can now end with status
-*depth* at its first step, since step 1 exceeds neither 16 nor a limit of 1
-to 31. The earliest depth ending is at step 2, under a limit of 1.
+No register, port, table format or other rule changed. The check is made in
+stage L0 and registered as ``depth_error1`` in ``lane_loop``. No packet can
+end with status *depth* at its first step, since step 1 exceeds neither 16
+nor a limit of 1 to 31. The earliest depth ending is at step 2, under a
+limit of 1.
 
-The RTL and the testbench of the base stay as they are, so that the base
-rebuilds from them. The change is kept in eco/ as three patches, each of
-which applies alone to the checkout with ``patch -p1``: ``rtl.patch`` (the
-lane's depth check), ``model.patch`` (rule 1 of the reference model) and
-``bench.patch`` (the tests below). ``make eco-src`` applies all three to a
-copy in build/eco/src, from which the patched lane is simulated and
-synthesized (``make synth-parser_lane_eco``). ``make eco-src-bench-only``
-applies the bench's patch alone to a second copy, for runs of the new tests
-on the base's RTL and model. Both copies are made again when a source or a
-patch changes in content.
+Release 1.2 kept the RTL and the testbench of its base as they were and held
+the change in three patches, with a sign-off configuration of its own for
+the changed lane (runs/release-1.2.rst). Release 2.0 is a full-layer respin,
+so the patches are applied to rtl/ and tb/ and the change's configurations
+are gone. Release 1.2 builds from its own commit.
 
 .. list-table::
    :header-rows: 1
 
    * - test
-     - change
+     - what it checks
      - reason
    * - ``test=errors``
-     - The four-header packets of tenant 4, whose limit is 0, ask for
-       *done* in place of *depth*. Tenant 14 is added with a limit of 1,
-       and its four-header packets ask for *depth* at step 2.
-     - Design review, finding EC-2: the old case fails under the new rule,
-       and the limit of 1 keeps the earliest depth ending under test.
+     - The four-header packets of tenant 4, whose limit is 0, end with
+       *done*. Tenant 14 has a limit of 1, and its four-header packets end
+       with *depth* at step 2.
+     - Design review, finding EC-2: the limit of 1 keeps the earliest depth
+       ending under test.
    * - ``test=depth0``
-     - New. Tenants with limits 0, 1, 16 and 31 each take the standard
-       graph (packets of 3, 5, 16, 17 and 20 headers), its first header
-       alone and the chain of four-byte headers (16 and 17 headers), on
-       every stream. Every packet is checked against the model and carries
-       its expected status.
-     - Covers the new rule at every limit on each side of 16 steps.
+     - Tenants with limits 0, 1, 16 and 31 each take the standard graph
+       (packets of 3, 5, 16, 17 and 20 headers), its first header alone and
+       the chain of four-byte headers (16 and 17 headers), on every stream.
+       Every packet is checked against the model and carries its expected
+       status.
+     - Covers the rule at every limit on each side of 16 steps.
 
-Every other test runs unchanged on the patched copy. With the bench's patch
-alone, on the base's RTL and model, ``test=depth0`` and ``test=errors`` fail
-on the expected statuses of the tenants with a limit of 0.
-``make depth0-netlist-eco`` runs ``test=depth0`` on the patched lane's final
-netlist, placed four times under the final netlists of the top and the
-merge, as ``make mbist-netlist-final`` runs the march.
+Both run in every level's bench runs of the sign-off command, on the RTL and
+on the netlists, and ``make depth0-netlist-final`` runs ``test=depth0`` on
+the final netlists, as ``make mbist-netlist-final`` runs the march.
 
 Sizing parameter
 ----------------
