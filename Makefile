@@ -18,12 +18,15 @@ $(shell mkdir -p $(BUILD) && rsync -rc --delete flow/ $(FLOW_COPY)/)
 export REPO_ROOT := $(CURDIR)
 
 # clk's period of the build in ps, which the constraints read
-# (flow/sdc/clock_period.sdc); a stamp with the value redoes the layout when
-# it changes
+# (flow/sdc/clock_period.sdc). Its stamp is written only on the way to a
+# layout, so that a check run at another period leaves the build alone.
 CORE_PERIOD_PS ?= 689.6
 export CORE_PERIOD_PS
 PERIOD_STAMP := $(BUILD)/period.ps
-$(shell echo $(CORE_PERIOD_PS) | cmp -s - $(PERIOD_STAMP) || echo $(CORE_PERIOD_PS) > $(PERIOD_STAMP))
+$(PERIOD_STAMP): period-force
+	@echo $(CORE_PERIOD_PS) | cmp -s - $@ || echo $(CORE_PERIOD_PS) > $@
+.PHONY: period-force
+period-force: ;
 
 # each level's own constraints
 LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc

@@ -39,7 +39,8 @@ CI_STEPS = \
   scan-shift \
   mbist-netlist-final \
   depth0-netlist-final \
-  ci-flat-timing
+  ci-flat-timing \
+  ci-flat-timing-1g6
 
 # Every level to GDS and its views, the partitions side by side. The top
 # starts in a make of its own, which then finds their views.
@@ -86,26 +87,38 @@ CI_LAYOUT_CHECKS ?= routing,slack,constrained,sdc,macros,placement,grid
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
 	signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$*-signoff
 
-# two levels at a time, each run taking about a fifth of the machine's memory
+# The 1.6 GHz grade judges the same layouts with its own constraints, so
+# only the checks that depend on the clock run again. Its design files are
+# each level's own with clk at 625 ps.
+GRADE_1G6 = $(addsuffix _1g6,$(LEVELS))
+CI_GRADE_CHECKS ?= slack,constrained,sdc
+build/designs/%_1g6.json: designs/%.json flow/scripts/speed_grade_design.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/speed_grade_design.py --period-ns 0.625 $< $@
+
+$(addprefix ci-signoff-,$(GRADE_1G6)): ci-signoff-%_1g6: final-% build/designs/%_1g6.json
+	signoff run signoff/$*_1g6.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/$*_1g6-signoff
+
+# two runs at a time, each taking about a fifth of the machine's memory
 .PHONY: ci-signoff
 ci-signoff:
-	$(MAKE) --no-print-directory -j2 $(addprefix ci-signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory -j2 $(addprefix ci-signoff-,$(LEVELS) $(GRADE_1G6))
 
 # the floorplan, pin, macro, layer and scan-chain checks on the routed layouts
 .PHONY: check-routed
 check-routed:
 	$(foreach level,$(LEVELS),CHECK_ROUTED=1 $(MAKE) --no-print-directory check-floorplan-$(level) CHECK_DEF=$(CURDIR)/build/$(level)/results/6_final.def &&) true
 
-# Whole sign-off runs two at a time: the top's run looks for those of the
-# partitions, so it waits for them. Two whole runs fitted beside each other
+# Whole sign-off runs two at a time, at both clocks: each top's run reads
+# its own clock's partition runs, so it waits for them. Two whole runs fitted beside each other
 # on this machine's 47 GB; three partition runs at once ran it out of
 # memory. Then the project's own checks that read their reports. A release
 # gives SIGNOFF_FLAGS=--release, after whole runs with --record (each in a
 # run of its own: the sign-off command refuses both at once).
 SIGNOFF_FLAGS ?=
-SIGNOFF_ROUNDS = parser_lane,parser_merge parser
+SIGNOFF_ROUNDS = parser_lane,parser_merge parser_lane_1g6,parser_merge_1g6 parser,parser_1g6
 .PHONY: signoff
-signoff: ci-layout
+signoff: ci-layout $(foreach level,$(LEVELS),build/designs/$(level)_1g6.json)
 	@status=0; mkdir -p build/signoff-logs; \
 	for round in $(SIGNOFF_ROUNDS); do \
 	  jobs=""; \
@@ -118,8 +131,10 @@ signoff: ci-layout
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory targets-check || status=1; \
+	$(MAKE) --no-print-directory targets-check-1g6 || status=1; \
 	$(MAKE) --no-print-directory collar-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-1g6 || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory depth0-netlist-final || status=1; \
 	if test $$status = 0; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
@@ -128,10 +143,31 @@ signoff: ci-layout
 # Flat timing on the netlists and parasitics of the layout checks above,
 # beside the top's own slack from them. The flow's own extraction reads the
 # die pins a few picoseconds apart from sign-off's, which is the judge.
-ci_flat_inputs = FLAT_NETLIST_$(1)=$(CI_OUT)/$(1)-signoff/layout/final.v \
-  FLAT_SPEF_$(1)_slow=$(CI_OUT)/$(1)-signoff/parasitics/SS.spef \
-  FLAT_SPEF_$(1)_fast=$(CI_OUT)/$(1)-signoff/parasitics/FF.spef
-.PHONY: ci-flat-timing
+ci_flat_inputs = FLAT_NETLIST_$(1)=$(CI_OUT)/$(or $(2),$(1))-signoff/layout/final.v \
+  FLAT_SPEF_$(1)_slow=$(CI_OUT)/$(or $(2),$(1))-signoff/parasitics/SS.spef \
+  FLAT_SPEF_$(1)_fast=$(CI_OUT)/$(or $(2),$(1))-signoff/parasitics/FF.spef
+.PHONY: ci-flat-timing ci-flat-timing-1g6
 ci-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_HIER_REPORT=$(CI_OUT)/parser-signoff/report.json \
 	  $(foreach level,$(LEVELS),$(call ci_flat_inputs,$(level)))
+
+# the same at 625 ps, on the 1.6 GHz runs
+ci-flat-timing-1g6:
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=625.0 FLAT_BUILD=build/checks/flat_1g6 FLAT_KEY=flat-timing-1g6 \
+	  FLAT_HIER_REPORT=$(CI_OUT)/parser_1g6-signoff/report.json \
+	  $(foreach level,$(LEVELS),$(call ci_flat_inputs,$(level),$(level)_1g6))
+
+# the project's own checks of the 1.6 GHz grade read its whole runs
+GRADE_SIGNOFF = build/signoff
+.PHONY: targets-check-1g6 flat-timing-1g6
+targets-check-1g6:
+	$(MAKE) --no-print-directory targets-check CORE_PERIOD_PS=625.0 TARGET_OUT=build/checks/targets_1g6 \
+	  $(foreach level,$(LEVELS),TARGET_REPORT_$(level)=$(GRADE_SIGNOFF)/$(level)_1g6/report.json)
+
+flat-timing-1g6:
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=625.0 FLAT_BUILD=build/checks/flat_1g6 FLAT_KEY=flat-timing-1g6 \
+	  FLAT_HIER_REPORT=$(GRADE_SIGNOFF)/parser_1g6/report.json \
+	  $(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(GRADE_SIGNOFF)/$(level)_1g6/layout/final.v \
+	    FLAT_SPEF_$(level)_slow=$(GRADE_SIGNOFF)/$(level)_1g6/parasitics/SS.spef \
+	    FLAT_SPEF_$(level)_fast=$(GRADE_SIGNOFF)/$(level)_1g6/parasitics/FF.spef)
+

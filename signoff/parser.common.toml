@@ -18,29 +18,11 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "parser_merge"
-lef = "build/parser_merge/views/parser_merge.lef"
-gds = "build/parser_merge/results/6_final.gds"
-lib = { slow = "build/parser_merge/views/parser_merge.slow.lib", typical = "build/parser_merge/views/parser_merge.typical.lib", fast = "build/parser_merge/views/parser_merge.fast.lib" }
-
 # the AXI4-Lite registers are 32-bit words, so address bits 1:0 are not decoded
 [[allow]]
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "word-addressed register map; byte address bits 1:0 are not decoded"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/parser_func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["flow/sdc/parser_mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/parser_shift.sdc"]
 
 [[crossing]]
 scheme = "static"
