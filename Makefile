@@ -260,6 +260,12 @@ spare-report:
 spare-inventory:
 	$(MAKE) --no-print-directory spare-report SPARE_INVENTORY=1
 
+# the top's die pins, M9 supply straps and outline against release 1.2's,
+# since the parser drops into the chip's floorplan in their place
+.PHONY: die-pins-check
+die-pins-check:
+	@python3 flow/checks/die_pins.py build/parser/results/6_final.def --check views/pins/parser.release-1.2.tsv
+
 # no final netlist may hold a master that the flow is barred from
 dont-use-check:
 	@python3 flow/checks/dont_use_check.py --patterns "$(FLOW_DONT_USE)" $(FINAL_NETLISTS)

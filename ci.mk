@@ -28,6 +28,7 @@ CI_STEPS = \
   check-floorplan \
   check-routed \
   dont-use-check \
+  die-pins-check \
   spare-report \
   $(addprefix ci-early-,$(LEVELS)) \
   ci-signoff \
@@ -136,6 +137,7 @@ signoff: ci-layout $(foreach level,$(LEVELS),build/designs/$(level)_1g6.json)
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-timing-1g6 || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory die-pins-check || status=1; \
 	$(MAKE) --no-print-directory depth0-netlist-final || status=1; \
 	if test $$status = 0; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
