@@ -4,13 +4,14 @@ set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
 # The header stream comes from the die's south pins through the top's port
-# buffers, and gets the top's 300 ps outside the die and 60 ps for the
+# buffers, and gets the top's budget outside the die and 60 ps for the
 # buffer and its wire. The top repairs hold between its pins and the lane's
 # in its port rows, so the lane pads nothing beyond a minimum of 0.
+set stream_budget [expr {min(0.4351 * $period, 300.0) + 60}]
 set stream_in [get_ports {hdr_valid hdr_last hdr_data* hdr_tenant* hdr_length*}]
-set_input_delay {*}$core -max 360 $stream_in
+set_input_delay {*}$core -max $stream_budget $stream_in
 set_input_delay {*}$core -min 0 $stream_in
-set_output_delay {*}$core -max 360 [get_ports hdr_ready]
+set_output_delay {*}$core -max $stream_budget [get_ports hdr_ready]
 set_output_delay {*}$core -min 0 [get_ports hdr_ready]
 
 # ports to registers of the top, three quarters of the period outside the lane
@@ -29,13 +30,16 @@ set_output_delay {*}$core -min 0 $top_out
 set_output_delay {*}$core -min -8 [get_ports {vec_valid vec_data* vec_meta*}]
 
 # The tenant response, the configuration writes, the credit return and the
-# memory test fabric go straight into registers at the lane's pins. Their capture registers sit up to 30 ps off
-# the mean clock arrival, which took the whole quarter of the period in the
-# first routed runs, so they get 199.6 ps inside. The top and the merge
-# drive them from their own registers and keep 470 ps for the clock to
-# output and the wire.
+# memory test fabric go straight into registers at the lane's pins, whose
+# clocks sit up to 30 ps off the mean arrival. A quarter of the period was
+# too little for that in the first routed runs, and a port buffer and a
+# register take the same time at any period, so the lane keeps a fixed
+# 199.6 ps after the setup uncertainty. The top and the merge drive these
+# pins from their own registers and keep the rest for the clock to output
+# and the wire.
+set registered_budget [expr {$period - 20 - 199.6}]
 set registered_in [get_ports {tenant_rsp_* cfg_* vec_credit bist_valid bist_write bist_addr* bist_data bist_clear}]
-set_input_delay {*}$core -max 470 $registered_in
+set_input_delay {*}$core -max $registered_budget $registered_in
 
 # The top launches all but vec_credit from registers at the lane's pins,
 # which take at least 20 ps from their clock to the pin at FF. The credit

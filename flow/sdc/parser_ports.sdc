@@ -6,17 +6,23 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # header streams, south edge
+# The arbiters keep 43.51% of the period, but at most the 300 ps given for
+# 1.45 GHz, since 43.51% of 689.6 ps is 300.05 ps.
+set stream_budget [expr {min(0.4351 * $period, 300.0)}]
 set stream_in [get_ports {hdr*_valid hdr*_last hdr*_data* hdr*_tenant* hdr*_length*}]
-set_input_delay {*}$core -max 300 $stream_in
+set_input_delay {*}$core -max $stream_budget $stream_in
 set_input_delay {*}$core -min 0 $stream_in
-set_output_delay {*}$core -max 300 [get_ports hdr*_ready]
+set_output_delay {*}$core -max $stream_budget [get_ports hdr*_ready]
 set_output_delay {*}$core -min 0 [get_ports hdr*_ready]
 
 # vector out and credit, north edge
+# Stage 0 keeps 65.26% of the period, but at most the 450 ps given for
+# 1.45 GHz, since 65.26% of 689.6 ps is 450.03 ps.
+set vector_budget [expr {min(0.6526 * $period, 450.0)}]
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
-set_output_delay {*}$core -max 450 $vector_out
+set_output_delay {*}$core -max $vector_budget $vector_out
 set_output_delay {*}$core -min 0 $vector_out
-set_input_delay {*}$core -max 450 [get_ports vec_credit]
+set_input_delay {*}$core -max $vector_budget [get_ports vec_credit]
 set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # AXI4-Lite, half of axi_clk (one period of clk) outside
