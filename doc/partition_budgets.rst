@@ -24,12 +24,13 @@ Clocks and margins
      - value
      - applies to
    * - ``clk`` period
-     - 689.6 ps (1.45 GHz at SS, 0.63 V, 100 C)
+     - 689.6 ps (1.45 GHz at SS, 0.63 V, 100 C), or 625 ps for the 1.6 GHz
+       speed grade
      - ``func`` and ``mbist`` at every level
    * - ``axi_clk``
      - generated at the output of the AXI clock gate
        (``u_axi_clock.u_axi_gate.u_cell/GCLK``), edges 1, 2 and 5 of ``clk``,
-       period 1379.2 ps
+       period 1379.2 ps (1250 ps at 1.6 GHz)
      - top, ``func`` and ``mbist``
    * - shift clock
      - ``clk`` at 10,000 ps
@@ -291,15 +292,16 @@ to 27 ps after their mean arrival without padding, and at 12 ps the lanes
 padded them and lost their setup margin at those pins (run record "Hold
 and repair cells").
 
-Registers that capture a port directly may be clocked up to 30 ps from the
-mean arrival that the budgets count from, the spread that sign-off allows at
-port registers. In the first routed runs, the lane's tenant response,
-configuration and test-fabric registers and the merge's pin slots missed
-setup by up to 37 ps at the slow corner while they met hold by only a few
-picoseconds. These ports are driven from registers at the other end, so the
-receiving side takes 199.6 ps (input delay 470 ps). The driving level keeps
-470 ps for its clock to output and the top's wire, and the wire from a
-lane's vector pins to the merge keeps 317.6 ps.
+Registers that capture a port directly may be clocked up to 5% of the
+period from the mean arrival that the budgets count from (34.5 ps at
+689.6 ps), the spread that sign-off allows at port registers. In the first
+routed runs, the lane's tenant response, configuration and test-fabric
+registers and the merge's pin slots missed setup by up to 37 ps at the slow
+corner while they met hold by only a few picoseconds. These ports are
+driven from registers at the other end, so the receiving side takes
+199.6 ps (input delay 470 ps). The driving level keeps 470 ps for its clock
+to output and the top's wire, and the wire from a lane's vector pins to the
+merge keeps 317.6 ps.
 
 The die's stream and vector pins reach the partitions' pins through the
 top's port buffers. Before the top had port rows, these were bare wires that
@@ -332,6 +334,255 @@ register, so its side of the link keeps the 152.4 ps of every port between
 levels; the merge takes 349.6 ps (input delay 320 ps), and the top's wire
 from the lane's pin to the merge's pin is left 689.6 - 20 - 152.4 - 349.6 =
 167.6 ps, which the top's own timing checks with both views.
+
+1.6 GHz speed grade
+-------------------
+
+The 1.6 GHz speed grade times the same layout with ``clk`` at 625 ps and
+``axi_clk`` at 1250 ps, at the same corners, derates and uncertainties. The
+shift clock stays at 10 ns. The constraints read the period from
+``CORE_PERIOD_PS`` (689.6 ps when it is not set), and every budget in the
+port constraints is an expression of the period that gives exactly the
+1.45 GHz figure at 689.6 ps.
+
+Each budget is split into delays that take the same time at any period and
+a share of the cycle. The fixed parts are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fixed delay
+     - value (ps)
+     - budgets
+   * - the top's port buffer and its wire to the partition's pin
+     - 60
+     - lane stream, merge vector out and credit
+   * - the 5% derate on the top's clock trunk in flat timing
+     - 30
+     - merge ``vec_credit``
+   * - a receiving register at the pin: port buffer, setup and a capture
+       clock off the mean arrival
+     - 199.6 inside, after the setup uncertainty
+     - lane tenant response, configuration, credit and test fabric, merge
+       pin slots, configuration and test fabric
+   * - the pin slots' clock gates, clocked about 150 ps early, with a 62 ps
+       setup
+     - 349.6 inside, after the setup uncertainty
+     - merge ``lane<i>_valid``
+   * - setup uncertainty
+     - 20
+     - every path
+   * - minimum delays (clock to output at FF, hold uncertainty)
+     - 0, 8, 20 and -8
+     - every port, in every mode
+
+The shares are those of the specification: 43.51% of the period for the
+header streams, 65.26% for the vector and the credit, 50% for the AXI4-Lite
+and test pins, and between levels 25% for each partition and 50% for the
+top. At 689.6 ps these shares give 300.05 ps and 450.03 ps, so the stream and
+vector budgets are the share held to at most 300 ps and 450 ps, the figures
+of the 1.45 GHz specification. A path through logic between a partition's
+pin and its register gets a share of the period. A port that goes straight
+into a register keeps a fixed inside time, because the period does not
+shorten a port buffer or a register. In the release run of release 1.2
+these registers met setup by only 9.3 to 11.4 ps at SS, while the top's
+paths to them had more than 110 ps. The top's wire between two partitions
+takes what is left, and both ends of every such port stay registered. Hold
+does not depend on the period, so both grades check the same minimum
+delays at FF.
+
+The tables give the outside delay and the inside time, which is the period
+less the outside delay and the setup uncertainty.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - outside at 689.6 / 625 (ps)
+     - inside at 689.6 / 625 (ps)
+   * - header streams, in and out
+     - 43.51% of the period, at most 300 ps
+     - 300 / 271.9
+     - 369.6 / 333.1, of which the top takes 60
+   * - vector out, ``vec_credit``
+     - 65.26% of the period, at most 450 ps
+     - 450 / 407.9
+     - 219.6 / 197.1, of which the top takes 60
+   * - AXI4-Lite
+     - 50% of ``axi_clk``
+     - 689.6 / 625
+     - 669.6 / 605
+   * - ``axi_phase``, test pins
+     - 50% of ``clk``
+     - 344.8 / 312.5
+     - 324.8 / 292.5
+   * - every pin in ``shift``
+     - 50% of 10 ns
+     - 5000 / 5000
+     - 4980 / 4980
+   * - ``rst_n``
+     - maximum delay of one period
+     - 689.6 / 625
+     -
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - outside at 689.6 / 625 (ps)
+     - inside at 689.6 / 625 (ps)
+   * - ``hdr_*``, in and out
+     - the top's stream budget and 60 ps
+     - 360 / 331.9
+     - 309.6 / 273.1
+   * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, test fabric
+     - the period less 20 ps and 199.6 ps
+     - 470 / 405.4
+     - 199.6 / 199.6
+   * - ports between levels, scan pins
+     - 75% of the period
+     - 517.2 / 468.75
+     - 152.4 / 136.25
+   * - ``rst_n``
+     - 25% of the period
+     - 172.4 / 156.25
+     - 497.2 / 448.75
+   * - every pin in ``shift``
+     - 75% of 10 ns
+     - 7500 / 7500
+     - 2480 / 2480
+
+.. list-table:: Merge
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - outside at 689.6 / 625 (ps)
+     - inside at 689.6 / 625 (ps)
+   * - ``vec_valid``, ``vec_data``, ``vec_meta``
+     - the top's vector budget and 60 ps
+     - 510 / 467.9
+     - 159.6 / 137.1
+   * - ``vec_credit``
+     - the top's vector budget and 90 ps
+     - 540 / 497.9
+     - 129.6 / 107.1
+   * - ``lane<i>_valid``
+     - the period less 20 ps and 349.6 ps
+     - 320 / 255.4
+     - 349.6 / 349.6
+   * - ``lane<i>_data``, ``lane<i>_meta``, ``cfg_*``, test fabric
+     - the period less 20 ps and 199.6 ps
+     - 470 / 405.4
+     - 199.6 / 199.6
+   * - ports between levels, scan pins
+     - 75% of the period
+     - 517.2 / 468.75
+     - 152.4 / 136.25
+   * - ``rst_n``
+     - 25% of the period
+     - 172.4 / 156.25
+     - 497.2 / 448.75
+   * - every pin in ``shift``
+     - 75% of 10 ns
+     - 7500 / 7500
+     - 2480 / 2480
+
+The top's wires between the partitions follow from these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 689.6 / 625 (ps)
+   * - a lane's vector words to the merge's pin slots, the merge's credits
+       to a lane
+     - 317.6 / 269.15
+   * - a lane's ``vec_valid`` to the merge's clock gates
+     - 167.6 / 119.15
+   * - a top register at a partition's pin, clock to output and wire
+     - 470 / 405.4
+
+Margins at 1.6 GHz
+~~~~~~~~~~~~~~~~~~
+
+No layout has been timed at 625 ps. The estimates below take release 1.2's
+setup slack at SS from its release run (commit ``a0590eb``, functional mode)
+and subtract the loss of inside time, which is all of the 64.6 ps on paths
+inside a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - paths
+     - slack at 689.6 (ps)
+     - loss (ps)
+     - estimate at 625 (ps)
+   * - merge
+     - ``vec_credit`` to ``credit_pin``
+     - +9.9
+     - 22.5
+     - -12.6
+   * - merge
+     - ``lane<i>_data``, ``lane<i>_meta`` to the pin slots
+     - +9.3
+     - 0
+     - +9.3
+   * - merge
+     - output registers to ``vec_*``
+     - +40.3
+     - 22.5
+     - +17.9
+   * - lane
+     - ``hdr_*`` to the stream registers
+     - +49.6
+     - 36.5
+     - +13.1
+   * - lane
+     - registered inputs (``cfg_wdata[7]``)
+     - +11.4
+     - 0
+     - +11.4
+   * - top
+     - die ``vec_credit`` to the merge's pin
+     - +16.0
+     - 22.5
+     - -6.5
+   * - top
+     - die ``hdr<i>_*`` to a lane's pin
+     - +36.7
+     - 36.5
+     - +0.1
+   * - top
+     - a lane's vector words to the merge
+     - +147.1
+     - 64.6
+     - +82.5
+   * - lane, merge
+     - paths inside the partition
+     - +16.1, +46.8
+     - 64.6
+     - -48.5, -17.8
+
+The credit return does not scale. Of its 625 ps, 407.9 ps are outside the
+die and 110 ps are fixed (the top's port buffer and wire, the trunk's
+derate and the setup uncertainty), which leaves the merge 107.1 ps. Release
+1.2's path is a port buffer, one AND gate and a register that is clocked
+from an early leaf of the tree, 49.6 ps before the reference register, to
+meet hold at FF without a hold buffer, and it takes 119.7 ps. The same
+register meets hold at FF by only 1.7 ps, so neither side can give way, and
+the credit needs a change in the RTL or in the budget before the freeze.
+
+The header streams keep no margin at the top (+0.1 ps estimated at the
+die's pins). The 60 ps for the top's buffer and wire are fixed, so the
+36.5 ps that the streams lose come out of the lane's inside time and its
+margin.
+
+Sign-off allows 31.25 ps of spread at port registers at 625 ps, against
+34.5 ps at 689.6 ps.
 
 Timing views
 ------------
