@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import re
 import sys
 from collections import Counter
@@ -63,6 +64,59 @@ def rail_drops(report):
     return rails
 
 
+SLEW_HEADER = ["pin", "kind", "clocks", "rise_ps", "fall_ps"]
+SLEW_LISTED = 40
+SLEW_KINDS = {"source", "port", "buffer", "inverter", "gate", "logic", "register", "macro", "data"}
+
+
+def clock_slew_limit(plan_value, sdc_dir, failures):
+    """The plan's clock-path slew limit, tightened by any set_max_transition -clock_path of the SDCs."""
+    try:
+        limit = float(plan_value)
+    except ValueError:
+        failures.append(f"clock-pin slew: no limit from the clock-tree plan (given '{plan_value}')")
+        return None, ""
+    sources = [f"{limit:g} ps given"]
+    for sdc in sorted(sdc_dir.glob("*.sdc")):
+        for number, line in enumerate(sdc.read_text().splitlines(), 1):
+            code = line.split("#", 1)[0]
+            if not (re.search(r"\bset_max_transition\b", code) and "-clock_path" in code):
+                continue
+            value = re.search(r"\bset_max_transition\s+(?:-\S+\s+)*?([0-9]+(?:\.[0-9]*)?)\b", code)
+            if not value:
+                failures.append(f"clock-pin slew: limit in {sdc}:{number} not understood")
+                continue
+            limit = min(limit, float(value.group(1)))
+            sources.append(f"{sdc}:{number}")
+    if len(sources) == 1:
+        sources.append(f"no SDC in {sdc_dir} sets set_max_transition -clock_path")
+    return limit, ", ".join(sources)
+
+
+def read_slew_table(path):
+    """Pins of a clock network with their kind, clocks and the larger of rise and fall slew in ps."""
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != SLEW_HEADER:
+        raise ValueError(f"{path} does not start with the header {' '.join(SLEW_HEADER)}")
+    pins = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(SLEW_HEADER) or fields[1] not in SLEW_KINDS or not fields[2]:
+                raise ValueError
+            rise, fall = float(fields[3]), float(fields[4])
+            if not (math.isfinite(rise) and math.isfinite(fall)):
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}:{number}: line not understood: {line[:80]}") from None
+        if min(rise, fall) <= 0:
+            raise ValueError(f"{path}:{number}: no slew read at {fields[0]}")
+        pins.append((fields[0], fields[1], fields[2], max(rise, fall)))
+    if not any(kind in ("register", "macro") for _, kind, _, _ in pins):
+        raise ValueError(f"{path} holds no clock pin of a register or macro")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", action="append", required=True, help="LEVEL=DEF=final|placed")
@@ -76,6 +130,8 @@ def main():
     parser.add_argument("--sdc-dir", required=True, type=Path)
     parser.add_argument("--cts-log", required=True, type=Path, help="the top's clock tree log")
     parser.add_argument("--spread-ps", type=float, required=True)
+    parser.add_argument("--clock-slew-limit-ps", required=True, help="the clock-tree plan's limit")
+    parser.add_argument("--clock-slew", action="append", required=True, help="LEVEL=MODE=CORNER=TSV")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -203,20 +259,45 @@ def main():
             else:
                 say(f"  {level:14} own registers: latency {1000 * latency:.1f} ps, skew {1000 * skew:.1f} ps ({path})")
 
-    # clock-pin slew, judged only where a constraint asks for it
+    # clock-pin slew at every pin of each level's clock network
     say("")
-    limits = []
-    for sdc in sorted(args.sdc_dir.glob("*.sdc")):
-        for number, line in enumerate(sdc.read_text().splitlines(), 1):
-            code = line.split("#", 1)[0]
-            if re.search(r"\bset_max_transition\b", code) and "-clock_path" in code:
-                limits.append(f"{sdc}:{number}")
-    if limits:
-        failures.append(f"clock-pin slew: set_max_transition -clock_path in {', '.join(limits)}, "
-                        "which this check does not measure")
-    else:
-        say(f"clock-pin slew: PASS, no SDC in {args.sdc_dir} sets set_max_transition -clock_path, so there is no "
-            "limit to check")
+    limit, sources = clock_slew_limit(args.clock_slew_limit_ps, args.sdc_dir, failures)
+    if limit is not None:
+        say(f"clock-pin slew: every pin of each level's clock network at most {limit:g} ps ({sources})")
+        say(f"{'level':14} {'mode':6} {'corner':6} {'pins':>6} {'no clock':>8} {'worst ps':>9} {'over':>5}  worst pin")
+        over_pins = {}
+        for entry in args.clock_slew:
+            level, mode, corner, path = entry.split("=", 3)
+            path = Path(path)
+            label = f"{level} {mode} {corner}"
+            log = path.with_suffix(".log")
+            if not path.is_file():
+                failures.append(f"clock-pin slew {label}: no table {path} (log {log})")
+                continue
+            try:
+                pins = read_slew_table(path)
+            except ValueError as error:
+                failures.append(f"clock-pin slew {label}: {error}")
+                continue
+            worst = max(pins, key=lambda pin: pin[3])
+            over = [pin for pin in pins if pin[3] > limit]
+            unclocked = sum(1 for pin in pins if pin[2] == "-")
+            say(f"{level:14} {mode:6} {corner:6} {len(pins):>6} {unclocked:>8} {worst[3]:>9.1f} {len(over):>5}  "
+                f"{worst[0]} ({worst[1]})")
+            if over:
+                failures.append(f"clock-pin slew {label}: {len(over)} pins over {limit:g} ps, worst {worst[3]:.1f} ps "
+                                f"at {worst[0]}")
+            for name, kind, _, slew in over:
+                key = (level, corner, name, kind)
+                slew_before, modes = over_pins.get(key, (0.0, []))
+                over_pins[key] = (max(slew_before, slew), modes + [mode])
+        if over_pins:
+            listed = sorted(over_pins.items(), key=lambda item: -item[1][0])
+            say(f"  pins over {limit:g} ps, by level and corner, worst first:")
+            for (level, corner, name, kind), (slew, modes) in listed[:SLEW_LISTED]:
+                say(f"  {slew:6.1f} ps  {level} {corner} {name} ({kind}; {', '.join(modes)})")
+            if len(listed) > SLEW_LISTED:
+                say(f"  and {len(listed) - SLEW_LISTED} more")
 
     say("")
     for text in failures:
