@@ -205,15 +205,59 @@ flat-timing-runs: $(FLAT_NETLISTS)
 TARGET_SLVT_PCT   ?= 32
 TARGET_REPORT_DIR ?= build/signoff
 TARGET_SDC_DIR    ?= flow/sdc
+TARGET_CTS_LOG    ?= build/parser/logs/4_1_cts.log
+TARGET_BUILD       = $(or $(TARGET_OUT),$(CHECKS_BUILD)/targets)
 $(foreach level,$(CHECK_LEVELS),$(eval TARGET_LAYOUT_$(level) ?= $(call flow_layout,$(level))))
+
+# Clock-pin slew of each level on the netlist and parasitics of its sign-off
+# run (the folder of TARGET_REPORT_LEVEL where that is given), one session a
+# mode and corner, against the clock tree's own limit. The top reads its
+# partitions' views of the corner. A session that fails leaves no table,
+# which the target check reports.
+TARGET_CLOCK_SLEW_PS ?= $(shell sed -n 's/^export CLOCK_SLEW_LIMIT *= *//p' flow/settings.mk)
+SLEW_PARTITIONS = $(sort $(foreach entry,$(FLAT_INSTANCES),$(word 2,$(subst :, ,$(entry)))))
+$(foreach level,$(CHECK_LEVELS),$(eval TARGET_SIGNOFF_$(level) ?= $(if $(TARGET_REPORT_$(level)),$(patsubst %/,%,$(dir $(TARGET_REPORT_$(level)))),$(TARGET_REPORT_DIR)/$(level))))
+$(foreach partition,$(SLEW_PARTITIONS),$(eval TARGET_VIEWS_$(partition) ?= build/$(partition)/views))
+
+SLEW_BUILD   = $(TARGET_BUILD)/clock_slew
+SLEW_MODES   = func mbist shift
+SLEW_CORNERS = SS TT FF
+slew_view_SS = slow
+slew_view_TT = typical
+slew_view_FF = fast
+slew_libs = $(call flat_libs,$(2)) $(if $(filter parser,$(1)),$(foreach partition,$(SLEW_PARTITIONS),$(TARGET_VIEWS_$(partition))/$(partition).$(slew_view_$(2)).lib))
+slew_table = $(SLEW_BUILD)/$(1)_$(2)_$(3).tsv
+SLEW_TABLES = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),$(call slew_table,$(level),$(mode),$(corner)))))
+
+# $(1) level, $(2) mode, $(3) corner
+define slew_rule
+$(call slew_table,$(1),$(2),$(3)): checks-force
+	@SLEW_OUT=$$@ SLEW_TOP=$(1) SLEW_LIBS="$(call slew_libs,$(1),$(3))" SLEW_NETLIST=$(TARGET_SIGNOFF_$(1))/layout/final.v \
+	  SLEW_SPEF=$(TARGET_SIGNOFF_$(1))/parasitics/$(3).spef SLEW_SDC=$(TARGET_SDC_DIR)/$(1)_$(2).sdc \
+	  timeout $(CHECK_TIMEOUT) $(PLACE_ROUTE) -exit -no_init -threads 1 flow/checks/clock_slew.tcl \
+	  > $$(basename $$@).log 2>&1 || { echo "clock-slew $(1) $(2) $(3): session failed, log $$(basename $$@).log"; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),$(eval $(call slew_rule,$(level),$(mode),$(corner))))))
+
+.PHONY: clock-slew
+clock-slew:
+	@rm -rf $(SLEW_BUILD) && mkdir -p $(SLEW_BUILD)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(CHECK_THREADS) $(SLEW_TABLES); status=$$?; \
+	echo "clock-slew: $(words $(SLEW_TABLES)) sessions in $$(( $$(date +%s) - start )) s, tables in $(SLEW_BUILD)"; \
+	exit $$status
+
 .PHONY: targets-check
 targets-check:
+	@$(MAKE) --no-print-directory clock-slew || true
 	@python3 flow/checks/targets.py \
 	  $(foreach level,$(CHECK_LEVELS),--layout $(level)=$(TARGET_LAYOUT_$(level))=$(call level_stage,$(level))) \
 	  $(foreach entry,$(FLAT_INSTANCES),--instance $(subst :,=,$(entry))) \
 	  $(foreach level,$(CHECK_LEVELS),--report $(level)=$(or $(TARGET_REPORT_$(level)),$(TARGET_REPORT_DIR)/$(level)/report.json)) \
 	  --top parser --slvt-pct $(TARGET_SLVT_PCT) --ir-top-pct 2 --ir-partition-pct 1 --ir-sum-pct 3 \
-	  --sdc-dir $(TARGET_SDC_DIR) --cts-log build/parser/logs/4_1_cts.log --spread-ps 30 \
-	  --out $(or $(TARGET_OUT),$(CHECKS_BUILD)/targets)
+	  --sdc-dir $(TARGET_SDC_DIR) --cts-log $(TARGET_CTS_LOG) --spread-ps 30 \
+	  --clock-slew-limit-ps "$(TARGET_CLOCK_SLEW_PS)" \
+	  $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),--clock-slew $(level)=$(mode)=$(corner)=$(call slew_table,$(level),$(mode),$(corner))))) \
+	  --out $(TARGET_BUILD)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
