@@ -971,6 +971,54 @@ counts them from its own registers: the top's registers must match the
 lanes at both corners for the two to agree. The tree stage reached 7.6 ps
 of spread at SS and 7.0 ps at FF (run flat timing closure).
 
+Every clock tree is built to a slew of at most 60 ps at SS. The limit holds
+at every pin of the clock network: the clock port, the inputs and outputs
+of the tree's buffers, inverters and clock gates, and the clock pins of
+registers, memories and, in the top, partitions. The constraints carry no
+clock-path slew limit, because sign-off would then judge it at every corner,
+and release 1.2's trees miss it at SS (below). The target check measures it
+instead. On each level's final netlist and sign-off parasitics it walks the
+clock nets from the clock sources to the clock pins and reads the slew at
+every pin, at SS, TT and FF in each mode, and it fails on any pin over
+60 ps. A pin that the timer gives no clock is judged too. Sign-off's own
+clock check covers only the clock pins at the ends of the tree, at TT.
+
+On release 1.2's layouts (release run of ``a0590eb``) the check read the
+worst slews below, the same in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS
+     - TT
+     - FF
+     - pins over 60 ps at SS
+   * - lane
+     - 65.9 ps
+     - 45.6 ps
+     - 37.3 ps
+     - 8
+   * - merge
+     - 67.9 ps
+     - 48.6 ps
+     - 45.0 ps
+     - 9
+   * - top
+     - 69.3 ps
+     - 58.9 ps
+     - 54.7 ps
+     - 5
+
+Most of these pins are outputs of the memory clock buffers. Each 1R1W
+memory gets one BUFx12 for both of its clock pins, 50 fF together. In the
+top the tenant table's clock pins read 60.7 ps, and the inputs of the delay
+buffer ``clkbuf_delay_8`` and the trunk repeater ``clkbuf_west_1`` read
+68.4 and 64.1 ps. At SS in ``func`` the check's timer agreed with
+sign-off's timer within 0.4 ps on every pin of these layouts, except on the clock nets of the lane's
+``u_output.u_vector7`` and ``u_loop.u_extract`` memories, where it read up
+to 4.1 ps lower.
+
 Power grid
 ~~~~~~~~~~
 
