@@ -1172,6 +1172,95 @@ group of each level and the reasons, is in Partition budgets.
      - 172.4 ps from the top's distribution register, 517.2 ps for the
        partition's reset fanout
 
+Speed grade
+-----------
+
+Parts are sorted at test into the requirements' 1.45 GHz grade and a
+1.6 GHz grade, so one layout of each level signs off at both clocks: ``clk``
+at 689.6 ps and at 625.0 ps at SS (hold at FF in both), ``axi_clk`` at twice
+the period, scan shift at 10 ns. The flow builds the layout at 625 ps
+(``CORE_PERIOD_PS``), and each level's two sign-off configurations judge it
+at each period with constraints that differ only in the period and in the
+budgets derived from it (Partition budgets, section 1.6 GHz speed grade).
+Hold at FF is the same layout at both clocks, so its margin is shared.
+
+The plan below comes from placing and routing release 1.2's netlist at
+625 ps (runs/speed-grade.rst). At placement every level met 625 ps within
+5.4 ps. After routing, with the budgets still written for 689.6 ps, the
+misses over 5% of the period (31 ps) were all at ports, and inside the
+levels the worst class missed by 5.1 ps (the lane's L1 funnel). SLVT cells
+were 11.3% of the parser, against the cap of 32%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - at 625 ps, routed (setup / hold, ps)
+     - what limits it
+     - decision
+   * - port budgets of every level
+     - -33.8 to -67.7 setup at the merge's lane inputs, its vector
+       outputs and the die's vector pins
+     - budgets written as absolute numbers for 689.6 ps
+     - budget: the die's shares (43.51% and 65.26%), fixed delays kept
+       fixed, registered pins keep 199.6 ps inside
+   * - ``vec_credit`` into the merge's ``credit_pin``
+     - -49.4 / -9.4; -7.3 / -9.4 at the share
+     - the window: the credit register is clocked 29.6 ps before the
+       reference at SS and 25.0 ps after it at FF, because the reference
+       sits behind the pin-slot clock gates
+     - RTL: the top registers ``vec_credit`` beside its die pin, so that
+       the merge's pin is a registered pin like the others (below)
+   * - ``vec_data[138]`` and other scan-linked outputs
+     - -64.9 at the merge
+     - the routed ECO's hold step swaps a register's Vt for a scan link and
+       checks setup only at the hold path's endpoint
+     - flow: the hold step checks setup on every path through a cell it
+       swaps
+   * - the lane's and the merge's vector outputs
+     - -11.0 at the lane
+     - ``BUFx2`` port buffers fixed at their placed size by the tree stage
+     - flow: port buffers are sized after the tree
+   * - the lane's L1 funnel (key and length shift)
+     - -14.1 after global route, -5.1 routed
+     - logic depth and the shift decode's fanout, cells mostly SLVT
+     - sizing and Vt within the cap; RTL (the shift decode moved into L0,
+       where ``key_shift1`` has 35 ps to spare, five stages kept) only if
+       the layout at 625 ps still misses there
+   * - the lane's extractor funnel, bank address and bank read
+     - -10.6 after global route, +16.2 routed; +0.5; +14.3
+     - instruction-bit fanout; macro access time (an estimate)
+     - sizing, Vt and placement; no RTL
+   * - the merge's credit logic and reorder writes
+     - +8.2, +7.8
+     - Vt at the tree stage
+     - Vt; no RTL
+   * - the die's header and vector pins at the top
+     - +25.1 and -4.2 at the share
+     - the top's insertion delay (634.6 ps at SS) under the 5% derate
+     - the merge's output flops on an early leaf, as at 689.6 ps, and a
+       shorter trunk
+
+The flow's last setup repair must not take hold below its margin at FF,
+since a hold miss fails both grades. At 625 ps the tree stage also resized
+the whole lane and took its SLVT share from 16.8% to 8.0% while setup got
+worse; its repair is limited to the failing paths.
+
+The credit return gets one register more. The top captures ``vec_credit``
+in a register in its row of die-pin cells beside the pin, from where the
+merge's pin register takes it as it takes the top's configuration writes,
+with 199.6 ps inside the merge and a minimum delay of 20 ps. The merge's
+outstanding count is compared with the credit one cycle later to match, so
+a credit that arrives with nothing outstanding is still ignored (Interface,
+section Vector out). A credit now takes effect one cycle later, so stage 0
+needs one more entry of buffer depth for full rate, and the merge never
+holds more vectors than the limit.
+
+The RTL is frozen for release 2.0 once placed timing at 625 ps is within
+about 5% of the period at every level. A target that three different,
+well-founded attempts miss stays listed in signoff/pending with its best
+figure, except the 1.45 GHz sign-off, which must pass.
+
 Latency
 -------
 
