@@ -15,7 +15,9 @@ come from reading the plan of release 1.2 (spare cells and a metal-only
 change of the lane) against the requirements and release 1.1, and SP-1 to
 SP-4 and PF-1 to PF-4 from a reviewer who had no part in the specification's
 section on spare cells or in the ECO's patch flow and worked cases through
-both before the base was built. The state of a row is
+both before the base was built. Cases SG-1 to SG-5 come from reading the
+plan of release 2.0 (a 1.6 GHz speed grade on the same layout) once against
+the requirements and release 1.2. The state of a row is
 set once its test or run exists.
 
 .. list-table::
@@ -581,6 +583,64 @@ set once its test or run exists.
      - ``make synth-parser_lane_eco eco-parser_lane`` in the release clone,
        then the lane ECO configuration's equivalence check
      - closed
+   * - SG-1
+     - high
+     - A top configuration that names no partition run reads whichever run
+       of the same GDS finished last, so the 1.45 GHz top could take the
+       1.6 GHz partitions' power (about 10% more, past the top's 2% drop)
+       and the 1.6 GHz top could be judged on 1.45 GHz partitions.
+     - Each top configuration names its own clock's partition runs
+       (``report`` on each partition's macro entry), and flat timing and
+       the target checks of each clock read the same folders.
+     - signoff/parser.toml and signoff/parser_1g6.toml; the whole runs of
+       both tops, each naming the partition runs it read (not yet run)
+     - open
+   * - SG-2
+     - high
+     - Release 1.2's ECO machinery breaks CI once its patches are in rtl/
+       and tb/: the copy stops when a patch no longer applies, and the
+       lane's ECO stops at the SHA-256 guard once the lane's layout changes.
+     - One landing copies the locked bench, applies the RTL patch, adds
+       ``test=depth0`` to every level's bench runs and takes the ECO's
+       configurations, patches, guard and steps out of CI and
+       ``make signoff``.
+     - CI on that landing
+     - open
+   * - SG-3
+     - high
+     - Repairing the top's IR drop on M9 would move the chip's supply
+       landing, since the M9 straps are the top's supply pins.
+     - M9 stays as release 1.2 has it and is compared with it, with the
+       signal pins and the outline; the margin comes from M8, the M7
+       straps, via arrays, the partitions' grids or the placement of the
+       current.
+     - ``make die-pins-check`` (3,000 pins, 221 straps, 221 M9 wires; a pin
+       moved one track, a wider outline and a narrower strap each fail it);
+       the IR figures per level and summed at both clocks (not yet run)
+     - open
+   * - SG-4
+     - medium
+     - The 1.6 GHz timing checks cost about as much as the runs they
+       replace, so three more configurations take CI to an estimated
+       3,800 s.
+     - The 1.6 GHz configurations run only the checks that depend on the
+       clock (slack, constrained, sdc) beside the others; release 1.2's ECO
+       steps leave CI.
+     - the clean-clone CI trial with each step's time (not yet run)
+     - open
+   * - SG-5
+     - high
+     - Hold at FF is shared by both clocks, and the credit return has no
+       room on either side: at 625 ps the merge's ``vec_credit`` path reads
+       -49.4 ps of setup and -9.4 ps of hold after routing, and -16.7 ps of
+       setup and hold together with its pin at the die's share.
+     - The timing study records hold at FF and both margins per port
+       class; the plan registers ``vec_credit`` in the top beside its die
+       pin (Specification, section Speed grade), and the last setup repair
+       keeps hold above its margin.
+     - runs/speed-grade.rst (the study's table of setup and hold by class);
+       the whole runs' hold at FF at both clocks (not yet run)
+     - open
 
 Test weaknesses
 ---------------
