@@ -89,10 +89,12 @@ $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
 	signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$*-signoff
 
 # The 1.6 GHz grade judges the same layouts with its own constraints, so
-# only the checks that depend on the clock run again. Its design files are
-# each level's own with clk at 625 ps.
+# only the checks that depend on the clock run again: slack, and the
+# constraints against the grade's limits. Unconstrained endpoints and
+# unmatched names are the same at both periods. Its design files are each
+# level's own with clk at 625 ps.
 GRADE_1G6 = $(addsuffix _1g6,$(LEVELS))
-CI_GRADE_CHECKS ?= slack,constrained,sdc
+CI_GRADE_CHECKS ?= slack,sdc
 build/designs/%_1g6.json: designs/%.json flow/scripts/speed_grade_design.py
 	@mkdir -p $(@D)
 	python3 flow/scripts/speed_grade_design.py --period-ns 0.625 $< $@
