@@ -144,6 +144,12 @@ outstanding than the new limit, sending stops until enough credits have
 returned, so stage 0 never holds more vectors than the limit in force when
 each was sent.
 
+With a stage 0 that returns each credit in the cycle after it takes the
+vector, full rate (one vector a cycle) needs a ``CREDIT_LIMIT`` of at least
+5, and a limit of 4 gives 0.8 vectors a cycle (Design review, finding
+SV-4). Each further cycle that stage 0 takes to return a credit adds one to
+that figure.
+
 Vectors of one stream leave in the order of their first beats. The order
 between streams is free. Every accepted packet gives exactly one vector,
 whatever its outcome.

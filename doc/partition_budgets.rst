@@ -508,78 +508,50 @@ The top's wires between the partitions follow from these budgets.
 Margins at 1.6 GHz
 ~~~~~~~~~~~~~~~~~~
 
-No layout has been timed at 625 ps. The estimates below take release 1.2's
-setup slack at SS from its release run (commit ``a0590eb``, functional mode)
-and subtract the loss of inside time, which is all of the 64.6 ps on paths
-inside a level.
+Release 1.2's netlist was placed and routed at 625 ps with the budgets then
+still written for 689.6 ps (runs/speed-grade.rst). Its routed figures at the
+same share as the budgets above are the following, from the flow's own
+extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - paths
-     - slack at 689.6 (ps)
-     - loss (ps)
-     - estimate at 625 (ps)
+     - setup at SS, at the share (ps)
+   * - merge
+     - ``lane<i>_*`` to the pin slots
+     - +10.2
    * - merge
      - ``vec_credit`` to ``credit_pin``
-     - +9.9
-     - 22.5
-     - -12.6
-   * - merge
-     - ``lane<i>_data``, ``lane<i>_meta`` to the pin slots
-     - +9.3
-     - 0
-     - +9.3
+     - +1.2, with hold at FF -9.4
    * - merge
      - output registers to ``vec_*``
-     - +40.3
-     - 22.5
-     - +17.9
-   * - lane
-     - ``hdr_*`` to the stream registers
-     - +49.6
-     - 36.5
-     - +13.1
-   * - lane
-     - registered inputs (``cfg_wdata[7]``)
-     - +11.4
-     - 0
-     - +11.4
-   * - top
-     - die ``vec_credit`` to the merge's pin
-     - +16.0
-     - 22.5
-     - -6.5
+     - +17.6 (-17.1 at ``vec_data[138]``, whose register the ECO's hold
+       step had moved to RVT)
    * - top
      - die ``hdr<i>_*`` to a lane's pin
-     - +36.7
-     - 36.5
-     - +0.1
+     - +25.1
    * - top
-     - a lane's vector words to the merge
-     - +147.1
-     - 64.6
-     - +82.5
+     - die ``vec_credit`` to the merge's pin
+     - -3.1
+   * - top
+     - output ``vec_*`` at the die
+     - -4.2 (-25.5 at ``vec_data[138]``)
    * - lane, merge
-     - paths inside the partition
-     - +16.1, +46.8
-     - 64.6
-     - -48.5, -17.8
+     - paths inside the partition, routed
+     - -5.1 (the lane's L1), +7.8
 
 The credit return does not scale. Of its 625 ps, 407.9 ps are outside the
-die and 110 ps are fixed (the top's port buffer and wire, the trunk's
-derate and the setup uncertainty), which leaves the merge 107.1 ps. Release
-1.2's path is a port buffer, one AND gate and a register that is clocked
-from an early leaf of the tree, 49.6 ps before the reference register, to
-meet hold at FF without a hold buffer, and it takes 119.7 ps. The same
-register meets hold at FF by only 1.7 ps, so neither side can give way, and
-the credit needs a change in the RTL or in the budget before the freeze.
-
-The header streams keep no margin at the top (+0.1 ps estimated at the
-die's pins). The 60 ps for the top's buffer and wire are fixed, so the
-36.5 ps that the streams lose come out of the lane's inside time and its
-margin.
+die, and the top's buffer and wire, the derate on the top's clock insertion
+(634.6 ps at SS) and the setup uncertainty are fixed. In the merge the
+credit register sits on an ungated leaf, 29.6 ps before the reference at SS
+and 25.0 ps after it at FF, since the reference lies behind the pin-slot
+clock gates, so setup and hold together are -16.7 ps at the merge's pin. A
+register in the top beside the die pin was probed on the same layout: it
+reads +37.9 ps of setup at SS and -27.2 ps of hold at FF, and the hold
+buffers that close it cost about 49 ps at SS, which leaves setup near
+-11 ps (Specification, section Speed grade).
 
 Sign-off allows 31.25 ps of spread at port registers at 625 ps, against
 34.5 ps at 689.6 ps.

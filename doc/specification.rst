@@ -1209,18 +1209,27 @@ were 11.3% of the parser, against the cap of 32%.
      - the window: the credit register is clocked 29.6 ps before the
        reference at SS and 25.0 ps after it at FF, because the reference
        sits behind the pin-slot clock gates
-     - RTL: the top registers ``vec_credit`` beside its die pin, so that
-       the merge's pin is a registered pin like the others (below)
+     - budget at the die's share, the credit register on a gated leaf like
+       the reference's and SLVT on the path; listed as a miss if the
+       window stays shut (below)
    * - ``vec_data[138]`` and other scan-linked outputs
      - -64.9 at the merge
      - the routed ECO's hold step swaps a register's Vt for a scan link and
        checks setup only at the hold path's endpoint
      - flow: the hold step checks setup on every path through a cell it
        swaps
-   * - the lane's and the merge's vector outputs
-     - -11.0 at the lane
-     - ``BUFx2`` port buffers fixed at their placed size by the tree stage
-     - flow: port buffers are sized after the tree
+   * - outputs at 75% of the period (the lane's vector words,
+       ``bist_fail`` and ``tenant_req_*``, the merge's ``cfg_outstanding``,
+       ``bist_fail``, ``free_*`` and ``lane<i>_credit``)
+     - -11.0 at the lane's vector words, -20.7 at ``cfg_outstanding``
+     - ``BUFx2`` port buffers fixed at their placed size by the tree stage,
+       output registers clocked after the reference (``outstanding[3]``
+       36.1 ps late)
+     - flow: every output's port buffer is sized after the tree, and
+       output registers go to an early leaf; RTL (a copy of the count
+       register for its port) only if ``cfg_outstanding`` then misses at
+       either period, since a 75% budget returns only a quarter of the
+       period's change (-4.6 ps at 689.6 ps on the 625 ps layout)
    * - the lane's L1 funnel (key and length shift)
      - -14.1 after global route, -5.1 routed
      - logic depth and the shift decode's fanout, cells mostly SLVT
@@ -1246,20 +1255,28 @@ since a hold miss fails both grades. At 625 ps the tree stage also resized
 the whole lane and took its SLVT share from 16.8% to 8.0% while setup got
 worse; its repair is limited to the failing paths.
 
-The credit return gets one register more. The top captures ``vec_credit``
-in a register in its row of die-pin cells beside the pin, from where the
-merge's pin register takes it as it takes the top's configuration writes,
-with 199.6 ps inside the merge and a minimum delay of 20 ps. The merge's
-outstanding count is compared with the credit one cycle later to match, so
-a credit that arrives with nothing outstanding is still ignored (Interface,
-section Vector out). A credit now takes effect one cycle later, so stage 0
-needs one more entry of buffer depth for full rate, and the merge never
-holds more vectors than the limit.
+The credit return keeps its pin register in the merge. The window at the
+die's pin is set by the top's clock insertion (634.6 ps at SS) under the 5%
+derate and by the die's minimum input delay of 0, not by the merge's logic.
+A register in the top beside the die pin, probed on the study's routed top,
+read +37.9 ps of setup at SS and -27.2 ps of hold at FF, and the hold
+buffers that close it cost about 1.8 ps of setup for each picosecond of
+hold at FF, which leaves about -11 ps. It would also lengthen the credit
+loop by a cycle, so that full rate needed a ``CREDIT_LIMIT`` of 6 where 5
+serves today. The plan therefore takes the share and the clock: the credit
+register goes on a leaf behind a clock gate of the same kind as the
+reference's, which removes most of the 54.6 ps by which the register moves
+against the reference between SS and FF, and its path is SLVT. If setup and
+hold at 625 ps still do not both close, the credit is listed in
+signoff/pending with its figures, while the 1.45 GHz grade keeps its
+margin.
 
-The RTL is frozen for release 2.0 once placed timing at 625 ps is within
-about 5% of the period at every level. A target that three different,
-well-founded attempts miss stays listed in signoff/pending with its best
-figure, except the 1.45 GHz sign-off, which must pass.
+The RTL is frozen for release 2.0 on a routed build at 625 ps with these
+budgets and flow fixes, once every class inside a level is within 31 ps
+(5% of the period) of its setup at SS in sign-off's slack check and every
+port class has a decision. A target that three different, well-founded
+attempts miss stays listed in signoff/pending with its best figure, except
+the 1.45 GHz sign-off, which must pass.
 
 Latency
 -------
