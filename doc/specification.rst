@@ -1209,9 +1209,9 @@ were 11.3% of the parser, against the cap of 32%.
      - the window: the credit register is clocked 29.6 ps before the
        reference at SS and 25.0 ps after it at FF, because the reference
        sits behind the pin-slot clock gates
-     - budget at the die's share, the credit register on a gated leaf like
-       the reference's and SLVT on the path; listed as a miss if the
-       window stays shut (below)
+     - budget at the die's share, the credit register's clock kept in
+       step with the reference at both corners and SLVT on the path;
+       listed as a miss if the window stays shut (below)
    * - ``vec_data[138]`` and other scan-linked outputs
      - -64.9 at the merge
      - the routed ECO's hold step swaps a register's Vt for a scan link and
@@ -1264,9 +1264,10 @@ buffers that close it cost about 1.8 ps of setup for each picosecond of
 hold at FF, which leaves about -11 ps. It would also lengthen the credit
 loop by a cycle, so that full rate needed a ``CREDIT_LIMIT`` of 6 where 5
 serves today. The plan therefore takes the share and the clock: the credit
-register goes on a leaf behind a clock gate of the same kind as the
-reference's, which removes most of the 54.6 ps by which the register moves
-against the reference between SS and FF, and its path is SLVT. If setup and
+register's leaf is built of cells that scale between SS and FF as the
+reference's clock gate does (RVT rather than the tree's LVT), which removes
+most of the 54.6 ps by which the register moves against the reference
+between the corners, and its path is SLVT. If setup and
 hold at 625 ps still do not both close, the credit is listed in
 signoff/pending with its figures, while the 1.45 GHz grade keeps its
 margin.
