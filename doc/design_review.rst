@@ -17,8 +17,10 @@ SP-4 and PF-1 to PF-4 from a reviewer who had no part in the specification's
 section on spare cells or in the ECO's patch flow and worked cases through
 both before the base was built. Cases SG-1 to SG-5 come from reading the
 plan of release 2.0 (a 1.6 GHz speed grade on the same layout) once against
-the requirements and release 1.2. The state of a row is
-set once its test or run exists.
+the requirements and release 1.2, and SV-1 to SV-6 from a reviewer who had
+no part in the plan's section Speed grade and worked its paths, budgets and
+credit loop through the timing study's databases and the bench before any
+RTL change. The state of a row is set once its test or run exists.
 
 .. list-table::
    :header-rows: 1
@@ -641,6 +643,71 @@ set once its test or run exists.
      - runs/speed-grade.rst (the study's table of setup and hold by class);
        the whole runs' hold at FF at both clocks (not yet run)
      - open
+   * - SV-1
+     - high
+     - The plan's register on ``vec_credit`` in the top moves the capture
+       but not the window, which the top's clock insertion sets at the die
+       pin: probed on the study's routed top beside the pin, it read
+       +37.9 ps of setup at SS and -27.2 ps of hold at FF, and the hold
+       buffers cost about 1.8 ps of setup a picosecond, leaving about
+       -11 ps.
+     - No register in the top. The merge keeps its pin register, with the
+       die's share, a leaf that keeps step with the reference and SLVT;
+       the credit is listed with its figures if the window stays shut.
+     - the whole runs at 625 ps (not yet run)
+     - open
+   * - SV-2
+     - high
+     - The freeze criterion (placed timing within about 5%) was met by the
+       study's placement already (+14.4, -5.4 and +8.3 ps), while the
+       misses appear only after the tree (the lane's L1 +23.4 ps placed,
+       -14.1 ps after global route).
+     - The freeze is judged on a routed build at 625 ps with the new
+       budgets and flow fixes, each class inside a level within 31 ps in
+       sign-off's slack check.
+     - the routed build at 625 ps and its sign-off slack (not yet run)
+     - open
+   * - SV-3
+     - medium
+     - Outputs whose budget is already a share had no decision, and
+       ``cfg_outstanding`` (-20.7 ps at 625 ps) would read about -4.6 ps at
+       689.6 ps on the 625 ps layout, where release 1.2 read +14.3 ps.
+     - Every output's port buffer is sized after the tree and output
+       registers go to early leaves; a copy of the count register for its
+       port if it still misses.
+     - the merge's slack at both periods on the 625 ps layout (not yet
+       run)
+     - open
+   * - SV-4
+     - medium
+     - The credit limit that full rate needs was stated nowhere, and a
+       longer credit loop would raise it: with stage 0 returning a credit
+       in the next cycle, ``test=workload`` on copies of the bench gave
+       0.800 vectors a cycle at a limit of 4, 1.000 at 5, and 0.834 at 5
+       with the extra register.
+     - No extra register. Interface, section Vector out, gives the limit
+       of 5 and one more for each further cycle of stage 0's return.
+     - the review's runs of ``test=workload`` at limits 4, 5 and 6 on the
+       RTL of commit ``4340886``
+     - closed
+   * - SV-5
+     - low
+     - The fix for ``vec_data[138]`` takes away the only hold repair of a
+       scan link that the flow reads at +1.5 ps before the ECO, under its
+       10 ps margin.
+     - Where the hold step refuses a swap, it pads the scan-only branch,
+       which costs no functional setup.
+     - the routed build at 625 ps (not yet run)
+     - open
+   * - SV-6
+     - low
+     - The partition budgets' section on margins at 1.6 GHz still said no
+       layout had been timed at 625 ps, and its estimates disagreed with
+       the study (paths inside the lane -48.5 against -5.1 ps).
+     - The section gives the study's figures at the share and the probe of
+       the top's register.
+     - Partition budgets, section 1.6 GHz speed grade
+     - closed
 
 Test weaknesses
 ---------------
