@@ -24,6 +24,7 @@ read_spef $spef
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set window_margin $::env(ECO_WINDOW_SETUP_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -61,7 +62,14 @@ foreach end $ends {
   set name [get_full_name $end]
   set hold [end_slack min $end]
   set setup [end_slack max $end]
-  if {$hold >= $hold_margin || $setup >= $window_margin} { continue }
+  if {$hold >= $hold_margin} { continue }
+
+  # An end with more setup than the window's margin is one where the ECO's
+  # hold buffer would have crossed the ECO's own setup margin: with release
+  # 2.0's lane views the top read vec_credit at hold 3.5 ps and setup 30.6 ps,
+  # sign-off at -5.8 and +32.8 ps, and flat timing's setup was 25.2 ps. Such
+  # an end may give setup down to the ECO's margin.
+  set bound [expr {$setup >= $window_margin ? $setup_margin : min($window_margin, $setup)}]
 
   # the path's buffers at this level, from the start to the end
   set buffers {}
@@ -91,18 +99,26 @@ foreach end $ends {
   set x [expr {[[$last getBBox] xMin]}]
   set y [expr {[[$last getBBox] yMin]}]
 
+  # the candidate that reaches the hold margin with the most setup, or
+  # else the one with the most hold
   set best ""
   set best_hold $hold
+  set best_setup -1e9
   set_masters $faster
-  foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L} {
+  foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
     set new [insert_buffer -buffer_cell $cell -load_pins $input -buffer_name hold_window]
     set try_hold [end_slack min $end]
     set try_setup [end_slack max $end]
     puts [format "eco window: %s with %s, hold %.2f setup %.2f ps (was %.2f and %.2f)" \
       $name $cell $try_hold $try_setup $hold $setup]
-    if {$try_setup >= min($window_margin, $setup) && $try_hold > $best_hold} {
-      set best $cell
-      set best_hold $try_hold
+    if {$try_setup >= $bound} {
+      set reaches [expr {$try_hold >= $hold_margin}]
+      set best_reaches [expr {$best_hold >= $hold_margin}]
+      if {($reaches && (!$best_reaches || $try_setup > $best_setup)) || (!$best_reaches && !$reaches && $try_hold > $best_hold)} {
+        set best $cell
+        set best_hold $try_hold
+        set best_setup $try_setup
+      }
     }
     remove_inserted $new
   }
