@@ -88,6 +88,11 @@ CI_LAYOUT_CHECKS ?= routing,slack,constrained,sdc,macros,placement,grid
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%: final-%
 	signoff run signoff/$*.toml --only $(CI_LAYOUT_CHECKS) --out $(CI_OUT)/$*-signoff
 
+# Checks of the project's own read the constraints at the period of the
+# grade that they judge, whatever period the layout was built at.
+BASE_PERIOD_PS  = 689.6
+GRADE_PERIOD_PS = 625.0
+
 # The 1.6 GHz grade judges the same layouts with its own constraints, so
 # only the checks that depend on the clock run again: slack, and the
 # constraints against the grade's limits. Unconstrained endpoints and
@@ -133,10 +138,10 @@ signoff: ci-layout $(foreach level,$(LEVELS),build/designs/$(level)_1g6.json)
 	    wait $${job%%:*} || status=1; cat build/signoff-logs/$${job#*:}.log; \
 	  done; \
 	done; \
-	$(MAKE) --no-print-directory targets-check || status=1; \
+	$(MAKE) --no-print-directory targets-check CORE_PERIOD_PS=$(BASE_PERIOD_PS) || status=1; \
 	$(MAKE) --no-print-directory targets-check-1g6 || status=1; \
 	$(MAKE) --no-print-directory collar-check || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=$(BASE_PERIOD_PS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-1g6 || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory die-pins-check || status=1; \
@@ -152,12 +157,12 @@ ci_flat_inputs = FLAT_NETLIST_$(1)=$(CI_OUT)/$(or $(2),$(1))-signoff/layout/fina
   FLAT_SPEF_$(1)_fast=$(CI_OUT)/$(or $(2),$(1))-signoff/parasitics/FF.spef
 .PHONY: ci-flat-timing ci-flat-timing-1g6
 ci-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_HIER_REPORT=$(CI_OUT)/parser-signoff/report.json \
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=$(BASE_PERIOD_PS) FLAT_HIER_REPORT=$(CI_OUT)/parser-signoff/report.json \
 	  $(foreach level,$(LEVELS),$(call ci_flat_inputs,$(level)))
 
 # the same at 625 ps, on the 1.6 GHz runs
 ci-flat-timing-1g6:
-	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=625.0 FLAT_BUILD=build/checks/flat_1g6 FLAT_KEY=flat-timing-1g6 \
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_BUILD=build/checks/flat_1g6 FLAT_KEY=flat-timing-1g6 \
 	  FLAT_HIER_REPORT=$(CI_OUT)/parser_1g6-signoff/report.json \
 	  $(foreach level,$(LEVELS),$(call ci_flat_inputs,$(level),$(level)_1g6))
 
@@ -165,11 +170,11 @@ ci-flat-timing-1g6:
 GRADE_SIGNOFF = build/signoff
 .PHONY: targets-check-1g6 flat-timing-1g6
 targets-check-1g6:
-	$(MAKE) --no-print-directory targets-check CORE_PERIOD_PS=625.0 TARGET_OUT=build/checks/targets_1g6 \
+	$(MAKE) --no-print-directory targets-check CORE_PERIOD_PS=$(GRADE_PERIOD_PS) TARGET_OUT=build/checks/targets_1g6 \
 	  $(foreach level,$(LEVELS),TARGET_REPORT_$(level)=$(GRADE_SIGNOFF)/$(level)_1g6/report.json)
 
 flat-timing-1g6:
-	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=625.0 FLAT_BUILD=build/checks/flat_1g6 FLAT_KEY=flat-timing-1g6 \
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=$(GRADE_PERIOD_PS) FLAT_BUILD=build/checks/flat_1g6 FLAT_KEY=flat-timing-1g6 \
 	  FLAT_HIER_REPORT=$(GRADE_SIGNOFF)/parser_1g6/report.json \
 	  $(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(GRADE_SIGNOFF)/$(level)_1g6/layout/final.v \
 	    FLAT_SPEF_$(level)_slow=$(GRADE_SIGNOFF)/$(level)_1g6/parasitics/SS.spef \
