@@ -6,8 +6,8 @@ layouts were judged by sign-off's slack check at 625 ps (``LEVEL_1g6``) and
 at 689.6 ps (``LEVEL``). The budgets in the constraints scale with the
 period, as in Partition budgets, section 1.6 GHz speed grade. Setup is read
 at SS and hold at FF, over the functional, memory-test and shift modes.
-``vec_credit`` into the merge has no window at 625 ps until the top
-registers it beside its die pin, so its slack is given but not judged here.
+``vec_credit`` into the merge has no window at 625 ps (Specification,
+section Speed grade), so its slack is given but not judged here.
 
 Runs
 ----
