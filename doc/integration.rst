@@ -234,6 +234,16 @@ Clocks
      - ``axi_clk``, a clock gate in the top generated from ``clk`` (edges 1,
        2 and 5, 1379.2 ps)
 
+From release 2.0 the parser comes in two speed grades sorted at test, on one
+layout: ``clk`` at 689.6 ps (1.45 GHz) and at 625 ps (1.6 GHz), both at SS,
+0.63 V and 100 C, with ``axi_clk`` at twice the period and ``shift`` at
+10 ns in both. At 625 ps the header streams keep 43.51% of the period
+outside the die (271.9 ps), the vector out and the credit return 65.26%
+(407.9 ps), and the AXI4-Lite and test pins 50%, the same shares as at
+689.6 ps (Partition budgets, section 1.6 GHz speed grade). Release 2.0 is not
+signed off yet: at 625 ps the credit return misses by about 15 ps in the
+layout of the work so far (Specification, section Speed grade).
+
 ``axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of the
 master's divided clock, and it must alternate in every cycle, reset
 included. The parser registers it and opens its clock gate on exactly those

@@ -1272,6 +1272,13 @@ hold at 625 ps still do not both close, the credit is listed in
 signoff/pending with its figures, while the 1.45 GHz grade keeps its
 margin.
 
+The layout built at 625 ps with these budgets and the flow's three ECO
+fixes meets 625 ps in every class inside every level, with the lane at
++6.2 ps, the merge's lane inputs at +9.2 ps and the top's header inputs at
++5.1 ps, and 689.6 ps at every level. Only the credit return misses, by
+11.9 ps in the merge and 14.8 ps at the top (runs/layout-625.rst). SLVT
+cells are 7.5% of the parser.
+
 The RTL is frozen for release 2.0 on a routed build at 625 ps with these
 budgets and flow fixes, once every class inside a level is within 31 ps
 (5% of the period) of its setup at SS in sign-off's slack check and every

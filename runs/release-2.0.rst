@@ -1,0 +1,161 @@
+Release 2.0
+===========
+
+Release 2.0 adds a 1.6 GHz speed grade to release 1.2: parts are sorted at
+test into the 1.45 GHz grade of the requirements and a 1.6 GHz grade, so one
+layout of each level signs off with ``clk`` at 689.6 ps and at 625 ps. It is
+a full-layer respin, so release 1.2's change of the depth-limit rule moves
+from its patches into the RTL, the reference model and the testbench. The
+plan is in the specification, section Speed grade, and the budgets at both
+periods are in Partition budgets, section 1.6 GHz speed grade. This record
+follows the work from release 1.2 (commit ``a0590eb``) and is not yet the
+release's: no whole sign-off run and no release run has been made.
+
+The depth-limit rule in the RTL
+-------------------------------
+
+The locked bench and model of release 2.0 are release 1.2's with its bench
+and model patches applied, and release 1.2's RTL patch now stands in
+rtl/lane/lane_loop.sv. Every level's bench runs take ``test=depth0`` beside
+``test=errors``, and ``make depth0-netlist-final`` runs it on the final
+netlists. The lane's ECO configuration, the top's configuration with the
+patched lane, their patches, the SHA-256 guard and their steps left CI and
+``make signoff`` in the same commit (``f9af2eb``), since CI fails on each of
+them alone once the RTL carries the change (design review, SG-2). They build
+at release 1.2's commit.
+
+The first rebuild at 689.6 ps with the new lane RTL gave these final DEFs.
+The merge's equals release 1.2's base, since neither its RTL nor its inputs
+changed. The budgets were then written as expressions of the period, and a
+rebuild at 689.6 ps gave the same three DEFs, which shows that the budgets
+resolve as before at that period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF (SHA-256)
+     - sign-off slack at 689.6 ps, setup at SS and hold at FF (ps)
+   * - lane
+     - ``607cc494...``
+     - +13.8, +4.8
+   * - merge
+     - ``ec789c1d...`` (release 1.2's)
+     - +9.3, +1.7
+   * - top
+     - ``668b6cab...``
+     - setup passed, hold -5.8 at ``vec_credit``
+
+The top's layout changed with the lane's views, and its clock tree put the
+reference register where ``vec_credit`` into the merge read -5.8 ps of hold
+at FF (-1.8 ps at SS) with +32.8 ps of setup. The ECO's hold buffer would
+have taken setup under the top's ECO margin of 15 ps, and the window step
+skipped the end because its setup was above the window's 25 ps. The window
+step now also takes such ends, down to the ECO's own setup margin, with an
+RVT buffer among its candidates (``32dd13a``). It put an RVT ``BUFx2`` ahead
+of the port buffer, and sign-off then read +0.9 ps of hold and +21.8 ps of
+setup at the top (final DEF ``e6920b9d...``).
+
+The 1.6 GHz configurations on that layout
+-----------------------------------------
+
+``signoff run signoff/LEVEL_1g6.toml --only slack,sdc`` judged the layouts
+built at 689.6 ps at 625 ps. These figures made the study's point before
+the layout moved to 625 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS, 625 ps (ps)
+     - endpoints under 0
+     - worst path
+   * - lane
+     - -49.8
+     - 1,069 of 19,176
+     - ``u_loop.length_field2[0]`` to ``u_loop.next_offset3[2]``
+   * - merge
+     - -17.8
+     - 5 of 8,249
+     - ``u_order.stage_mark[11]`` to ``u_order.head_written[0]``
+   * - top
+     - -18.2; the partitions' views gave minimum periods of 679.8 and
+       649.3 ps
+     - 39 of 6,735
+     - ``u_axi_slave.read_addr[3]`` to ``u_registers.read_data[0]``
+
+Flat timing at 625 ps on the same layouts read -50.2 ps of setup at SS and
+-4.7 ps of hold at FF, the hold at ``vec_credit`` as above.
+
+From study to layout at 625 ps
+------------------------------
+
+The timing study (runs/speed-grade.rst) placed and routed release 1.2's
+netlist at 625 ps. Inside the levels it missed by at most 5.1 ps after
+routing, and every miss over 31 ps was at a port whose budget was still
+written for 689.6 ps. The plan took the die's shares into every budget,
+three fixes of the flow's ECO and no RTL change. Its review (findings SV-1
+to SV-6) showed that a register in the top beside the ``vec_credit`` pin
+would not open the credit's window, so none was added.
+
+The layout then moved to 625 ps (runs/layout-625.rst). With the ECO's hold
+step held to setup on every path through a swapped cell, the last setup
+repair held to hold, and a final step that moves paths left under the
+setup margin to faster cells, sign-off's slack check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at 625 ps
+     - setup at 689.6 ps
+     - hold at FF
+     - SLVT
+   * - lane
+     - +6.2
+     - +6.2
+     - +5.6
+     - 7.14%
+   * - merge
+     - -11.9 (``vec_credit``)
+     - +9.2
+     - +4.2
+     - 7.11%
+   * - top
+     - -14.8 (``vec_credit``)
+     - +7.7
+     - +1.7
+     - 14.54%
+
+Every class inside a level meets 625 ps, so the RTL of release 2.0 needs no
+change beyond the depth-limit rule. The credit return is the one miss at
+625 ps, listed in signoff/pending with its figures. The lane's registered
+inputs keep a fixed 199.6 ps inside, so their slack is the same at both
+periods.
+
+Clock-pin slew
+--------------
+
+The target check's clock-pin slew step used to pass because no constraint
+set a clock-path transition limit. It now measures every pin of the clock
+network (buffers, inverters, gates and the clock pins of registers, macros
+and partitions) at SS, TT and FF in every mode, from each level's sign-off
+netlist and parasitics, against the clock tree's 60 ps
+(flow/checks/clock_slew.tcl). On release 1.2's layouts it found 22 pins over
+60 ps at SS and none at TT or FF: the outputs of the buffers that the tree
+step adds for each 1R1W memory (65.9 ps in the lane, 67.9 ps in the merge)
+and, at the top, the tenant table's buffer (69.3 ps) and two trunk
+segments. The slow corner being over the limit, the constraints do not
+state it, since sign-off's electrical check would then fail every level.
+The step fails ``make signoff`` until the trees meet 60 ps at SS.
+
+Open
+----
+
+* The credit return misses 625 ps by 11.9 ps at the merge and 14.8 ps at the
+  top.
+* Clock-pin slew at SS is over 60 ps at memory clock buffers and two of the
+  top's trunk segments.
+* The top's ``VDD`` drop at 1.6 GHz has not been judged; the whole runs at
+  both clocks, flat timing and target checks at both periods, the power
+  figure, and the release run have not been made.
