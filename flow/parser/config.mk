@@ -6,9 +6,7 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 export MACROS              = fakeregfile_64x64
 export PARTITIONS          = parser_lane parser_merge
 export MAX_ROUTING_LAYER   = M7
-# the layout repeats exactly only at a fixed thread count, and release
-# 2.0's was closed at four
-export NUM_CORES           = 4
+export NUM_CORES           = 8
 
 include $(FLOW_ROOT)/common.mk
 

@@ -5,9 +5,7 @@ export VIEW_SDC_FILE       = $(FLOW_ROOT)/sdc/parser_lane_views.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 export MACROS              = fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 export MAX_ROUTING_LAYER   = M6
-# the layout repeats exactly only at a fixed thread count, and release
-# 2.0's was closed at four
-export NUM_CORES           = 4
+export NUM_CORES           = 8
 
 include $(FLOW_ROOT)/common.mk
 
