@@ -1312,6 +1312,59 @@ gates 2,150 of them (section Clock gating), drops the placer's trial
 buffers and most hold buffers, and gives spare slack to power in the ECO,
 which takes the lane to 33.3 mW (run record "Release 1.1").
 
+The top's share is spent where the partitions' current enters their pins.
+Sign-off draws a partition's current from the middle of each of its M6 pin
+straps, so the top's drop is set by the M6 between that point and the
+nearest V6 array, by the M7 between the pin and the nearest M8 strap of
+the same net, and by the mesh above. Over each partition the top's M7
+straps (0.544 um) therefore stand every 1.232 um for each net, the closest
+that the M7 spacing of 0.072 um allows, and are laid out from the
+partition's middle, with a ``VSS`` and a ``VDD`` strap 0.308 um either side
+of it. The M8 straps stand 1.26 um south of the M9 straps' offset, which
+puts a strap of each net over the port rows at the north and the south
+edge. The M9 straps are the supply pins on which the chip's grid lands, and
+they keep release 1.2's place and width. Beside each memory the macro
+grid's halo is one row narrower than the rows' halo of 2.16 um, so that the
+core's M5 straps cross the outer rail of the last row.
+
+One layout is judged at both clocks, each time with the partitions' power
+from their own runs at the same clock. The sum is the top's worst drop on a
+rail plus the partition's (run record "Power grid for the 1.6 GHz grade").
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``VDD``, 689.6 ps
+     - ``VSS``, 689.6 ps
+     - ``VDD``, 625 ps
+     - ``VSS``, 625 ps
+   * - top
+     - 1.08%
+     - 0.93%
+     - 1.20%
+     - 1.02%
+   * - lane
+     - 0.64%
+     - 0.73%
+     - 0.71%
+     - 0.80%
+   * - merge
+     - 0.69%
+     - 0.74%
+     - 0.76%
+     - 0.82%
+   * - top and lane
+     - 1.73%
+     - 1.65%
+     - 1.90%
+     - 1.82%
+   * - top and merge
+     - 1.77%
+     - 1.67%
+     - 1.96%
+     - 1.84%
+
 Test
 ----
 
