@@ -15,6 +15,11 @@ the clock tree's 60 ps at SS and one at TT, the same in every mode::
 Sign-off's own clock check passed on the same layouts, because it reads only
 the registers' clock pins at TT (31.5 to 35.0 ps).
 
+The fix of this record is in commits ``3839575`` and ``5612a87``, which the
+history keeps beside the flow (merge ``1c1e754``). The flow does not take
+them yet: the top's setup fell to +8.4 ps and flat timing's to +1.0 ps with
+them, and no build with them has passed CI's checks.
+
 Cause
 -----
 

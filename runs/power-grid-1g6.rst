@@ -15,6 +15,10 @@ Release 1.2's 13.69 mV, scaled by the ratio of the clocks, gives the same
 The top's M9 straps are its supply pins and stay as they are, so the margin
 had to come from M8, the M7 straps over the partitions and the vias between
 them. The change is in the grid script alone (commit ``75b09a5``).
+The history keeps that commit beside the flow (merge ``ad4fd87``), and the
+flow does not take it yet: the top's hold at ``vec_credit`` failed on the
+branch's build, before and after the change, and no build with it has
+passed CI's checks.
 
 Where the drop arises
 ---------------------
