@@ -61,7 +61,49 @@ if {$::env(ECO_RECOVER_POWER)} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 source $::env(FLOW_SCRIPTS)/eco_hold_vt.tcl
+
+# The last setup repair keeps hold, since hold at FF is shared by both
+# speed grades: a cell that it changed on a path that ends under the hold
+# margin (or under its hold before, if that was lower) takes its former
+# master back, from the end of the path towards its start.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set hold_before [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  dict set hold_before [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
+
+set restored 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  set name [get_full_name $end]
+  set floor $hold_margin
+  if {[dict exists $hold_before $name]} {
+    set floor [dict get $hold_before $name]
+  }
+  foreach point [lreverse [get_property $path points]] {
+    if {[path_slack min $end] >= $floor} { break }
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} { continue }
+    set former [dict get $masters [$inst getName]]
+    if {[[$inst getMaster] getName] eq $former} { continue }
+    puts [format "eco: %s back from %s to %s for hold at %s" [$inst getName] [[$inst getMaster] getName] $former $name]
+    $inst swapMaster [[ord::get_db] findMaster $former]
+    incr restored
+  }
+  if {[path_slack min $end] < $floor} {
+    puts [format "eco: hold at %s %.1f ps, under its floor of %.1f ps" $name [path_slack min $end] $floor]
+  }
+}
+puts "eco: $restored cells back to their masters for hold"
+
 detailed_placement
 check_placement
 global_route -end_incremental
