@@ -104,6 +104,43 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
 }
 puts "eco: $restored cells back to their masters for hold"
 
+# The setup repair goes by the worst end, and stops where it cannot mend
+# that one (vec_credit into the merge at 625 ps), so ends behind it stay
+# short: the merge's lane0_meta[22] missed setup by 4.3 ps at both clocks
+# with 45 ps of hold at FF. Each path under the setup margin takes the next
+# faster threshold voltage of its own cells, one step at a time, while hold
+# through each cell keeps its margin.
+set faster_flavour {R L L SL}
+set sped 0
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set cell [get_property $pin instance]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    while {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      set setup [path_slack max $end]
+      if {$setup >= $setup_margin} { break }
+      set faster [[ord::get_db] findMaster $stem[dict get $faster_flavour $flavour]]
+      if {$faster eq "NULL"} { break }
+      $inst swapMaster $faster
+      if {[cell_slack min $cell] < $hold_margin || [path_slack max $end] <= $setup} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      incr sped
+      puts [format "eco: %s %s to %s, setup at %s %.1f ps, hold through it %.1f ps" [$inst getName] $master \
+        [$faster getName] [get_full_name $end] [path_slack max $end] [cell_slack min $cell]]
+      set master [$faster getName]
+    }
+  }
+}
+puts "eco: $sped cells to a faster threshold voltage"
 detailed_placement
 check_placement
 global_route -end_incremental
