@@ -133,6 +133,30 @@ change beyond the depth-limit rule. The credit return is the one miss at
 inputs keep a fixed 199.6 ps inside, so their slack is the same at both
 periods.
 
+A trial of CI on a clean clone of commit ``1cddd3d``, which built that
+layout (the final DEFs equal the branch's run 2), passed 21 of its 23
+steps. Every sign-off configuration passed at 689.6 ps, and at 625 ps only
+the listed credit return missed. Two of the project's own checks failed at
+689.6 ps:
+
+.. code-block:: text
+
+   fakeregfile_64x64 raddr_in: 1 over the limit, worst 2 collar levels at
+     u_tenant_table.u_macro/raddr_in[4]: remap7767 (AND2x4_ASAP7_75t_SL) > remap7768 (OR2x6_ASAP7_75t_SL)
+   FAIL: func/slow: setup WNS -0.0024 ns, TNS -0.0024 ns     (flat timing, vec_credit to u_merge/credit_pin)
+
+The repair before global routing split the top's collar cell on the tenant
+table's read address into two gates at 625 ps, which the collar step keeps
+only from global routing on. Flat timing read the credit return 10 ps
+below the top's own run, since the merge's path now holds three cells where
+the 689.6 ps build had two, and the top had padded it with an RVT hold
+buffer. Main must stay signed off at 689.6 ps, so the flow went back to
+building at 689.6 ps (commit ``91513ff``), its ECO steps for the 625 ps
+build were taken out again, and the branch's commits stay in the history.
+The layout of this landing is the first rebuild's, with the top's window
+step: on it flat timing at 689.6 ps read +14.2 ps of setup at SS and
++2.1 ps of hold at FF, and the collar rule passed at every level.
+
 Clock-pin slew
 --------------
 
@@ -148,6 +172,27 @@ and, at the top, the tenant table's buffer (69.3 ps) and two trunk
 segments. The slow corner being over the limit, the constraints do not
 state it, since sign-off's electrical check would then fail every level.
 The step fails ``make signoff`` until the trees meet 60 ps at SS.
+
+Branches kept beside the flow
+-----------------------------
+
+Two more changes were built and judged on branches from layouts at
+689.6 ps. Their commits are in the history, and the flow takes them once a
+build with them passes CI's checks.
+
+* Clock trees (runs/clock-slew.rst): a buffer for each memory clock pin and
+  the top's trunk split at its pin and at the die's middle. Every clock pin
+  is then at most 51.7 ps (lane), 54.2 ps (merge) and 53.1 ps (top) at SS,
+  against 66.3, 67.9 and 70.1 ps, and sign-off's hold was +4.7, +2.3 and
+  +1.6 ps, but the top's setup fell to +8.4 ps and flat timing's to
+  +1.0 ps.
+* Power grid (runs/power-grid-1g6.rst): M7 over each partition every
+  1.232 um, laid out from its middle, M8 moved 1.26 um south and narrower
+  memory halos, with M9 as in release 1.2. The top's ``VDD`` drop at 625 ps
+  falls from 2.16% to 1.20% (1.08% at 689.6 ps), the sums per rail stay
+  under 2% at both clocks, the partitions rise by 0.1 to 0.27 points and
+  no rail beside a memory is left without vias (PDN-0257). The branch's top
+  read hold at ``vec_credit`` at -10.6 ps, with no window step.
 
 Open
 ----
