@@ -41,3 +41,13 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-26,parser_eco,signoff,16.0,0.0,1.7,0,0,183251,runs/release-1.2.rst
 2026-12-26,parser,flat,10.2,0.0,3.1,,,,runs/release-1.2.rst
 2026-12-26,parser_eco,flat,9.0,0.0,4.1,,,,runs/release-1.2.rst
+2026-12-26,parser_lane,signoff-ci,13.8,0.0,4.8,0,0,,runs/release-2.0.rst
+2026-12-26,parser_merge,signoff-ci,9.3,0.0,1.7,0,0,,runs/release-2.0.rst
+2026-12-26,parser,signoff-ci,21.8,0.0,0.9,0,0,,runs/release-2.0.rst
+2026-12-26,parser,flat,14.2,0.0,2.1,,,,runs/release-2.0.rst
+2026-12-26,parser_lane_1g6,signoff-ci,-49.8,-16280.0,4.8,0,0,,runs/release-2.0.rst
+2026-12-26,parser_merge_1g6,signoff-ci,-17.8,-53.1,1.7,0,0,,runs/release-2.0.rst
+2026-12-26,parser_lane_1g6,route-625,6.2,0.0,5.6,0,0,,runs/layout-625.rst
+2026-12-26,parser_merge_1g6,route-625,-11.9,-11.9,4.2,0,0,,runs/layout-625.rst
+2026-12-26,parser_1g6,route-625,-14.8,-14.8,1.7,0,0,,runs/layout-625.rst
+2026-12-26,parser,flat-625-layout,-2.4,-2.4,,,,,runs/release-2.0.rst
