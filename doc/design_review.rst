@@ -665,8 +665,10 @@ RTL change. The state of a row is set once its test or run exists.
      - The freeze is judged on a routed build at 625 ps with the new
        budgets and flow fixes, each class inside a level within 31 ps in
        sign-off's slack check.
-     - the routed build at 625 ps and its sign-off slack (not yet run)
-     - open
+     - the routed build at 625 ps on a branch and sign-off's slack check
+       of each level at both periods (runs/layout-625.rst, run 2): no class
+       inside a level misses 625 ps
+     - closed
    * - SV-3
      - medium
      - Outputs whose budget is already a share had no decision, and
@@ -675,9 +677,10 @@ RTL change. The state of a row is set once its test or run exists.
      - Every output's port buffer is sized after the tree and output
        registers go to early leaves; a copy of the count register for its
        port if it still misses.
-     - the merge's slack at both periods on the 625 ps layout (not yet
-       run)
-     - open
+     - the merge's slack at both periods on the branch's 625 ps layout:
+       its outputs read +28.4 ps or more at 625 ps and +44.5 ps or more at
+       689.6 ps (runs/layout-625.rst)
+     - closed
    * - SV-4
      - medium
      - The credit limit that full rate needs was stated nowhere, and a
