@@ -145,9 +145,11 @@ the listed credit return missed. Two of the project's own checks failed at
      u_tenant_table.u_macro/raddr_in[4]: remap7767 (AND2x4_ASAP7_75t_SL) > remap7768 (OR2x6_ASAP7_75t_SL)
    FAIL: func/slow: setup WNS -0.0024 ns, TNS -0.0024 ns     (flat timing, vec_credit to u_merge/credit_pin)
 
-The repair before global routing split the top's collar cell on the tenant
-table's read address into two gates at 625 ps, which the collar step keeps
-only from global routing on. Flat timing read the credit return 10 ps
+The repair of the tree stage (``repair_timing`` in cts_post.tcl) split the
+top's collar cell on the tenant table's read address into two gates at
+625 ps: the cells ``remap7767`` and ``remap7768`` first appear in the
+``4_cts`` database, and the collar step keeps collar cells only from
+global routing on. Flat timing read the credit return 10 ps
 below the top's own run, since the merge's path now holds three cells where
 the 689.6 ps build had two, and the top had padded it with an RVT hold
 buffer. Main must stay signed off at 689.6 ps, so the flow went back to
