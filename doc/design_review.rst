@@ -606,8 +606,10 @@ RTL change. The state of a row is set once its test or run exists.
        ``test=depth0`` to every level's bench runs and takes the ECO's
        configurations, patches, guard and steps out of CI and
        ``make signoff``.
-     - CI on that landing
-     - open
+     - CI on that landing; before it, a trial of ``.ci/run`` on a clean
+       clone of commit ``91513ff`` passed all 23 steps
+       (runs/release-2.0.rst, section CI)
+     - closed
    * - SG-3
      - high
      - Repairing the top's IR drop on M9 would move the chip's supply
@@ -628,8 +630,10 @@ RTL change. The state of a row is set once its test or run exists.
      - The 1.6 GHz configurations run only the checks that depend on the
        clock (slack, constrained, sdc) beside the others; release 1.2's ECO
        steps leave CI.
-     - the clean-clone CI trial with each step's time (not yet run)
-     - open
+     - a clean-clone trial of commit ``91513ff`` on an idle machine,
+       3,422 s against 3,497 s, each step's time in runs/release-2.0.rst,
+       section CI
+     - closed
    * - SG-5
      - high
      - Hold at FF is shared by both clocks, and the credit return has no

@@ -175,6 +175,76 @@ segments. The slow corner being over the limit, the constraints do not
 state it, since sign-off's electrical check would then fail every level.
 The step fails ``make signoff`` until the trees meet 60 ps at SS.
 
+CI
+--
+
+A trial of ``.ci/run`` on a clean clone of commit ``91513ff``, with an empty
+``HOME``, on this machine while it ran nothing else, passed all 23 steps in
+3,422 s (57 min 2 s; 8.7 GB in its largest process), against release 1.1's
+3,497 s (design review, SG-4). Every final DEF equalled the layout of this
+landing. The commits after ``91513ff`` change documents and run records
+alone. Release 1.2's ECO configurations left CI, and the 1.6 GHz
+configurations run only slack and sdc, beside the others two at a time.
+Each step's time, in seconds (``build/ci/times.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+   * - ci-function (three levels at once)
+     - 362
+   * - ci-layout (every level, 689.6 ps)
+     - 369
+   * - check-floorplan
+     - 11
+   * - check-routed
+     - 28
+   * - dont-use-check
+     - 0
+   * - die-pins-check
+     - 3
+   * - spare-report
+     - 4
+   * - ci-early-parser_lane
+     - 161
+   * - ci-early-parser_merge
+     - 47
+   * - ci-early-parser
+     - 44
+   * - ci-signoff (six configurations, two at a time)
+     - 2,185
+   * - xcheck
+     - 3
+   * - equiv-parser_lane
+     - 11
+   * - equiv-parser_merge
+     - 4
+   * - equiv-parser
+     - 2
+   * - ci-equiv-final
+     - 12
+   * - ci-handoff
+     - 31
+   * - collar-check
+     - 15
+   * - scan-shift
+     - 6
+   * - mbist-netlist-final
+     - 6
+   * - depth0-netlist-final
+     - 3
+   * - ci-flat-timing
+     - 59
+   * - ci-flat-timing-1g6
+     - 56
+
+The sign-off checks of the six configurations are most of it. The lane's
+two runs took about 19 minutes side by side, most of it in the constraint
+and sdc checks. The earlier trial of commit ``1cddd3d``, beside the
+branches' layout and sign-off runs, took 4,079 s, with 2,640 s in the
+sign-off checks.
+
 Branches kept beside the flow
 -----------------------------
 
@@ -199,10 +269,21 @@ build with them passes CI's checks.
 Open
 ----
 
-* The credit return misses 625 ps by 11.9 ps at the merge and 14.8 ps at the
-  top.
-* Clock-pin slew at SS is over 60 ps at memory clock buffers and two of the
-  top's trunk segments.
-* The top's ``VDD`` drop at 1.6 GHz has not been judged; the whole runs at
-  both clocks, flat timing and target checks at both periods, the power
-  figure, and the release run have not been made.
+* The flow builds at 689.6 ps. The layout built at 625 ps needs the collar
+  cells kept from the tree stage's repair on and a wider window at
+  ``vec_credit`` at 689.6 ps before it can replace it; then its ECO steps
+  (``193ae1c``, ``2a46652``, ``7927eeb``) return.
+* On this landing's layout the 1.6 GHz configurations miss 625 ps in setup
+  (lane -49.8 ps, merge -17.8 ps, top -18.2 ps, flat -50.2 ps), listed in
+  signoff/pending. On the 625 ps layout only the credit return misses, by
+  11.9 ps at the merge and 14.8 ps at the top.
+* Clock-pin slew at SS is over 60 ps at the memories' clock buffers and two
+  of the top's trunk segments, so the target check fails; the clock-tree
+  branch mends it.
+* The top's ``VDD`` drop at 1.6 GHz is 2.16% against its 2% on release 1.2's
+  grid (the power-grid branch's build of ``bb7004f``); the power-grid branch
+  mends it and the PDN-0257 rails.
+* The top's hold at ``vec_credit`` is +0.9 ps at FF at both clocks.
+* No whole sign-off run at either clock, no ``make signoff``, no power figure
+  at 1.6 GHz and no release run has been made. The hand-off writes the SDCs
+  of the period that the layout is built at only.
