@@ -245,6 +245,49 @@ and sdc checks. The earlier trial of commit ``1cddd3d``, beside the
 branches' layout and sign-off runs, took 4,079 s, with 2,640 s in the
 sign-off checks.
 
+The 625 ps build with collar cells kept
+---------------------------------------
+
+A trial on a branch (commit ``869e541``, on ``1cddd3d``) sources the collar
+step before the tree stage's repair as well. The layout was rebuilt from
+the tree stage (final DEFs ``7af3bb1b...``, ``0da5d2fd...`` and
+``c02330ff...``) and judged by sign-off's slack check at both periods, the
+collar rule and flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at 689.6 ps
+     - setup at 625 ps
+     - hold at FF
+   * - lane
+     - +8.7
+     - +8.7
+     - +5.6
+   * - merge
+     - +1.1
+     - -8.4 (``vec_credit``)
+     - +4.2
+   * - top
+     - +3.7
+     - -18.8 (``vec_credit``)
+     - +1.1
+   * - flat
+     - -5.4 (``vec_credit``)
+     - -27.8 (``vec_credit``)
+     - +0.2
+
+The collar rule passed at every level, so that fix stands. Flat timing at
+689.6 ps still fails at the credit return: the top pads its hold with three
+buffers (an SLVT and an LVT hold buffer ahead of the port buffer), and the
+merge's tree-stage repair had rebuilt its ``AND2`` in front of
+``credit_pin`` into two inverters and an ``AND2``, which widens the spread
+between SS and FF on a path whose window is a few picoseconds. The next
+step is to keep that path's cells from the tree stage's repair, as the
+collar cells now are, and to let the top's hold padding follow flat
+timing's figure there.
+
 Branches kept beside the flow
 -----------------------------
 
@@ -270,8 +313,9 @@ Open
 ----
 
 * The flow builds at 689.6 ps. The layout built at 625 ps needs the collar
-  cells kept from the tree stage's repair on and a wider window at
-  ``vec_credit`` at 689.6 ps before it can replace it; then its ECO steps
+  cells kept from the tree stage's repair on (shown to serve in
+  ``869e541``) and a wider window at ``vec_credit`` at 689.6 ps (flat
+  timing -5.4 ps there) before it can replace it; then its ECO steps
   (``193ae1c``, ``2a46652``, ``7927eeb``) return.
 * On this landing's layout the 1.6 GHz configurations miss 625 ps in setup
   (lane -49.8 ps, merge -17.8 ps, top -18.2 ps, flat -50.2 ps), listed in
