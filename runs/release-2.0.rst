@@ -283,10 +283,16 @@ The collar rule passed at every level, so that fix stands. Flat timing at
 buffers (an SLVT and an LVT hold buffer ahead of the port buffer), and the
 merge's tree-stage repair had rebuilt its ``AND2`` in front of
 ``credit_pin`` into two inverters and an ``AND2``, which widens the spread
-between SS and FF on a path whose window is a few picoseconds. The next
-step is to keep that path's cells from the tree stage's repair, as the
-collar cells now are, and to let the top's hold padding follow flat
-timing's figure there.
+between SS and FF on a path whose window is a few picoseconds. A second trial on the same branch kept the merge's credit path (the port
+buffer and the ``AND2`` in front of ``credit_pin``) from the placement and
+tree-stage repairs as well. The merge then read +5.9 ps at 689.6 ps and
+-16.5 ps at 625 ps with hold +4.7 ps, and the top +4.5 ps and -18.0 ps with
+hold +2.9 ps, but flat timing at 689.6 ps read the credit return at
+-7.1 ps, against +4.5 ps in the top's own run on the partitions' views.
+That gap of about 12 ps between the views and flat timing at this one path,
+not the merge's cells, takes the window, so the next step is to let the
+top's hold padding at ``vec_credit`` follow flat timing rather than the
+merge's view.
 
 Branches kept beside the flow
 -----------------------------
@@ -315,7 +321,8 @@ Open
 * The flow builds at 689.6 ps. The layout built at 625 ps needs the collar
   cells kept from the tree stage's repair on (shown to serve in
   ``869e541``) and a wider window at ``vec_credit`` at 689.6 ps (flat
-  timing -5.4 ps there) before it can replace it; then its ECO steps
+  timing -5.4 ps there, -7.1 ps with the merge's path kept, where the top's
+  own run reads about 12 ps more) before it can replace it; then its ECO steps
   (``193ae1c``, ``2a46652``, ``7927eeb``) return.
 * On this landing's layout the 1.6 GHz configurations miss 625 ps in setup
   (lane -49.8 ps, merge -17.8 ps, top -18.2 ps, flat -50.2 ps), listed in
