@@ -58,7 +58,7 @@ $(addprefix synth-,$(SYNTH_LEVELS)): synth-%: build/%/synth/synth.v
 build/%/synth/inputs.sha256: synth-force
 	@mkdir -p $(@D)
 	@sha256sum designs/$*.json $(call design_files,$*) $(SYNTH_VIEWS_$*) $(SYNTH_SDCS_$*) $(TOOLS_DIR)/synth.tcl > $@.files
-	@{ cat $@.files; echo '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*) period $(CORE_PERIOD_PS)'; } | sha256sum > $@.new
+	@{ cat $@.files; echo '$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*) period $(call level_period,$*)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synthesis inputs of $* changed"; fi
 
 # a netlist equal to the last one keeps its date, so that the layout flow
@@ -67,6 +67,7 @@ build/%/synth/synth.v: build/%/synth/synth.done
 	@test -f $@ || { rm -f $<; echo "$@ is missing, run make again"; exit 1; }
 
 build/%/synth/synth.done: build/%/synth/inputs.sha256
+	CORE_PERIOD_PS=$(call level_period,$*) \
 	SYNTH_TOP=$(call synth_top,$*) \
 	SYNTH_FILES="$(call design_files,$*)" \
 	SYNTH_SDC=$(call synth_sdc,$*) \
