@@ -22,11 +22,17 @@ export REPO_ROOT := $(CURDIR)
 # layout, so that a check run at another period leaves the build alone.
 CORE_PERIOD_PS ?= 689.6
 export CORE_PERIOD_PS
-PERIOD_STAMP := $(BUILD)/period.ps
-$(PERIOD_STAMP): period-force
-	@echo $(CORE_PERIOD_PS) | cmp -s - $@ || echo $(CORE_PERIOD_PS) > $@
 .PHONY: period-force
 period-force: ;
+
+# A level may be built at a period of its own. The lane, whose ports all
+# meet registers in the top or the merge, is built at the 1.6 GHz grade's
+# 625 ps: it met both grades built so. The merge and the top hold the
+# credit return, which has no window at 625 ps (Specification, section
+# Speed grade), and are built at 689.6 ps, so that the 1.45 GHz grade keeps
+# its window there.
+LAYOUT_PERIOD_PS_parser_lane ?= 625.0
+level_period = $(or $(LAYOUT_PERIOD_PS_$(1)),$(CORE_PERIOD_PS))
 
 # each level's own constraints
 LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc
@@ -52,6 +58,7 @@ flow = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(BUILD)/$(1)/reports \
   OBJECTS_DIR=$(BUILD)/$(1)/objects \
   OPENROAD_EXE=$(OPENROAD_EXE) \
+  CORE_PERIOD_PS=$(call level_period,$(1)) \
   ASAP7_USE_VT="$(SYNTH_VT)" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $(BUILD)/$(1)/results/1_2_yosys.v \
@@ -77,7 +84,11 @@ build/$(1)/results/1_2_yosys.v: build/$(1)/synth/synth.v
 	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 
-build/$(1)/results/1_2_yosys.sdc: $(FLOW_COPY)/sdc/margins.sdc $$(LEVEL_SDCS_$(1)) $(PERIOD_STAMP)
+build/$(1)/period.ps: period-force
+	@mkdir -p $$(@D)
+	@echo $(call level_period,$(1)) | cmp -s - $$@ || echo $(call level_period,$(1)) > $$@
+
+build/$(1)/results/1_2_yosys.sdc: $(FLOW_COPY)/sdc/margins.sdc $$(LEVEL_SDCS_$(1)) build/$(1)/period.ps
 	mkdir -p $$(@D)
 	echo "source $(FLOW_COPY)/sdc/$(1)_flow.sdc" > $$@
 	rm -f $$(@D)/1_synth.odb
