@@ -88,9 +88,13 @@ stage-def:
 # level's port budgets as written
 .PHONY: handoff-sdc
 handoff-sdc:
-	for mode in func mbist shift; do \
-	  ODB=$(ROUTED).odb MODE_SDC=$(FLOW_ROOT)/sdc/$(DESIGN_NAME)_$$mode.sdc OUT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_mode_sdc.tcl \
-	    > $(LOG_DIR)/handoff_$$mode.log 2>&1 || exit 1; \
+	for grade in :689.6 _1g6:625.0; do \
+	  suffix=$${grade%%:*}; period=$${grade#*:}; \
+	  for mode in func mbist shift; do \
+	    CORE_PERIOD_PS=$$period ODB=$(ROUTED).odb MODE_SDC=$(FLOW_ROOT)/sdc/$(DESIGN_NAME)_$$mode.sdc \
+	      OUT_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode$$suffix.sdc \
+	      $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_mode_sdc.tcl \
+	      > $(LOG_DIR)/handoff_$$mode$$suffix.log 2>&1 || exit 1; \
+	  done; \
 	done
 	cp $(FLOW_ROOT)/sdc/$(DESIGN_NAME)_ports.sdc $(HANDOFF_DIR)/

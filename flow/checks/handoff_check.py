@@ -15,8 +15,13 @@ PARTITIONS = ("parser_lane", "parser_merge")
 FILES = ["{level}.gds", "{level}.lef", "{level}.slow.lib", "{level}.typical.lib", "{level}.fast.lib",
          "{level}.v", "{level}.equiv.v", "{level}.spef",
          "{level}_func.sdc", "{level}_mbist.sdc", "{level}_shift.sdc", "{level}_ports.sdc",
+         "{level}_func_1g6.sdc", "{level}_mbist_1g6.sdc", "{level}_shift_1g6.sdc",
          "partition_budgets.rst", "{level}.chains.tsv", "MANIFEST.sha256"]
 TOP_FILES = ["mbist_list.tsv", "chains.tsv"]
+# clk's period in ps in the functional and memory-test constraints of each
+# speed grade; scan shift runs at 100 MHz in both
+GRADES = {"": 689.6, "_1g6": 625.0}
+SHIFT_PERIOD_PS = 10000.0
 LIBERTY_CORNERS = ("slow", "typical", "fast")
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE = "spare_"
@@ -157,10 +162,21 @@ def check_level(folder, level, problems):
         if not re.search(rf'^\*DESIGN\s+"{level}"', head, re.M):
             fail(f"{spef.name} is not extracted from {level}")
 
-    for mode in ("func", "mbist", "shift"):
-        sdc = present.get(f"{level}_{mode}.sdc")
-        if sdc and not re.search(rf"^current_design\s+{level}\s*$", sdc.read_text(), re.M):
-            fail(f"{sdc.name} is not written for {level}")
+    for suffix, core_period in GRADES.items():
+        for mode in ("func", "mbist", "shift"):
+            sdc = present.get(f"{level}_{mode}{suffix}.sdc")
+            if not sdc:
+                continue
+            text = sdc.read_text()
+            if not re.search(rf"^current_design\s+{level}\s*$", text, re.M):
+                fail(f"{sdc.name} is not written for {level}")
+            wanted = SHIFT_PERIOD_PS if mode == "shift" else core_period
+            clock = re.search(r"^create_clock\b.*?-name\s+clk\b.*?-period\s+([0-9.]+)", text, re.M) \
+                or re.search(r"^create_clock\b.*?-period\s+([0-9.]+).*?-name\s+clk\b", text, re.M)
+            if clock is None:
+                fail(f"{sdc.name} creates no clock clk with a period")
+            elif abs(float(clock.group(1)) - wanted) > 0.05:
+                fail(f"{sdc.name} gives clk a period of {clock.group(1)} ps, not {wanted} ps")
 
     gds = present.get(f"{level}.gds")
     if gds:
