@@ -645,7 +645,12 @@ RTL change. The state of a row is set once its test or run exists.
        pin (Specification, section Speed grade), and the last setup repair
        keeps hold above its margin.
      - runs/speed-grade.rst (the study's table of setup and hold by class);
-       the whole runs' hold at FF at both clocks (not yet run)
+       runs/credit-window.rst: nine trials on layouts built at 625 ps, none
+       of which kept ``vec_credit`` at 689.6 ps in the merge's own run, the
+       top's own run and flat timing at once; the window at the die pin
+       reads -19.5 ps in flat timing at 689.6 ps with the register in the
+       top, of which 138 ps go to the two clocks; the whole runs' hold at FF
+       at both clocks on the layout built at 689.6 ps (runs/release-2.0.rst)
      - open
    * - SV-1
      - high
@@ -658,7 +663,12 @@ RTL change. The state of a row is set once its test or run exists.
      - No register in the top. The merge keeps its pin register, with the
        die's share, a leaf that keeps step with the reference and SLVT;
        the credit is listed with its figures if the window stays shut.
-     - the whole runs at 625 ps (not yet run)
+     - runs/credit-window.rst, trial 9: the pin register moved into the
+       top without a further cycle read -5.3 ps of setup at SS and
+       -14.1 ps of hold at FF in flat timing at 689.6 ps, behind five hold
+       buffers, as the finding foresaw; the merge's own register with an
+       RVT clock chain (trials 2 to 5) moved the miss between the timing
+       contexts. The window stays shut at 625 ps and is listed.
      - open
    * - SV-2
      - high

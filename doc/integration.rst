@@ -240,9 +240,14 @@ layout: ``clk`` at 689.6 ps (1.45 GHz) and at 625 ps (1.6 GHz), both at SS,
 10 ns in both. At 625 ps the header streams keep 43.51% of the period
 outside the die (271.9 ps), the vector out and the credit return 65.26%
 (407.9 ps), and the AXI4-Lite and test pins 50%, the same shares as at
-689.6 ps (Partition budgets, section 1.6 GHz speed grade). Release 2.0 is not
-signed off yet: at 625 ps the credit return misses by about 15 ps in the
-layout of the work so far (Specification, section Speed grade).
+689.6 ps (Partition budgets, section 1.6 GHz speed grade). The hand-off
+gives each level's constraints of every mode at both grades:
+``LEVEL_MODE.sdc`` at 689.6 ps and ``LEVEL_MODE_1g6.sdc`` at 625 ps, as the
+timer resolved them on the routed layout, and ``make handoff-check`` reads
+clk's period in each. Release 2.0 is not signed off yet: the lane meets
+625 ps, but the merge and the top are built at 689.6 ps, since the credit
+return has no window at 625 ps at the die pin, and they miss 625 ps by
+17.8 ps and 33.5 ps (Specification, section Speed grade).
 
 ``axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of the
 master's divided clock, and it must alternate in every cycle, reset

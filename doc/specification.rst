@@ -1286,6 +1286,35 @@ port class has a decision. A target that three different, well-founded
 attempts miss stays listed in signoff/pending with its best figure, except
 the 1.45 GHz sign-off, which must pass.
 
+Layouts of the merge and the top built at 625 ps never held the credit
+return at 689.6 ps in the merge's own sign-off, the top's own sign-off and
+flat timing at once. Setup at SS and hold at FF of ``vec_credit`` add up
+to a window that no data path delay widens: at 689.6 ps the period less
+the budget (450 ps outside, 0 ps as its minimum), the uncertainty and the
+register's setup and hold times leave 174 ps, and the two clocks take
+about 138 ps of it in flat timing, 104 ps as the 5% derate on both
+insertions of about 650 ps, since the timer takes no reconvergence credit
+between the reference register of an input delay and the capturing
+register, and the rest as the reference's clock gate, which grows more
+from FF to SS than the tree's LVT buffers. The repairs' hold buffers grow
+2.0 to 2.4 times from FF to SS and take the rest. Nine trials, among them
+an RVT clock chain at the credit register, both flows timing the credit's
+setup with the room it has at 689.6 ps, and the pin register moved into
+the top without a further cycle of the credit loop, moved the miss
+between the three timing contexts without widening the window
+(runs/credit-window.rst). At 625 ps each context has 22.45 ps less.
+
+The flow therefore builds the lane, whose ports all meet registers of the
+other levels, at 625 ps, where it meets both grades (+4.1 ps at both
+clocks, hold +5.3 ps), and the merge and the top at 689.6 ps, which keeps
+the credit return's window at the 1.45 GHz grade (the merge's hold at
+``vec_credit`` +1.7 ps, flat timing +9.6 ps and +5.0 ps). The merge's and
+the top's misses at 625 ps (-17.8 ps and -33.5 ps, flat timing -37.9 ps)
+are listed in signoff/pending. What would open the window is a shorter
+clock insertion at the top, since each 100 ps less on both sides gives
+about 10 ps at SS and 6 ps at FF, or a minimum input delay above 0 at the
+die, which the locked limits do not give.
+
 Latency
 -------
 

@@ -51,3 +51,17 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-26,parser_merge_1g6,route-625,-11.9,-11.9,4.2,0,0,,runs/layout-625.rst
 2026-12-26,parser_1g6,route-625,-14.8,-14.8,1.7,0,0,,runs/layout-625.rst
 2026-12-26,parser,flat-625-layout,-2.4,-2.4,,,,,runs/release-2.0.rst
+2026-12-26,parser,flat-625-layout-trial2,-13.4,,32.7,,,,runs/credit-window.rst
+2026-12-26,parser,flat-625-layout-trial5,-1.4,,-0.2,,,,runs/credit-window.rst
+2026-12-26,parser,flat-625-layout-trial6,-4.5,,,,,,runs/credit-window.rst
+2026-12-26,parser,flat-625-layout-trial7,-17.5,,,,,,runs/credit-window.rst
+2026-12-26,parser,flat-689-layout-trial8,-7.3,,-3.9,,,,runs/credit-window.rst
+2026-12-26,parser,flat-625-layout-trial9,-5.3,,-14.1,,,,runs/credit-window.rst
+2026-12-26,parser_lane,signoff-slack-625-layout,4.1,0.0,5.3,,,,runs/release-2.0.rst
+2026-12-26,parser_lane_1g6,signoff-slack-625-layout,4.1,0.0,5.3,,,,runs/release-2.0.rst
+2026-12-26,parser_merge,signoff-slack,9.3,0.0,1.7,,,,runs/release-2.0.rst
+2026-12-26,parser_merge_1g6,signoff-slack,-17.8,,1.7,,,,runs/release-2.0.rst
+2026-12-26,parser,signoff-slack,16.2,0.0,4.6,,,,runs/release-2.0.rst
+2026-12-26,parser_1g6,signoff-slack,-33.5,,4.6,,,,runs/release-2.0.rst
+2026-12-26,parser,flat,9.6,0.0,5.0,,,,runs/release-2.0.rst
+2026-12-26,parser,flat-1g6,-37.9,-1003.6,5.0,,,,runs/release-2.0.rst
