@@ -18,9 +18,11 @@ $(shell mkdir -p $(BUILD) && rsync -rc --delete flow/ $(FLOW_COPY)/)
 export REPO_ROOT := $(CURDIR)
 
 # clk's period of the build in ps, which the constraints read
-# (flow/sdc/clock_period.sdc). Its stamp is written only on the way to a
-# layout, so that a check run at another period leaves the build alone.
-CORE_PERIOD_PS ?= 689.6
+# (flow/sdc/clock_period.sdc). The layout is built at the 1.6 GHz grade's
+# 625 ps and judged at both periods (Specification, section Speed grade).
+# Its stamp is written only on the way to a layout, so that a check run at
+# another period leaves the build alone.
+CORE_PERIOD_PS ?= 625.0
 export CORE_PERIOD_PS
 PERIOD_STAMP := $(BUILD)/period.ps
 $(PERIOD_STAMP): period-force

@@ -61,7 +61,86 @@ if {$::env(ECO_RECOVER_POWER)} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 source $::env(FLOW_SCRIPTS)/eco_hold_vt.tcl
+
+# The last setup repair keeps hold, since hold at FF is shared by both
+# speed grades: a cell that it changed on a path that ends under the hold
+# margin (or under its hold before, if that was lower) takes its former
+# master back, from the end of the path towards its start.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set hold_before [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  dict set hold_before [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
+
+set restored 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  set name [get_full_name $end]
+  set floor $hold_margin
+  if {[dict exists $hold_before $name]} {
+    set floor [dict get $hold_before $name]
+  }
+  foreach point [lreverse [get_property $path points]] {
+    if {[path_slack min $end] >= $floor} { break }
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} { continue }
+    set former [dict get $masters [$inst getName]]
+    if {[[$inst getMaster] getName] eq $former} { continue }
+    puts [format "eco: %s back from %s to %s for hold at %s" [$inst getName] [[$inst getMaster] getName] $former $name]
+    $inst swapMaster [[ord::get_db] findMaster $former]
+    incr restored
+  }
+  if {[path_slack min $end] < $floor} {
+    puts [format "eco: hold at %s %.1f ps, under its floor of %.1f ps" $name [path_slack min $end] $floor]
+  }
+}
+puts "eco: $restored cells back to their masters for hold"
+
+# The setup repair goes by the worst end, and stops where it cannot mend
+# that one (vec_credit into the merge at 625 ps), so ends behind it stay
+# short: the merge's lane0_meta[22] missed setup by 4.3 ps at both clocks
+# with 45 ps of hold at FF. Each path under the setup margin takes the next
+# faster threshold voltage of its own cells, one step at a time, while hold
+# through each cell keeps its margin.
+set faster_flavour {R L L SL}
+set sped 0
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    set cell [get_property $pin instance]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    while {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      set setup [path_slack max $end]
+      if {$setup >= $setup_margin} { break }
+      set faster [[ord::get_db] findMaster $stem[dict get $faster_flavour $flavour]]
+      if {$faster eq "NULL"} { break }
+      $inst swapMaster $faster
+      if {[cell_slack min $cell] < $hold_margin || [path_slack max $end] <= $setup} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      incr sped
+      puts [format "eco: %s %s to %s, setup at %s %.1f ps, hold through it %.1f ps" [$inst getName] $master \
+        [$faster getName] [get_full_name $end] [path_slack max $end] [cell_slack min $cell]]
+      set master [$faster getName]
+    }
+  }
+}
+puts "eco: $sped cells to a faster threshold voltage"
 detailed_placement
 check_placement
 global_route -end_incremental
