@@ -84,6 +84,13 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
+# The tree stage's repair split the top's collar cell on the tenant table's
+# read address into an AND2 and an OR2 at 625 ps, so the collar cells are
+# kept from here on rather than from global routing.
+source $::env(FLOW_SCRIPTS)/collar_keep.tcl
+
+source $::env(FLOW_SCRIPTS)/port_path_keep.tcl
+
 # hold at the ports takes a buffer on most inputs, more than the default share
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
