@@ -1,9 +1,10 @@
 set block [ord::get_db_block]
 
-# Each memory gets a buffer of its own on the net that feeds the leaf
-# buffer nearest to it, among the registers that shared its clock net before
-# the tree. A memory clock pin takes 25 fF, and several of them on one leaf
-# slowed that leaf by 70 ps.
+# Each memory clock pin gets a buffer of its own on the net that feeds the
+# leaf buffer nearest to the memory, among the registers that shared its
+# clock net before the tree. A memory clock pin takes 25 fF: several of them
+# on one leaf slowed that leaf by 70 ps, and one BUFx12 for both pins of a
+# 1R1W memory gave 64 to 70 ps of slew at SS, over the tree's limit.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -49,18 +50,21 @@ dict for {inst_name entries} $memory_pins {
   foreach term [$leaf getITerms] {
     if {[$term isInputSignal]} { set feed [$term getNet] }
   }
-  set buffer [odb::dbInst_create $block $memory_buffer "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $inst_name _]"]
   lassign [centre [$best getBBox]] bx by
-  $buffer setLocation [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  set net [odb::dbNet_create $block "clknet_memory_[regsub -all {[^A-Za-z0-9]} $inst_name _]"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
   foreach entry $entries {
-    [$inst findITerm [lindex $entry 1]] connect $net
+    set pin_name [lindex $entry 1]
+    set suffix [regsub -all {[^A-Za-z0-9]} ${inst_name}_$pin_name _]
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$suffix]
+    $buffer setLocation [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block clknet_memory_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $pin_name] connect $net
   }
-  puts [format "cts: %s on its own buffer beside %s, fed from %s" $inst_name [$leaf getName] [$feed getName]]
+  puts [format "cts: %s %s on buffers of their own beside %s, fed from %s" $inst_name \
+    [join [lmap entry $entries {lindex $entry 1}] ", "] [$leaf getName] [$feed getName]]
 }
 global_connect
 detailed_placement

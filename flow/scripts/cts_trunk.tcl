@@ -3,6 +3,13 @@
 # H to the partitions: one branch a side for each pair of lanes, a tap at
 # each partition's clock pin, and a root for the top's own registers.
 # Repeaters stand at most 90 um apart.
+#
+# The trunk starts with a repeater at the clock pin, and every branch with a
+# buffer of its own at the middle. The die pin's driver (a BUFx4 in the
+# constraints) gave 50 to 60 ps of slew at SS over 76 to 92 um of wire to the
+# first repeater. With the first repeaters of both branches and the root's
+# delay chain 76 to 113 um away on the middle repeater's net, their inputs
+# read 57 to 70 ps.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [[$block findBTerm clk] getNet]
@@ -30,9 +37,10 @@ proc add_cell {master name x y input_net} {
   return $net
 }
 
-proc repeat_to {name input x0 x1 y master} {
+# repeaters from x0 on, and up to x1 unless a tap stands there
+proc repeat_to {name input x0 x1 y master {to_end 1}} {
   set count [expr {max(1, int(ceil(abs($x1 - $x0) / double($::step))))}]
-  for {set k 1} {$k <= $count} {incr k} {
+  for {set k 0} {$k < $count + $to_end} {incr k} {
     set x [expr {round($x0 + $k * ($x1 - $x0) / double($count))}]
     set input [add_cell $master ${name}_$k $x $y $input]
   }
@@ -82,7 +90,8 @@ foreach iterm $top_sinks {
   set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
 }
 set x [expr {round($x / max(1, [llength $top_sinks]))}]
-set ::top_root_net [add_cell $trunk_buffer clkbuf_tap_top $x $channel_y $centre_net]
+set root_feed [repeat_to clkbuf_root $centre_net $middle $x $channel_y $trunk_buffer 0]
+set ::top_root_net [add_cell $trunk_buffer clkbuf_tap_top $x $channel_y $root_feed]
 dict set ::taps top clkbuf_tap_top
 foreach iterm $top_sinks {
   $iterm disconnect
