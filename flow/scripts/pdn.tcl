@@ -31,7 +31,11 @@ if {$::env(DESIGN_NAME) ne "parser"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   cell_grid core
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.0
+  # M8 stands 1.26 um south of the M9 offset, so that a VDD and a VSS strap
+  # both cross the port rows north of the merge. At the M9 offset only VSS
+  # did, and the VDD rails of those rows reached M8 over up to 100 um of M6
+  # (12.9 mV at the vector output buffers).
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.74
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 5.0
 
   # V6 cuts at the default pitch break the via spacing rule, and so do V8
@@ -42,15 +46,24 @@ if {$::env(DESIGN_NAME) ne "parser"} {
 
   # The core straps on M5 and M6 stop 2.16 um short of the partitions: ending
   # at the merge's side edges, among its pins, they left 14 router faults.
-  # Over the partitions M7 straps stand every 1.8 um, so that each M6 pin
-  # strap meets VDD and VSS straps at least every 1.8 um, with V6 and V7
-  # arrays at every crossing. They run on past the partition's edge: trimmed
-  # to the last via, the VSS straps ended on the lane's northmost M6 pin and
-  # left 124 markers of M6.AUX.3 there.
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {parser_lane parser_merge} -halo 2.16
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.352 -pitch 1.8 -offset 0.9 -extend_to_boundary
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid partitions -layers {M7 M8}
+  # The M7 straps over a partition run on past its edge: trimmed to the last
+  # via, the VSS straps ended on the lane's northmost M6 pin and left 124
+  # markers of M6.AUX.3 there.
+  # Sign-off draws a partition's current from the middle of each M6 pin
+  # strap. So the M7 straps stand as close as M7's spacing allows and are set
+  # out from the partition's middle, with a VSS and a VDD strap 0.308 um
+  # either side of it. At 1.8 um from the partition's edge, the merge's
+  # middle lay halfway between two VDD straps, and the last 0.87 um of each
+  # M6 pin took 7.5 mV of the top's 13.7 mV.
+  foreach partition $::env(PARTITIONS) {
+    set master [[ord::get_db] findMaster $partition]
+    set middle [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+    define_pdn_grid -name $partition -voltage_domains CORE -macro -cells $partition -halo 2.16
+    add_pdn_stripe -grid $partition -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 \
+      -offset [expr {fmod($middle - 0.308, 1.232)}] -extend_to_boundary
+    add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $partition -layers {M7 M8}
+  }
 }
 
 # Memories: M5 straps at a fifth of the core pitch cross each macro. With the
@@ -63,7 +76,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend memories $name
   }
 }
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo $::env(MACRO_HALO)
+# The grid's halo is one row narrower than the rows' own, so that the core's
+# M5 straps reach the outer rail of the row beside each memory. With equal
+# halos that rail had no via up along the memory (PDN-0257).
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo [expr {$::env(MACRO_HALO) - 0.27}]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
