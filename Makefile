@@ -111,7 +111,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
-CTS_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/cts_window.tcl
+CTS_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/cts_window.tcl $(FLOW_COPY)/scripts/cts_chain.tcl
 # the top's ECO ends with a step for ends in a narrow setup and hold window
 ECO_SCRIPTS_parser = $(FLOW_COPY)/scripts/eco_window.tcl
 # settings and scripts of the floorplan and placement
