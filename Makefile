@@ -32,9 +32,10 @@ period-force: ;
 
 # each level's own constraints
 LEVEL_SDCS_parser_lane  = $(wildcard $(FLOW_COPY)/sdc/parser_lane_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc
-LEVEL_SDCS_parser_merge = $(wildcard $(FLOW_COPY)/sdc/parser_merge_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc
+LEVEL_SDCS_parser_merge = $(wildcard $(FLOW_COPY)/sdc/parser_merge_*.sdc) $(FLOW_COPY)/sdc/clock_period.sdc \
+  $(FLOW_COPY)/sdc/credit_room.sdc
 LEVEL_SDCS_parser       = $(foreach mode,flow func mbist shift views ports partitions reset,$(FLOW_COPY)/sdc/parser_$(mode).sdc) \
-  $(FLOW_COPY)/sdc/clock_period.sdc
+  $(FLOW_COPY)/sdc/clock_period.sdc $(FLOW_COPY)/sdc/credit_room.sdc
 
 # Scan twins are swapped in after the floorplan, so the flow may size them.
 # Clock gates come from the RTL only.
@@ -111,7 +112,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
-CTS_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/cts_window.tcl $(FLOW_COPY)/scripts/cts_chain.tcl
+CTS_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/cts_window.tcl
 # the top's ECO ends with a step for ends in a narrow setup and hold window
 ECO_SCRIPTS_parser = $(FLOW_COPY)/scripts/eco_window.tcl
 # settings and scripts of the floorplan and placement

@@ -79,9 +79,6 @@ source $::env(FLOW_SCRIPTS)/cts_gates.tcl
 if {[env_var_exists_and_non_empty CTS_BALANCE_TCL]} {
   source $::env(CTS_BALANCE_TCL)
 }
-if {[env_var_exists_and_non_empty WINDOW_CHAIN_PORTS]} {
-  source $::env(FLOW_SCRIPTS)/cts_chain.tcl
-}
 
 puts "cts: before repair"
 report_worst_slack -max -digits 1

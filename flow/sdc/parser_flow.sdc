@@ -41,9 +41,10 @@ set_input_delay {*}$core -min 0 -add_delay $axi_in
 # The merge's views come from the flow's extraction, which gives the vector
 # outputs' clock to output some picoseconds more than sign-off's: flat
 # timing on sign-off's extraction missed their hold by 2.5 ps at FF where
-# the flow read 10 ps to spare. The flow repairs their hold against 12 ps
-# below the budget's minimum of 0.
-set_output_delay {*}$core -min -12 $vector_out
+# the flow read 10 ps to spare, and by 2.9 ps on the first layout built at
+# 625 ps, where the top's own sign-off read +40.0 ps. The flow repairs
+# their hold against 20 ps below the budget's minimum of 0.
+set_output_delay {*}$core -min -20 $vector_out
 
 # vec_credit's hold at the merge is padded against 8 ps above the budget's
 # minimum of 0, so that the ECO's margin of 10 ps leaves it 2 ps: flat
@@ -51,3 +52,15 @@ set_output_delay {*}$core -min -12 $vector_out
 # own timing at FF (+22.3 ps against +10.9 ps), where the hold buffer that
 # the full margin asked for cost it 10.6 ps of setup at SS (-7.8 ps).
 set_input_delay {*}$core -min 8 [get_ports vec_credit]
+
+# The credit return has no window at 625 ps (Specification, section Speed
+# grade), and the 1.45 GHz grade must pass. Built against the 625 ps
+# budget, the flow spent its setup repair and its hold padding at
+# vec_credit on a target it could not reach, and flat timing at 689.6 ps
+# then missed setup there by 1.4 to 13.4 ps. The flow therefore times
+# vec_credit's setup with the room that it has at 689.6 ps: the period's
+# 64.6 ps less the budget's 42.15 ps, so 22.45 ps more than the 625 ps
+# budget leaves, and nothing at 689.6 ps. Sign-off judges it at each
+# grade's own budget.
+source [file join [file dirname [info script]] credit_room.sdc]
+set_input_delay {*}$core -max [expr {$vector_budget - $credit_room}] [get_ports vec_credit]

@@ -26,3 +26,9 @@ source [file join [file dirname [info script]] margins.sdc]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source [file join [file dirname [info script]] parser_merge_ports.sdc]
+
+# The credit return has no window at 625 ps: the flow times vec_credit's
+# setup with the room that it has at 689.6 ps, as the top's flow does
+# (flow/sdc/parser_flow.sdc)
+source [file join [file dirname [info script]] credit_room.sdc]
+set_input_delay {*}$core -max [expr {$vector_budget + 90 - $credit_room}] [get_ports vec_credit]
