@@ -110,7 +110,7 @@ clean-layout-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl
+CTS_SCRIPTS_parser = $(FLOW_COPY)/scripts/cts_trunk.tcl $(FLOW_COPY)/scripts/cts_balance.tcl $(FLOW_COPY)/scripts/cts_chain.tcl
 CTS_SCRIPTS_parser_merge = $(FLOW_COPY)/scripts/cts_window.tcl
 # the top's ECO ends with a step for ends in a narrow setup and hold window
 ECO_SCRIPTS_parser = $(FLOW_COPY)/scripts/eco_window.tcl

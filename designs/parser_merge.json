@@ -30,6 +30,7 @@
       "rtl/top/parser_axi_clock.sv",
       "rtl/lib/sync_2ff.sv",
       "rtl/top/parser_reset.sv",
+      "rtl/top/parser_credit_pin.sv",
       "rtl/top/parser_axi_slave.sv",
       "rtl/top/parser_registers.sv",
       "rtl/top/parser_request_queue.sv",

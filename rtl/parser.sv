@@ -109,6 +109,7 @@ module parser
   logic [3:0][511:0]   lane_vec_data;
   logic [3:0][63:0]    lane_vec_meta;
   logic [3:0]          lane_vec_credit;
+  logic                merge_vec_credit;
 
   logic [5:0]          bist_mode_copy;
   logic [5:0]          bist_valid_copy;
@@ -395,6 +396,14 @@ module parser
     .scan_out(scan_out[63:48])
   );
 
+  // the credit return, registered at the die's north pin
+  parser_credit_pin u_credit_pin (
+    .clk(clk),
+    .merge_rst_n(merge_rst_n),
+    .vec_credit(vec_credit),
+    .credit(merge_vec_credit)
+  );
+
   parser_merge u_merge (
     .clk(clk),
     .rst_n(merge_rst_n),
@@ -417,7 +426,7 @@ module parser
     .vec_valid(vec_valid),
     .vec_data(vec_data),
     .vec_meta(vec_meta),
-    .vec_credit(vec_credit),
+    .vec_credit(merge_vec_credit),
     .free_valid(free_valid),
     .free_port(free_port),
     .cfg_valid(cfg_valid[4]),

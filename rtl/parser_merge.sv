@@ -46,7 +46,6 @@ module parser_merge (
   logic [7:0]   cfg_wdata_pin;
   logic         limit_write;
   logic [7:0]   limit_value;
-  logic         credit_pin;
   logic         bist_mode_pin;
   logic         bist_valid_pin;
   logic         bist_write_pin;
@@ -88,12 +87,10 @@ module parser_merge (
   always_ff @(posedge clk) begin
     if (!reset_pin) begin
       cfg_valid_pin <= 1'b0;
-      credit_pin <= 1'b0;
       bist_valid_pin <= 1'b0;
       bist_clear_pin <= 1'b0;
     end else begin
       cfg_valid_pin <= cfg_valid;
-      credit_pin <= vec_credit;
       bist_valid_pin <= bist_valid;
       bist_clear_pin <= bist_clear;
     end
@@ -248,7 +245,7 @@ module parser_merge (
     .test_mode(test_mode),
     .limit_write(limit_write),
     .limit_value(limit_value),
-    .credit(credit_pin),
+    .credit(vec_credit),
     .decide(decide),
     .sent(vec_valid),
     .allow(allow),

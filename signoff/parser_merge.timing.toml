@@ -1,8 +1,7 @@
 # port budgets of the partition, derived in the partition budgets document
 [[timing.port]]
-name = ["vec_*"]
+name = ["vec_valid", "vec_data*", "vec_meta*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.510]
 output_ns = [0.0, 0.510]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
@@ -41,6 +40,22 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["cfg_valid", "cfg_addr*", "cfg_wdata*", "bist_valid", "bist_write", "bist_addr*", "bist_data", "bist_clear"]
+modes = ["shift"]
+input_ns = [0.020, 7.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# the credit return from the top's pin register, a quarter of the period
+# outside
+[[timing.port]]
+name = ["vec_credit"]
+modes = ["func", "mbist"]
+input_ns = [0.020, 0.1724]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["vec_credit"]
 modes = ["shift"]
 input_ns = [0.020, 7.5]
 driver = "BUFx4_ASAP7_75t_R"

@@ -65,3 +65,13 @@ export ECO_WINDOW_SETUP_MARGIN = 25
 .PHONY: do-eco-window
 do-eco-window:
 	$(TIME_CMD) $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/eco_window.tcl > $(LOG_DIR)/5_5_eco_window.log 2>&1
+
+# The credit return's pin register takes its clock from a chain of RVT
+# buffers that starts three tree buffers above its leaf and ends 14 ps
+# before the leaf at FF (flow/scripts/cts_chain.tcl). On its leaf, flat
+# timing at 689.6 ps read it -5.3 ps in setup at SS and -14.1 ps in hold at
+# FF.
+export WINDOW_CHAIN_PORTS       = vec_credit
+export WINDOW_CHAIN_MASTER      = BUFx2_ASAP7_75t_R
+export WINDOW_CHAIN_EARLY_PS    = 14
+export WINDOW_CHAIN_FEED_LEVELS = 3

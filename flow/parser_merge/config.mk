@@ -17,7 +17,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre_merge.tcl
 
 # registers behind narrow-window input ports go onto the leaf that suits them
 export CTS_BALANCE_TCL = $(FLOW_SCRIPTS)/cts_window.tcl
-
-# the credit return's path from its pin to credit_pin, kept from the
-# placement repair on (flow/scripts/port_path_keep.tcl)
-export KEEP_PORT_PATHS = vec_credit

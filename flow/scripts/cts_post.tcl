@@ -79,6 +79,9 @@ source $::env(FLOW_SCRIPTS)/cts_gates.tcl
 if {[env_var_exists_and_non_empty CTS_BALANCE_TCL]} {
   source $::env(CTS_BALANCE_TCL)
 }
+if {[env_var_exists_and_non_empty WINDOW_CHAIN_PORTS]} {
+  source $::env(FLOW_SCRIPTS)/cts_chain.tcl
+}
 
 puts "cts: before repair"
 report_worst_slack -max -digits 1
@@ -92,8 +95,6 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 # read address into an AND2 and an OR2 at 625 ps, so the collar cells are
 # kept from here on rather than from global routing.
 source $::env(FLOW_SCRIPTS)/collar_keep.tcl
-
-source $::env(FLOW_SCRIPTS)/port_path_keep.tcl
 
 # hold at the ports takes a buffer on most inputs, more than the default share
 repair_timing_helper -max_buffer_percent 40

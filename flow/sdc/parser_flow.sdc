@@ -44,10 +44,3 @@ set_input_delay {*}$core -min 0 -add_delay $axi_in
 # the flow read 10 ps to spare. The flow repairs their hold against 12 ps
 # below the budget's minimum of 0.
 set_output_delay {*}$core -min -12 $vector_out
-
-# vec_credit's hold at the merge is padded against 8 ps above the budget's
-# minimum of 0, so that the ECO's margin of 10 ps leaves it 2 ps: flat
-# timing on sign-off's extraction read its hold 11 ps better than the top's
-# own timing at FF (+22.3 ps against +10.9 ps), where the hold buffer that
-# the full margin asked for cost it 10.6 ps of setup at SS (-7.8 ps).
-set_input_delay {*}$core -min 8 [get_ports vec_credit]

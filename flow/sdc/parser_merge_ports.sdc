@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 set_load 10 [all_outputs]
 set core [at_mean_arrival clk]
 
-# Vector out and credit reach the die's north pins through the top's port
+# The vector outputs reach the die's north pins through the top's port
 # buffers, and get the top's budget outside the die and 60 ps for the
 # buffer and its wire. The top repairs hold there in its port rows. With
 # the merge's hold padding of 15 ps on these pins, the top missed setup at
@@ -12,14 +12,6 @@ set vector_budget [expr {min(0.6526 * $period, 450.0)}]
 set vector_out [get_ports {vec_valid vec_data* vec_meta*}]
 set_output_delay {*}$core -max [expr {$vector_budget + 60}] $vector_out
 set_output_delay {*}$core -min 0 $vector_out
-# vec_credit gets 30 ps less inside than the vector outputs. The die's
-# input delay counts from a top register's clock, so flat timing takes the
-# 5% derate on the whole insertion (about 650 ps) on both sides with no
-# reconvergence credit, where the merge alone counts from its own 230 ps:
-# at 1.45 GHz with 510 ps the merge met it by 6.1 ps and flat timing missed
-# it by 17.9 ps.
-set_input_delay {*}$core -max [expr {$vector_budget + 90}] [get_ports vec_credit]
-set_input_delay {*}$core -min 0 [get_ports vec_credit]
 
 # ports to registers of the lanes and the top, three quarters of the period
 # outside the merge
@@ -80,3 +72,14 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set reset_budget [expr {0.25 * $period}]
 set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# The credit return comes from the top's pin register beside the die's
+# north pin (rtl/top/parser_credit_pin.sv), right above the merge's north
+# edge: a quarter of the period covers that register and its wire, as for
+# a partition's reset, and the merge's credit count gets the rest. Its
+# path to the credit limit's decision took 224 ps at SS, more than the
+# 199.6 ps that a pin register's budget leaves. The register takes at least
+# 20 ps from its clock to the pin at FF.
+set credit_budget [expr {0.25 * $period}]
+set_input_delay {*}$core -max $credit_budget [get_ports vec_credit]
+set_input_delay {*}$core -min 20 [get_ports vec_credit]

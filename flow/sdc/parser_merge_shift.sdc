@@ -19,8 +19,9 @@ set level_budget [expr {0.75 * $period}]
 set_input_delay {*}$shift -max $level_budget [all_inputs -no_clocks]
 
 # Ports that the far end drives from a register keep the functional
-# minimum of 20 ps, since the same register drives them in shift.
-set registered [get_ports {cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear}]
+# minimum of 20 ps, since the same register drives them in shift (the
+# credit return from the top's pin register as well).
+set registered [get_ports {cfg_valid cfg_addr* cfg_wdata* bist_valid bist_write bist_addr* bist_data bist_clear vec_credit}]
 set unregistered {}
 foreach port [all_inputs -no_clocks] {
   if {[lsearch -exact $registered $port] < 0} {
