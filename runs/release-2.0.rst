@@ -375,6 +375,120 @@ of each mode at both grades, and its check reads clk's period in each; a
 copy of the hand-off with the merge's ``func_1g6`` constraints at 689.6 ps
 failed it (``gives clk a period of 689.6000 ps, not 625.0 ps``).
 
+CI of the lane at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial of ``.ci/run`` on a clean clone of commit ``ecafa71`` (the tree of
+``02201f3`` with documents), with an empty ``HOME``, passed all 23 steps
+in 5,185 s (8.7 GB in its largest process). It did not run alone: whole
+sign-off runs of the same layout ran beside it, one or two at a time, and
+an earlier attempt beside four such runs was stopped after the machine ran
+out of memory and killed sign-off's router in its routing check. The time
+is therefore no measure against release 1.1's 3,497 s; the idle trial of
+``91513ff`` took 3,422 s. Every final DEF equalled the layout above. Each
+step's time, in seconds, beside the idle trial's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``ecafa71``, beside other runs
+     - ``91513ff``, idle
+   * - ci-function
+     - 520
+     - 362
+   * - ci-layout
+     - 643
+     - 369
+   * - check-floorplan, check-routed
+     - 16, 33
+     - 11, 28
+   * - dont-use-check, die-pins-check, spare-report
+     - 1, 4, 5
+     - 0, 3, 4
+   * - ci-early (lane, merge, top)
+     - 246, 80, 63
+     - 161, 47, 44
+   * - ci-signoff (six configurations, two at a time)
+     - 3,179
+     - 2,185
+   * - xcheck, equiv (three levels), ci-equiv-final
+     - 5, 21, 16
+     - 3, 17, 12
+   * - ci-handoff (both grades' constraints now)
+     - 57
+     - 31
+   * - collar-check, scan-shift, mbist-netlist-final, depth0-netlist-final
+     - 19, 7, 12, 6
+     - 15, 6, 6, 3
+   * - ci-flat-timing, ci-flat-timing-1g6
+     - 150, 102
+     - 59, 56
+
+Whole runs of the lane at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on the layout of ``02201f3``
+(the worktree of ``ecafa71``, 2026-12-26, 17:50 to 19:45 UTC) ran the
+partitions' and the top's whole runs at 689.6 ps; its second round, the
+partitions at 625 ps, was killed when the machine ran out of memory beside
+a CI trial, and those two runs and the top's at 625 ps were then started
+one by one with ``--record``. Excerpt in runs/signoff/release-2.0-whole.log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - what is not passed
+   * - parser_lane
+     - SIGNOFF PASS, 28 checks
+     - +4.1 / +5.3
+     -
+   * - parser_merge
+     - SIGNOFF PASS, 28 checks
+     - +9.3 / +1.7
+     -
+   * - parser
+     - SIGNOFF PASS, 29 checks
+     - +16.2 / +4.6
+     -
+   * - parser_lane_1g6
+     - SIGNOFF PASS, 28 checks
+     - +4.1 / +5.3
+     -
+   * - parser_merge_1g6
+     - SIGNOFF OPEN, 27 passed
+     - -17.8 / +1.7
+     - slack, listed
+   * - parser_1g6
+     - SIGNOFF FAIL, 25 passed
+     - -33.5 / +4.6
+     - slack, listed; power, ir and levels stopped with no partition
+       report: the merge's run at 625 ps had not written its report when
+       the top's checks read it. A run of those three checks alone was
+       started and had not ended at this record (power passed in it).
+
+The project's checks at 689.6 ps after the whole runs (``make signoff``):
+the SLVT share is 7.20% of the parser's standard cells (lane 7.14%, merge
+4.79%, top 12.59%) against 32%; IR drop is 0.757% and 0.695% in the lane,
+0.593% and 0.496% in the merge, 1.956% and 0.833% at the top (``VDD`` and
+``VSS``), and 2.713% and 2.549% top and partition together, all within
+their limits; the clock groups lie within 9.2 ps at SS; the collar rule,
+flat timing (+9.6 ps and +5.0 ps), the spare report, the die-pin check and
+``test=depth0`` on the final netlists passed. The clock-pin slew step
+failed, as on the layout of ``91513ff``: the memories' shared clock
+buffers read 65.5 ps in the lane, 67.9 ps in the merge and 71.2 ps at the
+top's tenant table at SS. ``make signoff`` therefore ended with ``FAIL``,
+with the 1.6 GHz items above.
+
+Power outside the macros of the whole parser at TT on ``test=workload``,
+at 689.6 ps (``flow/checks/power_classes.py`` on the three 689.6 ps
+runs): 151.94 mW, against release 1.2's 150.12 mW; the lane built at
+625 ps takes 1.8 mW more. The 1.6 GHz figure (at most 174 mW) waits for
+the top's power run at 625 ps.
+
 Open
 ----
 
@@ -390,5 +504,6 @@ Open
   grid (the power-grid branch's build of ``bb7004f``); the power-grid branch
   mends it and the PDN-0257 rails, and was in trial 8 as well.
 * The merge's hold at ``vec_credit`` is +1.7 ps at FF.
-* No whole sign-off run has ended on this layout; no power figure at
-  1.6 GHz and no release run.
+* The top's power, IR and levels checks at 625 ps (their run had not
+  ended), so no power figure at 1.6 GHz; the clock-pin slew target; no
+  release run.

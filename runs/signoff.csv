@@ -8,19 +8,40 @@ parser,bench_parse_loop_cycles,5
 parser,bench_short_packets_per_cycle,0.25
 parser,bench_workload_end_ns,2228.1
 parser,bench_workload_start_ns,848.9
-parser,cell_area_um2,1713.24
+parser,cell_area_um2,1747.05
 parser,core_area_um2,179347
 parser,die_area_um2,183251
 parser,excepted_endpoints,3758
 parser,exceptions,14
-parser,hold_slack_ns,0.001664
+parser,hold_slack_ns,0.004642
 parser,max_delays_ns,0.6896
 parser,period_ns,0.6896
-parser,power_mw,771.357
-parser,setup_slack_ns,0.016028
-parser,synth_cells,5490
+parser,power_mw,773.155
+parser,setup_slack_ns,0.016156
+parser,synth_cells,5594
 parser,timed_endpoints,23943
-parser,wire_length_um,422611
+parser,wire_length_um,422509
+parser_1g6,bench_bist_cycles,2599
+parser_1g6,bench_commit_cost_cycles,1.07
+parser_1g6,bench_commit_run_cost_cycles,1.09
+parser_1g6,bench_latency_cycles,34
+parser_1g6,bench_packets_per_cycle,1
+parser_1g6,bench_parse_loop_cycles,5
+parser_1g6,bench_short_packets_per_cycle,0.25
+parser_1g6,bench_workload_end_ns,2019.4
+parser_1g6,bench_workload_start_ns,769.4
+parser_1g6,cell_area_um2,1747.05
+parser_1g6,core_area_um2,179347
+parser_1g6,die_area_um2,183251
+parser_1g6,excepted_endpoints,3758
+parser_1g6,exceptions,14
+parser_1g6,hold_slack_ns,0.004642
+parser_1g6,max_delays_ns,0.625
+parser_1g6,period_ns,0.625
+parser_1g6,setup_slack_ns,-0.033474
+parser_1g6,synth_cells,5594
+parser_1g6,timed_endpoints,23943
+parser_1g6,wire_length_um,422509
 parser_eco,bench_bist_cycles,2599
 parser_eco,bench_commit_cost_cycles,1.07
 parser_eco,bench_commit_run_cost_cycles,1.09
@@ -52,18 +73,39 @@ parser_lane,bench_parse_loop_cycles,5
 parser_lane,bench_short_packets_per_cycle,0.25
 parser_lane,bench_workload_end_ns,2228.1
 parser_lane,bench_workload_start_ns,848.9
-parser_lane,cell_area_um2,10862
+parser_lane,cell_area_um2,10826.6
 parser_lane,core_area_um2,30317.6
 parser_lane,die_area_um2,31092.2
 parser_lane,excepted_endpoints,34232
 parser_lane,exceptions,11
-parser_lane,hold_slack_ns,0.00502
+parser_lane,hold_slack_ns,0.005302
 parser_lane,period_ns,0.6896
-parser_lane,power_mw,163.653
-parser_lane,setup_slack_ns,0.011401
-parser_lane,synth_cells,50166
+parser_lane,power_mw,164.086
+parser_lane,setup_slack_ns,0.004145
+parser_lane,synth_cells,49610
 parser_lane,timed_endpoints,75920
-parser_lane,wire_length_um,655947
+parser_lane,wire_length_um,647175
+parser_lane_1g6,bench_bist_cycles,2599
+parser_lane_1g6,bench_commit_cost_cycles,1.07
+parser_lane_1g6,bench_commit_run_cost_cycles,1.09
+parser_lane_1g6,bench_latency_cycles,34
+parser_lane_1g6,bench_packets_per_cycle,1
+parser_lane_1g6,bench_parse_loop_cycles,5
+parser_lane_1g6,bench_short_packets_per_cycle,0.25
+parser_lane_1g6,bench_workload_end_ns,2019.4
+parser_lane_1g6,bench_workload_start_ns,769.4
+parser_lane_1g6,cell_area_um2,10826.6
+parser_lane_1g6,core_area_um2,30317.6
+parser_lane_1g6,die_area_um2,31092.2
+parser_lane_1g6,excepted_endpoints,34232
+parser_lane_1g6,exceptions,11
+parser_lane_1g6,hold_slack_ns,0.005302
+parser_lane_1g6,period_ns,0.625
+parser_lane_1g6,power_mw,180.948
+parser_lane_1g6,setup_slack_ns,0.004145
+parser_lane_1g6,synth_cells,49610
+parser_lane_1g6,timed_endpoints,75920
+parser_lane_1g6,wire_length_um,647175
 parser_lane_eco,bench_bist_cycles,2599
 parser_lane_eco,bench_commit_cost_cycles,1.07
 parser_lane_eco,bench_commit_run_cost_cycles,1.09
@@ -106,3 +148,24 @@ parser_merge,setup_slack_ns,0.00934
 parser_merge,synth_cells,16832
 parser_merge,timed_endpoints,34068
 parser_merge,wire_length_um,294730
+parser_merge_1g6,bench_bist_cycles,2599
+parser_merge_1g6,bench_commit_cost_cycles,1.07
+parser_merge_1g6,bench_commit_run_cost_cycles,1.09
+parser_merge_1g6,bench_latency_cycles,34
+parser_merge_1g6,bench_packets_per_cycle,1
+parser_merge_1g6,bench_parse_loop_cycles,5
+parser_merge_1g6,bench_short_packets_per_cycle,0.25
+parser_merge_1g6,bench_workload_end_ns,2019.4
+parser_merge_1g6,bench_workload_start_ns,769.4
+parser_merge_1g6,cell_area_um2,4550.77
+parser_merge_1g6,core_area_um2,9889.44
+parser_merge_1g6,die_area_um2,10395.8
+parser_merge_1g6,excepted_endpoints,15082
+parser_merge_1g6,exceptions,11
+parser_merge_1g6,hold_slack_ns,0.001681
+parser_merge_1g6,period_ns,0.625
+parser_merge_1g6,power_mw,110.675
+parser_merge_1g6,setup_slack_ns,-0.017836
+parser_merge_1g6,synth_cells,16832
+parser_merge_1g6,timed_endpoints,34068
+parser_merge_1g6,wire_length_um,294730
