@@ -466,9 +466,11 @@ one by one with ``--record``. Excerpt in runs/signoff/release-2.0-whole.log.
      - SIGNOFF FAIL, 25 passed
      - -33.5 / +4.6
      - slack, listed; power, ir and levels stopped with no partition
-       report: the merge's run at 625 ps had not written its report when
-       the top's checks read it. A run of those three checks alone was
-       started and had not ended at this record (power passed in it).
+       report, since the merge's run at 625 ps had not written its report
+       when the top's checks read it. Run again alone
+       (``--only power,ir,levels``): power passed, IR failed at the top's
+       ``VDD``, 2.157% (15.1 mV over the merge) against 2%, listed, and
+       levels is open on the merge's listed slack.
 
 The project's checks at 689.6 ps after the whole runs (``make signoff``):
 the SLVT share is 7.20% of the parser's standard cells (lane 7.14%, merge
@@ -486,8 +488,11 @@ with the 1.6 GHz items above.
 Power outside the macros of the whole parser at TT on ``test=workload``,
 at 689.6 ps (``flow/checks/power_classes.py`` on the three 689.6 ps
 runs): 151.94 mW, against release 1.2's 150.12 mW; the lane built at
-625 ps takes 1.8 mW more. The 1.6 GHz figure (at most 174 mW) waits for
-the top's power run at 625 ps.
+625 ps takes 1.8 mW more. At 625 ps (the lane's and the merge's whole
+runs and the top's power run at 625 ps): 167.69 mW, within the 174 mW of
+the 1.6 GHz grade (``power-classes: PASS, 167.694 mW outside the macros``).
+The top's ``VDD`` drop at 625 ps is 2.157% on release 1.2's grid, as the
+power-grid study foresaw (2.16%).
 
 Open
 ----
@@ -504,6 +509,5 @@ Open
   grid (the power-grid branch's build of ``bb7004f``); the power-grid branch
   mends it and the PDN-0257 rails, and was in trial 8 as well.
 * The merge's hold at ``vec_credit`` is +1.7 ps at FF.
-* The top's power, IR and levels checks at 625 ps (their run had not
-  ended), so no power figure at 1.6 GHz; the clock-pin slew target; no
-  release run.
+* The top's ``VDD`` drop at 625 ps, 2.157% against 2% (listed); the
+  clock-pin slew target; no release run.
