@@ -604,7 +604,11 @@ Every gate follows these rules.
   includes ``gate_reset``, a register at the ``rst_n`` pin that is 1 while
   ``rst_n`` is low and so follows it one cycle late. ``rst_n`` is low for
   at least 16 cycles, so the gated register still takes its reset value.
-  Registers without reset need nothing more.
+  The gate opens once more in the cycle after reset, so such a register
+  loads data only under its write decode and otherwise reloads its reset
+  value. The merge's ``CREDIT_LIMIT`` register (``u_credit.limit``, gated from
+  the start) follows the same rule with a ``gate_reset`` of its
+  own. Registers without reset need nothing more.
 * The test enable of the new gates is ``scan_en``. They are open in shift,
   so their registers stay in their chains, and follow their enables in
   capture, so a pattern observes the write decode that replaces a hold mux.

@@ -40,7 +40,6 @@ module parser_merge (
   output logic [7:0]   scan_out
 );
 
-  logic         reset_pin;
   logic         cfg_valid_pin;
   logic [15:0]  cfg_addr_pin;
   logic [7:0]   cfg_wdata_pin;
@@ -79,14 +78,13 @@ module parser_merge (
   logic [63:0]  vec_meta_n;
   logic         unused_inputs;
 
-  // the reset is registered at the pin like every other input
-  always_ff @(posedge clk) begin
-    reset_pin <= rst_n;
-  end
+  // Every register takes rst_n from the top's distribution register
+  // directly, with 75% of the period for its fanout, so that the merge
+  // enters and leaves reset on the same edge as the lanes and the top.
 
   // pin registers
   always_ff @(posedge clk) begin
-    if (!reset_pin) begin
+    if (!rst_n) begin
       cfg_valid_pin <= 1'b0;
       credit_pin <= 1'b0;
       bist_valid_pin <= 1'b0;
@@ -111,7 +109,7 @@ module parser_merge (
 
   // register decode, a cycle after the pins
   always_ff @(posedge clk) begin
-    if (!reset_pin)
+    if (!rst_n)
       limit_write <= 1'b0;
     else
       limit_write <= cfg_valid_pin && cfg_addr_pin == parser_pkg::ADDR_CREDIT_LIMIT;
@@ -124,7 +122,7 @@ module parser_merge (
   // lane buffers
   merge_lane_buffer u_buffer0 (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(lane0_valid),
     .in_word({lane0_meta, lane0_data}),
@@ -136,7 +134,7 @@ module parser_merge (
 
   merge_lane_buffer u_buffer1 (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(lane1_valid),
     .in_word({lane1_meta, lane1_data}),
@@ -148,7 +146,7 @@ module parser_merge (
 
   merge_lane_buffer u_buffer2 (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(lane2_valid),
     .in_word({lane2_meta, lane2_data}),
@@ -160,7 +158,7 @@ module parser_merge (
 
   merge_lane_buffer u_buffer3 (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(lane3_valid),
     .in_word({lane3_meta, lane3_data}),
@@ -175,7 +173,7 @@ module parser_merge (
     .FIRST_PORT(2'd0)
   ) u_west (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .first_valid(lane_head_valid[0]),
     .first_word(lane_head_word[0]),
@@ -195,7 +193,7 @@ module parser_merge (
     .FIRST_PORT(2'd2)
   ) u_east (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .first_valid(lane_head_valid[2]),
     .first_word(lane_head_word[2]),
@@ -214,7 +212,7 @@ module parser_merge (
   // reorder buffer and release
   merge_order u_order (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .bist_mode(bist_mode_pin),
     .allow(allow),
@@ -244,7 +242,7 @@ module parser_merge (
   // credit limit and outstanding count
   merge_credit u_credit (
     .clk(clk),
-    .rst_n(reset_pin),
+    .rst_n(rst_n),
     .test_mode(test_mode),
     .limit_write(limit_write),
     .limit_value(limit_value),
@@ -259,7 +257,7 @@ module parser_merge (
   assign out_word = release_bypass ? bypass_word : read_word;
 
   always_ff @(posedge clk) begin
-    if (!reset_pin) begin
+    if (!rst_n) begin
       free_valid <= 1'b0;
       free_port <= 2'd0;
       bist_fail <= 9'd0;
@@ -273,7 +271,7 @@ module parser_merge (
   // the vector registers hold inverted values, because the library's flops have
   // only an inverted output and no gate may sit between them and the pins
   always_ff @(posedge clk) begin
-    if (!reset_pin)
+    if (!rst_n)
       vec_valid_n <= 1'b1;
     else
       vec_valid_n <= ~release_valid;

@@ -339,6 +339,7 @@ module parser_tb;
   always @(posedge sample) begin
     if (rst_n !== 1'b1) begin
       reset_low_edges++;
+      if (reset_low_edges == 6) check_entered();
       if (reset_low_edges == 10) check_quiet();
     end else begin
       reset_low_edges = 0;
@@ -372,6 +373,14 @@ module parser_tb;
       prune_versions();
     end
   end
+
+  // every level enters reset four clk edges after rst_n falls, so the registers behind
+  // these outputs are cleared at the fifth and the sixth sample of a reset sees them low
+  task automatic check_entered();
+    for (int i = 0; i < 4; i++)
+      if (hdr_ready[i] !== 1'b0) error($sformatf("hdr%0d_ready not low at the fifth edge of reset", i));
+    if (vec_valid !== 1'b0) error("vec_valid not low at the fifth edge of reset");
+  endtask
 
   task automatic check_quiet();
     for (int i = 0; i < 4; i++)
@@ -1362,6 +1371,30 @@ module parser_tb;
       load_rules_and_widths();
       wait_edges(SETTLE);
     end
+
+    // vectors leaving one a cycle when rst_n falls
+    credit_mode = CREDIT_AT_ONCE;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      set_credit_limit(0);
+      background_traffic(6);
+      wait_edges(400);
+      set_credit_limit(255);
+      for (int count = 0; vec_valid !== 1'b1; count++) begin
+        if (count > 200) begin
+          error("no vector left after CREDIT_LIMIT was raised");
+          break;
+        end
+        @(posedge sample);
+      end
+      wait_edges(random.range(0, 3));
+      pulse_reset(16, 0.1 + 0.3 * random.range(0, 100) / 100.0);
+      wait_edges(12);
+      load_rules_and_widths();
+      wait_edges(SETTLE);
+    end
+    set_credit_limit(8);
+    credit_mode = CREDIT_RANDOM;
+
     background_traffic(20);
     wait_idle();
     $display("resets released on a rising edge of the master's clock: %0d, on a falling edge: %0d", phases[1], phases[0]);

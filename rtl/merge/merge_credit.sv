@@ -25,6 +25,7 @@ module merge_credit (
   logic [2:0] steps;
   logic       room;
   logic       limit_clk;
+  logic       gate_reset;
 
   // outstanding counts vectors one cycle after they leave, in step with the registered credit
   assign credit_taken = credit & (sent_late | any_outstanding);
@@ -73,17 +74,27 @@ module merge_credit (
     end
   end
 
-  // limit[k] holds the limit plus k less 2, so under[k] means reserved may still grow by 2 - k
+  // registered reset for the limit's clock gate, so that its enable does not
+  // start at the rst_n pin; it follows rst_n one cycle late, well inside the
+  // reset's 16 cycles
+  always_ff @(posedge clk) begin
+    gate_reset <= ~rst_n;
+  end
+
+  // limit[k] holds the limit plus k less 2, so under[k] means reserved may still grow by 2 - k.
+  // The gate also opens in the cycle after reset, while limit_write is still
+  // low, so the limit loads a value only with limit_write and otherwise
+  // reloads its reset value.
   clock_gate u_limit_gate (
     .clk(clk),
-    .enable(limit_write | ~rst_n),
+    .enable(limit_write | gate_reset),
     .test_enable(test_mode),
     .gclk(limit_clk)
   );
 
   always_ff @(posedge limit_clk) begin
     for (int k = 0; k < 5; k++) begin
-      if (!rst_n)
+      if (!rst_n || !limit_write)
         limit[k] <= 10'(k) - 10'd2;
       else
         limit[k] <= {2'b00, limit_value} + 10'(k) - 10'd2;
