@@ -373,8 +373,9 @@ when the change falls close to an edge. The chip resets a copy as follows.
 #. Hold ``rst_n`` low for at least 16 ``clk`` cycles (eight ``axi_clk``
    cycles). ``bist_mode`` may change only in reset.
 #. Release ``rst_n``. The parser accepts no transfer before the fourth rising
-   edge of ``clk`` after ``rst_n`` rises, and every ready output that the
-   protocol allows is high by the tenth.
+   edge of ``clk`` after ``rst_n`` rises. ``hdr<i>_ready`` (in functional
+   mode), ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high by the
+   tenth, whether or not a transfer is offered.
 #. Write ``CREDIT_LIMIT``, the length rules and the widths again before
    traffic, because a reset returns them to zero. The tenant table, the
    transition banks and the extract instructions keep their contents, except
@@ -417,12 +418,15 @@ which software sets to stage 0's buffer depth (at most 255).
 * ``CREDIT_LIMIT`` is 0 after reset, so no vector leaves until it is
   written. A stream then stalls once its 32 reorder entries are taken and
   its lane's buffers are full.
-* A credit returned with nothing outstanding is ignored. A credit and a
-  vector in the same cycle leave the count unchanged.
-* A write of ``CREDIT_LIMIT`` takes effect at most eight ``clk`` cycles after
-  its write response. With more vectors outstanding than the new limit,
-  sending stops until enough credits have returned.
-* ``CREDIT_OUTSTANDING`` reads the count at any time.
+* A credit returned with nothing outstanding is ignored. A credit in a
+  cycle in which a vector is sent counts for that vector.
+* From the eighth ``clk`` cycle after the write response of
+  ``CREDIT_LIMIT``, ``vec_valid`` follows the new limit. With more vectors
+  outstanding than the new limit, sending stops until enough credits have
+  returned.
+* A read of ``CREDIT_OUTSTANDING`` returns the count of vectors and credits
+  seen at the ports up to two ``clk`` cycles before its read address is
+  accepted.
 
 The register addresses and fields are in Interface, section Register map,
 and the port rules in Interface, section Vector out.

@@ -37,7 +37,8 @@ the ``clk`` edges on which the master's clock rises. In scan shift
 
 ``rst_n`` resets the whole parser, because the parser has one reset domain.
 It is synchronized to ``clk`` in the top and sent to each partition as a
-registered synchronous reset, so every level leaves reset on the same cycle.
+registered synchronous reset, so every level enters and leaves reset on the
+same cycle.
 
 * ``rst_n`` must stay low for at least 16 ``clk`` cycles. The internal reset
   then lasts at least 14 cycles after the synchronizer, which is more than
@@ -48,9 +49,11 @@ registered synchronous reset, so every level leaves reset on the same cycle.
   ``vec_valid`` are low, so no port accepts or offers a transfer. Credits on
   ``vec_credit`` are ignored.
 * The parser accepts no transfer before the fourth rising edge of ``clk``
-  after ``rst_n`` rises, and every ready output that the protocol allows is
-  high by the tenth. A transfer offered from the first cycle on is accepted
-  in the first cycle that its ready is high, with the normal outcome.
+  after ``rst_n`` rises. ``hdr<i>_ready`` (in functional mode),
+  ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high by the tenth,
+  whether or not a transfer is offered. A transfer offered from the first
+  cycle on is accepted in the first cycle that its ready is high, with the
+  normal outcome.
 * After reset every register holds its reset value, the tenant table, the
   transition banks and the extract instructions keep their contents, and
   sequence numbers and credit counts start from zero.
@@ -138,11 +141,13 @@ Vector out
 The parser counts vectors sent minus credits returned (the outstanding count,
 zero after reset). It sends a vector only while the outstanding count is below
 ``CREDIT_LIMIT``. A credit returned with nothing outstanding is ignored. A
-write of ``CREDIT_LIMIT`` takes effect at most eight ``clk`` cycles after its
-write response: with more vectors
-outstanding than the new limit, sending stops until enough credits have
-returned, so stage 0 never holds more vectors than the limit in force when
-each was sent.
+credit in a cycle in which a vector is sent counts for that vector. From the
+eighth ``clk`` cycle after the write response of ``CREDIT_LIMIT``,
+``vec_valid`` follows the new limit: with more vectors outstanding than the
+new limit, sending stops until enough credits have returned, so stage 0
+never holds more vectors than the limit in force when each was sent. A read
+of ``CREDIT_OUTSTANDING`` returns the count of vectors and credits seen at
+the ports up to two ``clk`` cycles before its read address is accepted.
 
 With a stage 0 that returns each credit in the cycle after it takes the
 vector, full rate (one vector a cycle) needs a ``CREDIT_LIMIT`` of at least
@@ -273,7 +278,8 @@ container ``(f + j) mod 16``. Fields come from the packet's 128 bytes, not
 from a 64-byte window, so a field that crosses byte 64 of the header returns
 packet data. A field aimed at a container outside the tenant's slice (first
 to last, inclusive) is not written and sets the metadata's slice bit. An
-empty slice (first greater than last) takes no field.
+empty slice (first greater than last) takes no field. A step that ends the
+parse by rule 1, 2 or 4 sets no slice bit.
 
 Tables and formats
 ------------------
@@ -525,7 +531,11 @@ Reads of the entry windows (0x1000 and above) return zero with an OKAY
 response: the tables are write-only, since their read ports are busy in every
 cycle at the target rate. A write with a byte strobe other than 0xF is
 ignored and answered SLVERR. An address outside the map is answered DECERR
-for reads and writes, and reads return zero.
+for reads and writes, and reads return zero. A write outside the map is
+answered DECERR whatever its strobe. A write to a read-only register is
+answered OKAY and changes nothing. A read of ``BIST_CTRL`` returns zero with
+an OKAY response. Address bits 1:0 are not decoded, so an address selects
+the word that holds it.
 
 The slave accepts one write and one read at a time. Address and data of a
 write may arrive in either order, or together. A read and a write that are
@@ -571,13 +581,17 @@ Meeting requests
      - 32 a stream; a packet is admitted only with a free entry, and the entry
        is freed when its vector leaves
    * - vector credits
-     - counted as above; a credit and a vector in one cycle leave the count
-       unchanged
+     - counted as above; a credit in a cycle in which a vector is sent
+       counts for that vector, so the count is unchanged
    * - length rule or width write during traffic
      - steps that start after the write response see the new value; a step
        in flight during the write may see either value
    * - two AXI writes to one register
      - applied in the order of their responses
+
+The lookups and step slots above are inside the parser. At the ports: a
+packet whose first beat is accepted after the write response of a tenant,
+transition or extract commit uses the new entry.
 
 Throughput and latency
 ----------------------
@@ -586,12 +600,16 @@ With all four streams sending four-header packets of two beats and credits
 returned at once, the parser sends one vector per cycle. A lane takes one
 step per cycle over five packets, so a packet of *n* headers holds its
 context for *n* steps of five cycles. One commit to a transition bank or
-extract instruction costs each lane one step slot.
+extract instruction costs each lane one step slot. Each write of
+``CREDIT_LIMIT``, even of the value in force, holds the release of vectors
+for one cycle, so it costs one vector: at full load, one write every 8
+cycles gives 0.875 vectors a cycle.
 
 The latency of a packet is counted from the rising edge of ``clk`` at which
 its first beat is accepted to the first rising edge at which ``vec_valid``
 is high with its vector. For a four-header packet with no other traffic and
-a credit available it is at most 37 cycles. Each further header adds five cycles.
+a credit available it is at most 37 cycles. A packet of *n* headers (1 to
+16) takes at most 37 + 5(*n* - 4) cycles.
 
 Test and MBIST
 --------------

@@ -102,10 +102,13 @@ its port rows, and the partitions take a minimum delay of 0 there.
 Minimum delays are 0 on ports that a level's neighbour drives from a port of
 its own or through the top's logic. Where the far end drives a port straight
 from a register, the minimum is 20 ps, in functional, memory-test and shift
-mode alike. An ``SDFHx1`` takes 25 ps from its clock to its output at FF with
-the 5% early derate, so the far end always brings at least 20 ps. The top's
-own run checks hold at these pins with the partitions' views, which carry the
-hold requirement that the 20 ps leaves. At a minimum of 0 the merge padded its
+mode alike. The lane's ``vec_credit`` is the exception: the merge drives it
+from a register, but the merge's clock group stands up to 29 ps from the
+lanes' at SS, so the lane takes a minimum of 0 there. An ``SDFHx1`` takes
+25 ps from its clock to its output at FF with the 5% early derate, so the
+far end always brings at least 20 ps. The top's own run checks hold at these
+pins with the partitions' views, which carry the hold requirement that the
+20 ps leaves. At a minimum of 0 the merge padded its
 configuration inputs with three ``BUFx4`` (123 ps at SS) and then missed
 setup by 9.3 ps at ``cfg_addr[6]``.
 
@@ -188,12 +191,18 @@ Lane
      - 360 (min 0)
      - 309.6
      - top's 300 plus 60 for its buffer and wire
-   * - ``tenant_rsp_*``, ``cfg_*``, ``vec_credit``, ``bist_valid``,
-       ``bist_write``, ``bist_addr``, ``bist_data``, ``bist_clear``
+   * - ``tenant_rsp_*``, ``cfg_*``, ``bist_valid``, ``bist_write``,
+       ``bist_addr``, ``bist_data``, ``bist_clear``
      - 470 (min 20)
      -
      - 199.6
      - registered at the pins, see below
+   * - ``vec_credit``
+     - 470 (min 0)
+     -
+     - 199.6
+     - registered at the pins; minimum 0, since the merge's clock group
+       stands up to 29 ps from the lanes' at SS
    * - ``bist_mode``; ``tenant_req_*``, ``vec_valid``, ``vec_data``,
        ``vec_meta``, ``bist_fail``
      - 517.2
@@ -211,7 +220,7 @@ Lane
      - 497.2
      - 25% outside, reset register at the pin
    * - every pin but ``clk`` in ``shift``
-     - 7500 (min 0, or 20 on the registered inputs above)
+     - 7500 (min 0, or 20 on the inputs of the ``tenant_rsp_*`` row above)
      - 7500
      - 2480
      - 75% of the shift clock outside
