@@ -15,6 +15,10 @@ BUILD      = $(CURDIR)/build
 # touches it.
 FLOW_COPY := $(BUILD)/flow
 $(shell mkdir -p $(BUILD) && rsync -rc --delete flow/ $(FLOW_COPY)/)
+# the die's pinout, frozen at release 1.2, which the top's floorplan keeps
+DIE_PIN_LIST := $(BUILD)/die_pins/parser.tsv
+$(shell mkdir -p $(BUILD)/die_pins && rsync -c views/pins/parser.release-1.2.tsv $(DIE_PIN_LIST))
+export DIE_PIN_LIST
 export REPO_ROOT := $(CURDIR)
 
 # clk's period of the build in ps, which the constraints read
@@ -196,6 +200,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # partitions from their views. The top's synthesis reads the views too, which
 # make finds only when it starts after they exist (ci-layout does so).
 build/parser/results/3_6_place_repair_timing.odb: $(foreach partition,$(PARTITIONS),build/$(partition)/views/done)
+build/parser/results/3_6_place_repair_timing.odb: $(DIE_PIN_LIST)
 floorplan-parser_merge: floorplan-parser_lane
 build/parser_merge/results/3_6_place_repair_timing.odb: build/parser_lane/outline.tcl
 build/parser_lane/outline.tcl: build/parser_lane/results/3_6_place_repair_timing.odb

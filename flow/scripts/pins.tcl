@@ -176,6 +176,31 @@ switch $::env(DESIGN_NAME) {
   }
 
   parser {
+    # The die's pinout is frozen at release 1.2 (Design review, SG-3): with
+    # a list given, every die pin takes its layer, shape and location from
+    # it, and a port missing from the list or a listed pin that is no port
+    # stops the floorplan.
+    if {[info exists ::env(DIE_PIN_LIST)] && $::env(DIE_PIN_LIST) ne ""} {
+      set channel [open $::env(DIE_PIN_LIST)]
+      set listed 0
+      foreach line [split [read $channel] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "pin"} { continue }
+        lassign $fields - name - layer_name - shape location
+        if {[$block findBTerm $name] eq "NULL"} {
+          utl::error FLW 914 "die pin $name of $::env(DIE_PIN_LIST) is no port of the top"
+        }
+        lassign $shape x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer_name -location $location \
+          -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        dict set ::placed list,$name $name
+        incr listed
+      }
+      close $channel
+      puts "pins: $listed die pins placed from $::env(DIE_PIN_LIST)"
+      check_all_placed
+      return
+    }
     set band_bottom [expr {$die_height - $::env(TOP_MARGIN) - $::env(PORT_ROWS_HEIGHT) - $::env(NORTH_BAND_HEIGHT)}]
     set lane_master [[ord::get_db] findMaster parser_lane]
     set merge_master [[ord::get_db] findMaster parser_merge]
