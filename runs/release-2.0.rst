@@ -9,7 +9,7 @@ from its patches into the RTL, the reference model and the testbench. The
 plan is in the specification, section Speed grade, and the budgets at both
 periods are in Partition budgets, section 1.6 GHz speed grade. This record
 follows the work from release 1.2 (commit ``a0590eb``) and is not yet the
-release's: no whole sign-off run and no release run has been made.
+release's: no release run has been made.
 
 The depth-limit rule in the RTL
 -------------------------------
@@ -494,20 +494,161 @@ the 1.6 GHz grade (``power-classes: PASS, 167.694 mW outside the macros``).
 The top's ``VDD`` drop at 625 ps is 2.157% on release 1.2's grid, as the
 power-grid study foresaw (2.16%).
 
+The merge's reset taken from its pin
+------------------------------------
+
+The locked bench gained a reset case with vectors leaving one a cycle: it
+checks ``hdr<i>_ready`` and ``vec_valid`` low at the sixth sample of a
+reset, since every level takes its reset four ``clk`` edges after ``rst_n``
+falls (Specification, section Reset). On the RTL of ``04c3521`` it failed
+(``signoff run signoff/parser.toml --only bench``: ``BENCH FAIL vec_valid
+not low at the fifth edge of reset (edge 3024)``, 14 of 15 items), because
+the merge registered its ``rst_n`` once more and reset every register from
+that copy. Commit ``353e537`` takes ``rst_n`` to every merge register
+directly and gives the ``CREDIT_LIMIT`` clock gate a registered copy
+(``gate_reset``), since no gate enable may start at an input pin; the gated
+limit reloads its reset value in the cycle after reset unless written. The
+bench passed 15 of 15, ``make ci-function`` passed every level (mutants at
+the top included) and ``make xcheck-rtl`` passed both modes.
+
+The merge synthesized 141 cells fewer (16,691), its outline narrowed by
+0.324 um to 177.93 um, and the top's vector pins, placed over the merge's,
+moved by 0.096 to 0.144 um, which the die-pin check failed on 578 pins in
+a CI trial of ``11eceb7``. Since ``ac9c566`` the top's floorplan places all
+3,000 die pins from release 1.2's pin list, and the check passes. That
+trial also read flat timing at 689.6 ps at -4.1 ps of setup at
+``vec_credit`` into the merge's ``credit_pin``, with +16.2 ps of hold at FF
+and +15.9 ps at SS at that end in a probe of the same netlists
+(report_checks from ``vec_credit`` in flat_timing.tcl's session). The top
+of ``ac9c566`` reads -4.2 ps there (below).
+
+Final DEFs, eight threads for the lane and the top and four for the merge:
+lane ``ee6e2004...``, merge ``ca37da18...``, top ``df8e6f4f...``. The
+lane's inputs are those of ``02201f3``, whose lane DEF was recorded as
+``ac82ea01...`` on the machine of the earlier session; this machine's
+build gives ``ee6e2004...`` with the same sign-off figures to the digit
+(its whole runs below write the same rows to runs/signoff.csv), and two
+builds on this machine gave the same DEF.
+
+Whole runs, 2026-12-27, each with ``--record``; the partitions' on the
+layout of ``353e537`` and the top's on that of ``ac9c566`` (excerpt in
+runs/signoff/release-2.0-reset.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - what is not passed
+   * - parser_lane
+     - SIGNOFF PASS, 28 checks
+     - +4.1 / +5.3
+     -
+   * - parser_merge
+     - SIGNOFF PASS, 28 checks
+     - +9.1 / +4.4
+     -
+   * - parser
+     - SIGNOFF FAIL, 28 passed
+     - +9.5 / +4.1
+     - levels: the rebuild of ``ac9c566`` rewrote the partitions' GDS
+       files with new dates in their library and structure records (their
+       DEFs are unchanged, and two builds of the same DEF here differ only
+       in those dates), so no partition run has judged those files
+   * - parser_lane_1g6
+     - SIGNOFF PASS, 28 checks
+     - +4.1 / +5.3
+     -
+   * - parser_merge_1g6
+     - SIGNOFF OPEN, 27 passed
+     - -40.9 / +4.4
+     - slack, listed (11 of 8,249 endpoints; ``u_east.out_valid`` to
+       ``u_credit.allow`` through the release decision; ``vec_credit``
+       -13.2)
+   * - parser_1g6
+     - SIGNOFF FAIL, 26 passed
+     - -23.0 / +4.1
+     - slack, listed (43 of 6,735 endpoints; ``u_axi_slave.read_addr[5]``
+       to ``u_registers.read_data[0]``; the merge's views give a minimum
+       period of 677.3 ps); ir, listed (``VDD`` 2.126%, 14.9 mV at the
+       vector output buffers over the merge); levels, as at 689.6 ps. Its
+       first start was killed for memory in its drc step beside the CI
+       trial and started again alone
+
+The merge's hold at ``vec_credit`` is +4.4 ps at FF, where it was +1.7 ps.
+The merge's IR drop rose from 0.593% to 0.715% (``VDD``) with the reset's
+fanout from the pin. The top's run at 625 ps on the layout of ``353e537``
+(before the die pins were fixed) read setup -16.8 ps (53 of 6,735
+endpoints, ``u_axi_slave.write_addr[14]`` to ``u_registers.stage[20]``),
+the merge's views a minimum period of 677.3 ps, and ``VDD`` drop 2.145%,
+all listed, and ended ``SIGNOFF OPEN`` with the partitions' runs on the
+same GDS files.
+
+Flat timing on sign-off's netlists and extraction of the layout of
+``ac9c566`` (the CI trial below): at 689.6 ps -4.2 ps of setup at SS at
+one endpoint, ``vec_credit`` into the merge's ``credit_pin``, where the
+merge's own run reads +9.1 ps and the top's +9.5 ps, and +3.4 ps of hold at
+FF (``hdr0_data[462]`` into the lane's pin register), shift +608.0 ps and
++2.8 ps; the setup miss is listed in signoff/pending, where the layout of
+``02201f3`` read +9.6 ps. At 625 ps -45.0 ps of setup inside the merge
+(``u_credit.reserved[1]`` to ``u_credit.allow``; ``axi_wvalid`` into
+``u_axi_slave`` -44.1 ps) and +3.4 ps of hold, listed. A flat run of the
+same layout that took the flow's own extraction of the lane and the merge
+(their whole runs predate the rebuild) read +3.0 ps and +5.0 ps at
+689.6 ps; sign-off's extraction is the judge.
+
+The project's checks at 689.6 ps (``make targets-check``): SLVT 7.38% of
+the standard cells (lane 7.14%, merge 5.11%, top 15.36%) against 32%; IR
+drop 0.757% and 0.695% in the lane, 0.715% and 0.641% in the merge, 1.929%
+and 0.842% at the top, 2.686% and 2.643% top and partition together
+(``VDD``), all within their limits; the clock groups within 9.7 ps. The
+clock-pin slew step fails as before: 65.5 ps in the lane, 67.2 ps in the
+merge and 70.4 ps at the top at SS (``clkbuf_delay_8``, a trunk segment),
+and now also 61.0 ps at TT at that pin. The die-pin check passes.
+
+Power outside the macros of the whole parser at TT on ``test=workload``
+(``flow/checks/power_classes.py``): 151.67 mW at 689.6 ps on the three
+689.6 ps runs; 167.39 mW at 625 ps on the three 625 ps runs
+(``power-classes: PASS``, at most 174 mW). The merge
+holds 7,619 hold and repair cells (6,988 in release 1.2).
+
+CI trial of ``ac9c566``: ``.ci/run`` on a clean clone with an empty
+``HOME``, beside this section's whole sign-off runs (one or two at a time),
+ran 23 steps in 5,500 s (1 h 31 min 39 s wall, 8.7 GB in its largest
+process): 22 passed and ``ci-flat-timing`` failed on the -4.2 ps above,
+which signoff/pending now lists; on the trial's own folders the flat
+summary with that list reads ``flat-timing: PASS with 2 pending``. Step
+times in seconds: ci-function 547, ci-layout 528, check-floorplan 15,
+check-routed 33, dont-use-check 1, die-pins-check 3, spare-report 6,
+ci-early 209, 83 and 75, ci-signoff 3,598, xcheck 5, equiv 16, 6 and 4,
+ci-equiv-final 23, ci-handoff 69, collar-check 24, scan-shift 9,
+mbist-netlist-final 14, depth0-netlist-final 4, ci-flat-timing 108,
+ci-flat-timing-1g6 120. It is no idle figure against release 1.1's
+3,497 s. Every final DEF equalled this section's layout. The earlier trial
+of ``11eceb7`` failed the die-pin check and flat timing, as above (its
+first start was stopped with the shell that ran it, and it was started
+again from a clean clone).
+
 Open
 ----
 
 * The merge and the top are built at 689.6 ps, since the credit return's
   window at the die pin is shut at 625 ps and nearly so at 689.6 ps
-  (runs/credit-window.rst); they miss 625 ps by 17.8 ps and 33.5 ps, flat
-  timing by 37.9 ps, listed in signoff/pending.
-* Clock-pin slew at SS is over 60 ps at the memories' clock buffers and two
-  of the top's trunk segments, so the target check fails; the clock-tree
-  branch mends it, but with the merge and the top it failed ``vec_credit``
-  at 689.6 ps (runs/credit-window.rst, trial 8).
-* The top's ``VDD`` drop at 1.6 GHz is 2.16% against its 2% on release 1.2's
-  grid (the power-grid branch's build of ``bb7004f``); the power-grid branch
-  mends it and the PDN-0257 rails, and was in trial 8 as well.
-* The merge's hold at ``vec_credit`` is +1.7 ps at FF.
-* The top's ``VDD`` drop at 625 ps, 2.157% against 2% (listed); the
-  clock-pin slew target; no release run.
+  (runs/credit-window.rst); at 625 ps the merge misses by 40.9 ps and flat
+  timing by 45.0 ps, listed in signoff/pending with the top's figures. At
+  689.6 ps flat timing misses ``vec_credit`` by 4.2 ps (listed), where the
+  levels' own runs pass it: the top's hold repair pads that end to its
+  10 ps margin, and flat timing reads its hold about 5 ps better and its
+  setup about 23 ps worse than the top's own timing.
+* Clock-pin slew at SS is over 60 ps at the memories' clock buffers and at
+  the top's trunk (70.4 ps, and 61.0 ps at TT), so the target check fails;
+  the clock-tree branch mends it, but with the merge and the top it failed
+  ``vec_credit`` at 689.6 ps (runs/credit-window.rst, trial 8).
+* The top's ``VDD`` drop at 625 ps, 2.126% against 2% on release 1.2's grid
+  (listed); the power-grid branch mends it and was in trial 8 as well.
+* The top's whole runs fail ``levels`` until the partitions' whole runs are
+  made again on the GDS files of ``ac9c566``: the flow writes the time of
+  writing into a rebuilt GDS's library and structure records, so a rebuild after a partition's run leaves the
+  top without a judged partition even where the DEF is unchanged.
+* No release run.

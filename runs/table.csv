@@ -65,3 +65,10 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-26,parser_1g6,signoff-slack,-33.5,,4.6,,,,runs/release-2.0.rst
 2026-12-26,parser,flat,9.6,0.0,5.0,,,,runs/release-2.0.rst
 2026-12-26,parser,flat-1g6,-37.9,-1003.6,5.0,,,,runs/release-2.0.rst
+2026-12-27,parser_lane,signoff-slack,4.1,0.0,5.3,,,,runs/release-2.0.rst
+2026-12-27,parser_merge,signoff-slack,9.1,0.0,4.4,,,,runs/release-2.0.rst
+2026-12-27,parser_merge_1g6,signoff-slack,-40.9,,4.4,,,,runs/release-2.0.rst
+2026-12-27,parser,signoff-slack,9.5,0.0,4.1,,,,runs/release-2.0.rst
+2026-12-27,parser_1g6,signoff-slack,-23.0,,4.1,,,,runs/release-2.0.rst
+2026-12-27,parser,flat,-4.2,-4.2,3.4,,,,runs/release-2.0.rst
+2026-12-27,parser,flat-1g6,-45.0,-1712.2,3.4,,,,runs/release-2.0.rst
