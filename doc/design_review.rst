@@ -619,7 +619,10 @@ RTL change. The state of a row is set once its test or run exists.
        straps, via arrays, the partitions' grids or the placement of the
        current.
      - ``make die-pins-check`` (3,000 pins, 221 straps, 221 M9 wires; a pin
-       moved one track, a wider outline and a narrower strap each fail it);
+       moved one track, a wider outline and a narrower strap each fail it;
+       it failed in a CI trial of ``11eceb7``, where the narrower merge
+       moved the vector pins, and the top has placed every die pin from the
+       list since ``ac9c566``);
        the IR figures per level and summed at both clocks (not yet run)
      - open
    * - SG-4
@@ -650,7 +653,11 @@ RTL change. The state of a row is set once its test or run exists.
        top's own run and flat timing at once; the window at the die pin
        reads -19.5 ps in flat timing at 689.6 ps with the register in the
        top, of which 138 ps go to the two clocks; the whole runs' hold at FF
-       at both clocks on the layout built at 689.6 ps (runs/release-2.0.rst)
+       at both clocks on the layout built at 689.6 ps (runs/release-2.0.rst);
+       on the layout of ``ac9c566`` the merge's hold at ``vec_credit`` is
+       +4.4 ps at FF at both clocks and flat timing misses its setup at
+       689.6 ps by 4.2 ps (listed), as a CI trial of ``11eceb7`` read
+       -4.1 ps with +16.2 ps of hold at FF at that end
      - open
    * - SV-1
      - high

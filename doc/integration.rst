@@ -190,6 +190,8 @@ top (commit ``a0590eb``): 3,000 signal pins and 221 straps of 1.6 um (110
 ``VDD``, 111 ``VSS``) on a die of 605.448 x 302.67 um. ``make
 die-pins-check`` compares the top's final DEF with that list and fails on a
 moved, added or missing pin, a changed strap or a changed outline. The
+top's floorplan places every die pin from the same list, so the pinout does
+not follow the partitions' pins when their outlines change. The
 partitions' outlines and pins, the straps on M8 and below and the vias are
 not held and may change between releases.
 
@@ -247,7 +249,8 @@ timer resolved them on the routed layout, and ``make handoff-check`` reads
 clk's period in each. Release 2.0 is not signed off yet: the lane meets
 625 ps, but the merge and the top are built at 689.6 ps, since the credit
 return has no window at 625 ps at the die pin, and they miss 625 ps by
-17.8 ps and 33.5 ps (Specification, section Speed grade).
+40.9 ps and 23.0 ps on the layout of commit ``ac9c566`` (Specification,
+section Speed grade).
 
 ``axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of the
 master's divided clock, and it must alternate in every cycle, reset

@@ -907,7 +907,11 @@ west four are mirrored (MY) and the rest are R0, so that all pins face the
 middle, and the lane buses cross below the row. Lane 0 enters the merge's
 west edge, lanes 1 and 2 its south edge and lane 3 its east edge. Because
 lanes 2 and 3 are mirrored, every lane's vector port faces the merge, and
-every net between a die pin or lane 1 or 2 and the merge is a straight line.
+every net between lane 1 or 2 and the merge is a straight line. The die's
+pins are frozen at release 1.2 (integration notes, section Pin map)
+and placed from its pin list: the merge's vector pins stand within a
+fraction of a micron of the die pins above them, which the top's port
+buffers join.
 The configuration port of the merge lies on its south edge at the west end.
 
 Horizontal channel
@@ -1311,9 +1315,12 @@ between the three timing contexts without widening the window
 The flow therefore builds the lane, whose ports all meet registers of the
 other levels, at 625 ps, where it meets both grades (+4.1 ps at both
 clocks, hold +5.3 ps), and the merge and the top at 689.6 ps, which keeps
-the credit return's window at the 1.45 GHz grade (the merge's hold at
-``vec_credit`` +1.7 ps, flat timing +9.6 ps and +5.0 ps). The merge's and
-the top's misses at 625 ps (-17.8 ps and -33.5 ps, flat timing -37.9 ps)
+the credit return's window at the 1.45 GHz grade (on the layout of commit
+``ac9c566`` the merge's hold at ``vec_credit`` +4.4 ps; run record
+"Release 2.0", section The merge's reset taken from its pin). Flat timing on
+that layout misses ``vec_credit``'s setup at 689.6 ps by 4.2 ps, listed in
+signoff/pending, where the layout of commit ``02201f3`` read +9.6 ps. The merge's and the top's
+misses at 625 ps (-40.9 ps and -23.0 ps on that layout) and flat timing's
 are listed in signoff/pending. What would open the window is a shorter
 clock insertion at the top, since each 100 ps less on both sides gives
 about 10 ps at SS and 6 ps at FF, or a minimum input delay above 0 at the
