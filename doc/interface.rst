@@ -532,9 +532,9 @@ response: the tables are write-only, since their read ports are busy in every
 cycle at the target rate. A write with a byte strobe other than 0xF is
 ignored and answered SLVERR. An address outside the map is answered DECERR
 for reads and writes, and reads return zero. A write outside the map is
-answered DECERR whatever its strobe. A write to a read-only register is
-answered OKAY and changes nothing. A read of ``BIST_CTRL`` returns zero with
-an OKAY response. Address bits 1:0 are not decoded, so an address selects
+answered DECERR whatever its strobe. A write to a read-only register with a
+full strobe is answered OKAY and changes nothing. A read of ``BIST_CTRL``
+returns zero with an OKAY response. Address bits 1:0 are not decoded, so an address selects
 the word that holds it.
 
 The slave accepts one write and one read at a time. Address and data of a
