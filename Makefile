@@ -177,10 +177,11 @@ $$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/
 
 final-$(1): $$(RESULTS_$(1))/6_final.gds
 $$(RESULTS_$(1))/6_final.gds: $$(RESULTS_$(1))/5_route.odb $(FLOW_COPY)/scripts/final_pre.tcl $$(GDS_INPUTS_$(1)) \
-  $(if $(GDS_INPUTS_$(1)),$(FLOW_COPY)/scripts/gds_cells.py)
+  $(if $(GDS_INPUTS_$(1)),$(FLOW_COPY)/scripts/gds_cells.py) $(FLOW_COPY)/scripts/gds_dates.py
 	$$(call flow,$(1)) do-finish
 	$$(call flow,$(1)) do-gds
 	$(if $(GDS_INPUTS_$(1)),$$(call flow,$(1)) do-gds-cells)
+	$$(call flow,$(1)) do-gds-dates
 	echo "$(1) routed to $$@" > build/$(1)/ROUTED
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))

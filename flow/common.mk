@@ -60,6 +60,12 @@ do-gds-cells:
 	$(LAYOUT_VIEWER) -zz -rd gds=$(RESULTS_DIR)/6_final.gds -rd sources="$(GDS_FILES)" \
 	  -r $(FLOW_SCRIPTS)/gds_cells.py > $(LOG_DIR)/6_2_gds_cells.log 2>&1
 
+# the final GDS again, with its records' dates left at zero
+.PHONY: do-gds-dates
+do-gds-dates:
+	$(LAYOUT_VIEWER) -zz -rd gds=$(RESULTS_DIR)/6_final.gds -r $(FLOW_SCRIPTS)/gds_dates.py \
+	  > $(LOG_DIR)/6_3_gds_dates.log 2>&1
+
 # scan chains, stitched on the placed level; the root Makefile decides when
 SCAN_CHAINS = $(REPO_ROOT)/views/scan/$(DESIGN_NAME).chains.tsv
 .PHONY: do-scan
