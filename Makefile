@@ -191,7 +191,7 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1): build/$(1)/views/done
 build/$(1)/views/done: $$(RESULTS_$(1))/6_final.gds $(FLOW_COPY)/scripts/abstract.tcl $(FLOW_COPY)/scripts/timing_view.tcl \
-  $(FLOW_COPY)/sdc/$(1)_views.sdc
+  $(FLOW_COPY)/scripts/extract.tcl $(FLOW_COPY)/sdc/$(1)_views.sdc
 	$$(call flow,$(1)) do-views
 	touch $$@
 endef

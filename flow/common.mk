@@ -24,16 +24,22 @@ IMAGE  ?= $(WORK_HOME)/$(DESIGN_NAME).png
 # the database that they read is up to date.
 
 # Views of the routed level: its abstract, and a timing model a corner from
-# the final extraction. One session a corner, because with several loaded
-# every view takes the slow corner's clock to output.
+# an extraction as sign-off's (OpenRCX on the final DEF). One session a
+# corner, because with several loaded every view takes the slow corner's
+# clock to output.
 ROUTED = $(RESULTS_DIR)/6_final
+export EXTRACT_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+export VIEWER
+VIEW_SPEF = $(WORK_HOME)/views/$(DESIGN_NAME).spef
 .PHONY: do-views image check-floorplan congestion
 do-views:
 	mkdir -p $(WORK_HOME)/views
 	ODB=$(ROUTED).odb LEF=$(WORK_HOME)/views/$(DESIGN_NAME).lef $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) \
 	  $(FLOW_SCRIPTS)/abstract.tcl > $(LOG_DIR)/abstract.log 2>&1
+	DEF=$(ROUTED).def SPEF_OUT=$(VIEW_SPEF) EXTRACT_LEFS="$(EXTRACT_LEFS)" \
+	  $(VIEWER) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/extract.tcl > $(LOG_DIR)/extract_views.log 2>&1
 	for corner in slow typical fast; do \
-	  ODB=$(ROUTED).odb SPEF=$(ROUTED).spef LIBERTY=$(WORK_HOME)/views/$(DESIGN_NAME).$$corner.lib VIEW_CORNER=$$corner \
+	  ODB=$(ROUTED).odb SPEF=$(VIEW_SPEF) LIBERTY=$(WORK_HOME)/views/$(DESIGN_NAME).$$corner.lib VIEW_CORNER=$$corner \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/timing_view.tcl \
 	    > $(LOG_DIR)/timing_view_$$corner.log 2>&1 || exit 1; \
 	done
