@@ -56,6 +56,12 @@ export ECO_HOLD_MARGIN = 10
 # picoseconds between setup and hold, set by the margins above.
 export ECO_RECOVER_POWER = 0
 
+# The ECO times the routed top on sign-off's extraction
+# (flow/scripts/signoff_extraction.tcl). On the router's own, its repair
+# left die inputs into the lanes at 3.7 ps of hold in the top's own
+# sign-off timing, under its margin of 10 ps.
+export ECO_SIGNOFF_EXTRACTION = 1
+
 # Ends whose hold is under the ECO's margin and whose setup is under this
 # one get lower-threshold path buffers and one more buffer
 # (flow/scripts/eco_window.tcl). Flat timing read the die's vec_credit input

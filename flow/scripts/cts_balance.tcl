@@ -115,6 +115,32 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$added} { break }
 }
 
+# A chain's first delay buffer stands at its tap, and takes its input over
+# the whole wire from the trunk. The top's tap lies 116 um west of the last
+# trunk buffer, which also drives three other branches: that buffer's input
+# saw 61.0 ps of slew at TT against the tree's limit of 60 ps. A first
+# buffer more than 60 um from its driver is moved half way towards it.
+set db_units [$block getDbUnitsPerMicron]
+foreach name [dict keys $::taps] {
+  set tap [$block findInst [dict get $::taps $name]]
+  set head $tap
+  while 1 {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { break }
+    set inst [$driver getInst]
+    if {![string match clkbuf_delay_* [$inst getName]]} { break }
+    set head $inst
+  }
+  if {$head eq $tap || $driver eq "NULL" || $driver eq ""} { continue }
+  lassign [$head getLocation] hx hy
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [expr {(abs($hx - $dx) + abs($hy - $dy)) / double($db_units)}]
+  if {$distance <= 60.0} { continue }
+  $head setLocation [expr {($hx + $dx) / 2}] [expr {($hy + $dy) / 2}]
+  puts [format "cts: %s, first delay buffer of %s, moved half way to %s (%.1f um)" [$head getName] $name \
+    [[$driver getInst] getName] $distance]
+}
+
 # Fine trim at both corners. Whole buffers leave each group up to half a
 # buffer from the others at SS, and the groups scale differently from SS to
 # FF: a delay chain is all cell delay, a partition's tree has more wire.

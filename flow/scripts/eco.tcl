@@ -11,7 +11,12 @@ source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
+source $::env(FLOW_SCRIPTS)/signoff_extraction.tcl
 proc extract {spef} {
+  if {[info exists ::env(ECO_SIGNOFF_EXTRACTION)]} {
+    signoff_extraction $spef
+    return
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
@@ -26,6 +31,11 @@ proc summary {label} {
 }
 
 extract $spef
+# the port budgets' reference register, chosen again on the extracted wires
+if {[info exists ::env(ECO_SIGNOFF_EXTRACTION)]} {
+  source $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 summary "routed"
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -digits 1

@@ -21,6 +21,10 @@ source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_spef $spef
+# the port budgets' reference register, chosen on the extracted wires
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/signoff_extraction.tcl
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set window_margin $::env(ECO_WINDOW_SETUP_MARGIN)
@@ -137,6 +141,64 @@ foreach end $ends {
 }
 puts "eco window: $changed ends changed"
 
+# Hold buffers beyond the margin. The ECO's hold repair pads an end in
+# whole buffers, and a chain may then hold more than the margin asks: on
+# the top of this flow's first run on sign-off's extraction, two RVT
+# BUFx2 (75 ps at SS) stood ahead of the tenant table's raddr_in[0], whose
+# hold at FF was 23.3 ps with them, and they took the path into the
+# memory to -39.4 ps at 625 ps. A hold buffer goes when the end's hold
+# less the buffer's own delay at FF keeps the margin and a picosecond.
+proc pin_arrival {path pin_name} {
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin_name} {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+set removed 0
+set swapped 0
+foreach cell [lsort -dictionary [lmap hold_cell [get_cells -quiet hold*] {get_full_name $hold_cell}]] {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^BUFx} [[$inst getMaster] getName]]} { continue }
+  set path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y]] 0]
+  if {$path eq ""} { continue }
+  set slack [get_property $path slack]
+  set in [pin_arrival $path $cell/A]
+  set out [pin_arrival $path $cell/Y]
+  if {$in eq "" || $out eq ""} { continue }
+  set end [get_property $path endpoint]
+  if {$slack - ($out - $in) < $hold_margin + 1.0} {
+    # else a faster flavour of the buffer, where the end's setup is short of
+    # what the 625 ps grade needs (64.6 ps less the listed -23 ps)
+    set setup [end_slack max $end]
+    if {$setup >= 41.6} { continue }
+    set master [[$inst getMaster] getName]
+    foreach flavour {SL L} {
+      regsub {_(R|L|SL)$} $master "_$flavour" faster
+      if {$faster eq $master} { break }
+      $inst swapMaster [$db findMaster $faster]
+      set try [get_property [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y]] 0] slack]
+      if {$try >= $hold_margin + 1.0} {
+        incr swapped
+        puts [format "eco window: %s to %s, hold %.2f ps (was %.2f), setup %.2f ps before" $cell $faster $try $slack $setup]
+        break
+      }
+      $inst swapMaster [$db findMaster $master]
+    }
+    continue
+  }
+  set setup [end_slack max $end]
+  if {[llength [get_cells -quiet $cell]] != 1} {
+    error "eco window: no single hold buffer $cell"
+  }
+  remove_buffers $cell
+  incr removed
+  puts [format "eco window: %s removed, hold %.2f ps with it (%.2f ps its delay), setup %.2f ps" $cell $slack \
+    [expr {$out - $in}] $setup]
+}
+puts "eco window: $removed hold buffers removed, $swapped to a faster flavour"
+
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -144,9 +206,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_window_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+if {[info exists ::env(ECO_SIGNOFF_EXTRACTION)]} {
+  signoff_extraction $spef
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
 puts "eco window: after routing"
 foreach end $ends {
   puts [format "eco window: %s hold %.2f setup %.2f ps" [get_full_name $end] [end_slack min $end] [end_slack max $end]]

@@ -38,16 +38,11 @@ source [file join [file dirname [info script]] parser_ports.sdc]
 # inputs also get a hold check against clk here, for the repair to see it.
 set_input_delay {*}$core -min 0 -add_delay $axi_in
 
-# The merge's views come from the flow's extraction, which gives the vector
-# outputs' clock to output some picoseconds more than sign-off's: flat
-# timing on sign-off's extraction missed their hold by 2.5 ps at FF where
-# the flow read 10 ps to spare. The flow repairs their hold against 12 ps
-# below the budget's minimum of 0.
+# The die's port budgets count from the register nearest the mean clock
+# arrival: in the top's own timing a top register, in flat timing a lane's.
+# At FF flat timing reads the vector outputs' hold about 8 ps below the
+# top's own timing (4.5 ps against 12.8 ps after the top's ECO on sign-off's
+# extraction), so the flow repairs their hold against 12 ps below the
+# budget's minimum of 0.
 set_output_delay {*}$core -min -12 $vector_out
 
-# vec_credit's hold at the merge is padded against 8 ps above the budget's
-# minimum of 0, so that the ECO's margin of 10 ps leaves it 2 ps: flat
-# timing on sign-off's extraction read its hold 11 ps better than the top's
-# own timing at FF (+22.3 ps against +10.9 ps), where the hold buffer that
-# the full margin asked for cost it 10.6 ps of setup at SS (-7.8 ps).
-set_input_delay {*}$core -min 8 [get_ports vec_credit]
