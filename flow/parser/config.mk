@@ -58,8 +58,8 @@ export ECO_RECOVER_POWER = 0
 
 # The ECO times the routed top on sign-off's extraction
 # (flow/scripts/signoff_extraction.tcl). On the router's own, its repair
-# left die inputs into the lanes at 3.7 ps of hold in the top's own
-# sign-off timing, under its margin of 10 ps.
+# left die inputs into the lanes at 3.7 ps of hold in the top's own timing
+# on sign-off's extraction, under its margin of 10 ps.
 export ECO_SIGNOFF_EXTRACTION = 1
 
 # Ends whose hold is under the ECO's margin and whose setup is under this

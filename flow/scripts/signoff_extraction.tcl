@@ -2,8 +2,9 @@
 # written as DEF and extracted by flow/scripts/extract.tcl in OpenRCX, and
 # the timer reads that back. The router's own extraction read the top's
 # die inputs into the lanes some picoseconds apart from sign-off's: on the
-# top of ac9c566 its ECO left hdr2_data[74] at 3.7 ps of hold at FF in the
-# top's own sign-off timing, under the ECO's margin of 10 ps.
+# first top built with the views of flow/scripts/extract.tcl, an ECO on it
+# left hdr2_data[74] at 3.7 ps of hold at FF in the top's own timing on
+# sign-off's extraction, under the ECO's margin of 10 ps.
 proc signoff_extraction {spef} {
   set def [file rootname $spef].extract.def
   write_def $def

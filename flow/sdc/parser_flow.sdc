@@ -38,11 +38,10 @@ source [file join [file dirname [info script]] parser_ports.sdc]
 # inputs also get a hold check against clk here, for the repair to see it.
 set_input_delay {*}$core -min 0 -add_delay $axi_in
 
-# The die's port budgets count from the register nearest the mean clock
-# arrival: in the top's own timing a top register, in flat timing a lane's.
-# At FF flat timing reads the vector outputs' hold about 8 ps below the
-# top's own timing (4.5 ps against 12.8 ps after the top's ECO on sign-off's
-# extraction), so the flow repairs their hold against 12 ps below the
-# budget's minimum of 0.
+# The flow repairs the vector outputs' hold against 12 ps below the
+# budget's minimum of 0, as far as their setup allows: after the top's ECO
+# on sign-off's extraction, flat timing reads them at +12.1 ps of hold at FF
+# and +7.3 ps of setup at SS, and the top's own sign-off timing, which
+# counts the budget from a top register, at +44.5 and +52.8 ps.
 set_output_delay {*}$core -min -12 $vector_out
 
