@@ -168,7 +168,7 @@ $$(RESULTS_$(1))/5_1_grt.odb: $$(RESULTS_$(1))/4_cts.odb $$(GRT_SCRIPTS_$(1))
 
 route-$(1): $$(RESULTS_$(1))/5_route.odb
 $$(RESULTS_$(1))/5_route.odb: $$(RESULTS_$(1))/5_1_grt.odb $(FLOW_COPY)/scripts/eco.tcl $(FLOW_COPY)/scripts/eco_hold_vt.tcl \
-  $(FLOW_COPY)/scripts/signoff_extraction.tcl $(FLOW_COPY)/scripts/extract.tcl \
+  $(FLOW_COPY)/scripts/signoff_extraction.tcl $(FLOW_COPY)/scripts/extract.tcl $(FLOW_COPY)/scripts/eco_clock_window.tcl \
   $$(ECO_SCRIPTS_$(1))
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call flow,$(1)) do-eco

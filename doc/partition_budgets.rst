@@ -256,7 +256,7 @@ Merge
      - 349.6
      - enables of the pin slots' clock gates, see below
    * - ``lane<i>_data``, ``lane<i>_meta``
-     - 470 (min 8)
+     - 470 (min 20)
      -
      - 199.6
      - registered at the pins, see below
@@ -292,14 +292,20 @@ Partition outputs drive 10 fF, which stands for the top's first repeater and
 its wire.
 
 The lanes' vector words reach the merge's pin slots from the lanes' output
-registers. Each lane keeps them 8 ps after its mean clock arrival at its
-pins (an output minimum of -8 ps, which the hold uncertainty raises to
-16 ps), and the top balances the partitions' clock groups to within 7 ps,
-so the merge credits a minimum of 8 ps. Without the credit the pin slots
-took 5,667 hold buffers. The lanes' output registers reached their pins 23
-to 27 ps after their mean arrival without padding, and at 12 ps the lanes
-padded them and lost their setup margin at those pins (run record "Hold
-and repair cells").
+registers. Each lane's budget keeps them 8 ps after its mean clock arrival
+at its pins (an output minimum of -8 ps, which the hold uncertainty raises
+to 16 ps); its output registers reach the pins 23 to 27 ps after that
+arrival without padding, the top's wire from a lane's pin to the merge's
+adds its own delay, and the top balances the partitions' clock groups to
+within 7 ps. The merge credits a minimum of 20 ps. This rests on the
+lanes' layout and the top's wire, not on the lane's budget alone, so flat
+timing, which joins the levels' netlists, checks it on every build: with
+8 ps credited it read at least 35.4 ps of hold at FF at these pin slots,
+behind 4,700 hold buffers, and with 20 ps the merge takes 3,801 hold
+buffers in all. Without a credit the pin slots took 5,667. The lanes'
+output minimum stays at -8 ps: at 12 ps the lanes padded their outputs
+and lost their setup margin at those pins (run record "Hold and repair
+cells").
 
 Registers that capture a port directly may be clocked up to 5% of the
 period from the mean arrival that the budgets count from (34.5 ps at

@@ -17,3 +17,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre_merge.tcl
 
 # registers behind narrow-window input ports go onto the leaf that suits them
 export CTS_BALANCE_TCL = $(FLOW_SCRIPTS)/cts_window.tcl
+
+# The ECO times the routed merge on sign-off's extraction
+# (flow/scripts/signoff_extraction.tcl), repairs the paths between its own
+# registers against 50 ps at 689.6 ps, which leaves them the 1.6 GHz
+# grade's margin, and times vec_credit's register against the other
+# flavours of its two clock buffers (flow/scripts/eco_clock_window.tcl).
+export ECO_SIGNOFF_EXTRACTION = 1
+export ECO_INTERNAL_SETUP_MARGIN = 50
+export ECO_CLOCK_WINDOW_PORTS = vec_credit

@@ -72,6 +72,26 @@ if {$::env(ECO_RECOVER_POWER)} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 source $::env(FLOW_SCRIPTS)/eco_hold_vt.tcl
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
+
+# Paths between the level's own registers get the margin of the faster
+# grade by sizes and threshold voltages alone; paths from and to ports keep
+# their budgets' margin above, and hold is repaired again after.
+if {[info exists ::env(ECO_INTERNAL_SETUP_MARGIN)]} {
+  set_false_path -setup -from [all_inputs -no_clocks]
+  set_false_path -setup -to [all_outputs]
+  repair_timing -setup -setup_margin $::env(ECO_INTERNAL_SETUP_MARGIN) -sequence {size swap vt_swap} -skip_last_gasp \
+    -skip_size_down
+  unset_path_exceptions -setup -from [all_inputs -no_clocks]
+  unset_path_exceptions -setup -to [all_outputs]
+  # the level's own exceptions on its ports again
+  source $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+  repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
+}
+if {[info exists ::env(ECO_CLOCK_WINDOW_PORTS)]} {
+  source $::env(FLOW_SCRIPTS)/eco_clock_window.tcl
+}
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -48,12 +48,15 @@ set_input_delay {*}$core -min 0 [get_ports lane*_valid]
 # inputs, and the top's wire from a lane's pin takes the rest.
 set registered_budget [expr {$period - 20 - 199.6}]
 set_input_delay {*}$core -max $registered_budget [get_ports {lane*_data* lane*_meta*}]
-# The lanes' output registers launch these, and each lane keeps at least
-# 16 ps from its clock to these pins at FF (its output minimum of 8 ps and
-# the hold uncertainty). The top balances the partitions' clock groups to
-# within 7.0 ps at FF, so 8 ps are credited. At a minimum of 0 the pin
-# slots took 5,667 hold buffers.
-set_input_delay {*}$core -min 8 [get_ports {lane*_data* lane*_meta*}]
+# The lanes' output registers launch these. Each lane's budget keeps at
+# least 16 ps from its clock to these pins at FF, and its output registers
+# reach them 23 to 27 ps after its mean arrival; the top's wire from a
+# lane's pin to the merge's adds its own delay, and the top balances the
+# partitions' clock groups to within 7 ps at FF. 20 ps are credited. Flat
+# timing, which joins the levels' netlists, checks the credit on every
+# build: with 8 ps credited it read at least 35.4 ps of hold at FF at these
+# pin slots, behind 4,700 hold buffers.
+set_input_delay {*}$core -min 20 [get_ports {lane*_data* lane*_meta*}]
 
 # the configuration writes and the memory test fabric, registered at the
 # pins as in the lane

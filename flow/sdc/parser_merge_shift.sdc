@@ -31,7 +31,7 @@ set_input_delay {*}$shift -min 0 $unregistered
 set_input_delay {*}$shift -min 20 $registered
 
 # the lanes' vector words come from the lanes' output registers in shift
-# too, which the lanes keep 8 ps after their clock
-set_input_delay {*}$shift -min 8 [get_ports {lane*_data* lane*_meta*}]
+# too, with the functional mode's credit (parser_merge_ports.sdc)
+set_input_delay {*}$shift -min 20 [get_ports {lane*_data* lane*_meta*}]
 set_output_delay {*}$shift -max $level_budget [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
