@@ -17,18 +17,19 @@ load_ff = 10.0
 
 # registers at the pins: the slots, the configuration and the test fabric;
 # the top launches the configuration and the test fabric from registers at
-# these pins, and each lane keeps its vector words 8 ps after its clock
+# these pins, and the lanes' vector words reach the slots 20 ps or more
+# after the merge's clock (Partition budgets; flat timing checks it)
 [[timing.port]]
 name = ["lane*_data*", "lane*_meta*"]
 modes = ["func", "mbist"]
-input_ns = [0.008, 0.470]
+input_ns = [0.020, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
 name = ["lane*_data*", "lane*_meta*"]
 modes = ["shift"]
-input_ns = [0.008, 7.5]
+input_ns = [0.020, 7.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -62,6 +62,12 @@ export ECO_RECOVER_POWER = 0
 # on sign-off's extraction, under its margin of 10 ps.
 export ECO_SIGNOFF_EXTRACTION = 1
 
+# Paths between the top's own registers and macros are repaired against
+# 50 ps at 689.6 ps (flow/scripts/eco.tcl), the 1.6 GHz grade's margin:
+# without it the path from the tenant table's read port into
+# u_dispatch.rsp_context read -48.3 ps at 625 ps in the top's own timing.
+export ECO_INTERNAL_SETUP_MARGIN = 50
+
 # Ends whose hold is under the ECO's margin and whose setup is under this
 # one get lower-threshold path buffers and one more buffer
 # (flow/scripts/eco_window.tcl). Flat timing read the die's vec_credit input

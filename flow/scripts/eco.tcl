@@ -69,6 +69,28 @@ set_case_analysis 0 $test_pins
 if {$::env(ECO_RECOVER_POWER)} {
   repair_timing -recover_power 100 -setup_margin $setup_margin
 }
+
+# Every input keeps a buffer ahead of its logic, as sign-off's electrical
+# check asks: in the merge with its lane words credited 20 ps, the
+# placement's repair took out the buffer that timing-driven placement had
+# put on lane0_data[430], and the pin reached two pin slots' inputs.
+# test_mode is static in every mode, held by case analysis, and sign-off
+# leaves it out.
+set restored 0
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] eq "test_mode"} { continue }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} { continue }
+  set logic 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![regexp {^BUFx} [get_property [get_cells -of_objects $load] ref_name]]} { set logic 1 }
+  }
+  if {!$logic} { continue }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -buffer_name port_restored -net_name port_restored
+  incr restored
+  puts "eco: port buffer put back on [get_full_name $port]"
+}
+puts "eco: $restored port buffers put back"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 source $::env(FLOW_SCRIPTS)/eco_hold_vt.tcl
 repair_timing -setup -setup_margin $setup_margin -few_cells -sequence {size swap vt_swap buffer}
@@ -92,6 +114,7 @@ if {[info exists ::env(ECO_INTERNAL_SETUP_MARGIN)]} {
 if {[info exists ::env(ECO_CLOCK_WINDOW_PORTS)]} {
   source $::env(FLOW_SCRIPTS)/eco_clock_window.tcl
 }
+
 detailed_placement
 check_placement
 global_route -end_incremental
