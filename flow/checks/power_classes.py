@@ -50,7 +50,8 @@ def classify(name, master):
         return "hold"
     if name.startswith(REPAIR_PREFIXES):
         return "repair"
-    if re.match(r"^(input|output)\d+$", name):
+    # the flow's port buffers, and those that the ECO puts back on an input
+    if re.match(r"^(input|output)\d+$", name) or re.match(r"^port_restored\d+$", name):
         return "port buffers"
     if name.startswith(("scan_en_buffer", "scan_out_buffer")):
         return "scan buffers"

@@ -35,6 +35,7 @@ PREFIXES = [
     (r"max_length", "wire length"),
     (r"input", "port buffering"),
     (r"output", "port buffering"),
+    (r"port_restored", "port buffering"),
     (r"clkbuf_memory", "clock tree, memory leaf"),
     (r"clkbuf_delay", "clock tree, balance delay"),
     (r"clkbuf_tap", "clock tree, trunk"),
