@@ -595,8 +595,12 @@ RTL change. The state of a row is set once its test or run exists.
        (``report`` on each partition's macro entry), and flat timing and
        the target checks of each clock read the same folders.
      - signoff/parser.toml and signoff/parser_1g6.toml; the whole runs of
-       both tops, each naming the partition runs it read (not yet run)
-     - open
+       both tops on the layout of ``1909ef3``, each reading its own clock's
+       partition runs: the top at 689.6 ps passed ``levels`` on the lane's
+       and the merge's 689.6 ps runs, and the top at 625 ps read the
+       625 ps runs, open there as the merge's 625 ps run is
+       (runs/release-2.0.rst, section Flat timing and the levels' views)
+     - closed
    * - SG-2
      - high
      - Release 1.2's ECO machinery breaks CI once its patches are in rtl/
@@ -623,7 +627,10 @@ RTL change. The state of a row is set once its test or run exists.
        it failed in a CI trial of ``11eceb7``, where the narrower merge
        moved the vector pins, and the top has placed every die pin from the
        list since ``ac9c566``);
-       the IR figures per level and summed at both clocks (not yet run)
+       the IR figures per level and summed at both clocks on the layout of
+       ``1909ef3``: the top's ``VDD`` drop 1.946% at 689.6 ps and 2.146% at
+       625 ps (listed), the top and a lane together 2.703% and 2.982%
+       against 3% (runs/release-2.0.rst)
      - open
    * - SG-4
      - medium
@@ -654,10 +661,12 @@ RTL change. The state of a row is set once its test or run exists.
        reads -19.5 ps in flat timing at 689.6 ps with the register in the
        top, of which 138 ps go to the two clocks; the whole runs' hold at FF
        at both clocks on the layout built at 689.6 ps (runs/release-2.0.rst);
-       on the layout of ``ac9c566`` the merge's hold at ``vec_credit`` is
-       +4.4 ps at FF at both clocks and flat timing misses its setup at
-       689.6 ps by 4.2 ps (listed), as a CI trial of ``11eceb7`` read
-       -4.1 ps with +16.2 ps of hold at FF at that end
+       on the layout of ``1909ef3`` (runs/release-2.0.rst, section Flat
+       timing and the levels' views) flat timing on the whole runs'
+       netlists and extraction reads ``vec_credit`` at +9.0 ps of setup at
+       689.6 ps with +5.5 ps of hold at FF across the hierarchy, the
+       merge's own run +10.5 ps and the top's +21.7 ps; at 625 ps the merge
+       reads ``vec_credit`` at -12.0 ps (listed)
      - open
    * - SV-1
      - high

@@ -249,7 +249,7 @@ timer resolved them on the routed layout, and ``make handoff-check`` reads
 clk's period in each. Release 2.0 is not signed off yet: the lane meets
 625 ps, but the merge and the top are built at 689.6 ps, since the credit
 return has no window at 625 ps at the die pin, and they miss 625 ps by
-40.9 ps and 23.0 ps on the layout of commit ``ac9c566`` (Specification,
+12.3 ps and 14.3 ps on the layout of commit ``1909ef3`` (Specification,
 section Speed grade).
 
 ``axi_phase`` is high in each ``clk`` cycle that ends on a rising edge of the

@@ -1316,12 +1316,11 @@ The flow therefore builds the lane, whose ports all meet registers of the
 other levels, at 625 ps, where it meets both grades (+4.1 ps at both
 clocks, hold +5.3 ps), and the merge and the top at 689.6 ps, which keeps
 the credit return's window at the 1.45 GHz grade (on the layout of commit
-``ac9c566`` the merge's hold at ``vec_credit`` +4.4 ps; run record
-"Release 2.0", section The merge's reset taken from its pin). Flat timing on
-that layout misses ``vec_credit``'s setup at 689.6 ps by 4.2 ps, listed in
-signoff/pending, where the layout of commit ``02201f3`` read +9.6 ps. The merge's and the top's
-misses at 625 ps (-40.9 ps and -23.0 ps on that layout) and flat timing's
-are listed in signoff/pending. What would open the window is a shorter
+``1909ef3`` the merge's own run reads ``vec_credit`` at +10.5 ps of setup
+at SS, and flat timing at +9.0 ps, with +5.5 ps of hold at FF across the
+hierarchy; run record "Release 2.0", section Flat timing and the levels'
+views). The merge's and the top's misses at 625 ps (-12.3 ps and -14.3 ps
+on that layout) and flat timing's are listed in signoff/pending. What would open the window is a shorter
 clock insertion at the top, since each 100 ps less on both sides gives
 about 10 ps at SS and 6 ps at FF, or a minimum input delay above 0 at the
 die, which the locked limits do not give.

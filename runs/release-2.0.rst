@@ -630,25 +630,269 @@ of ``11eceb7`` failed the die-pin check and flat timing, as above (its
 first start was stopped with the shell that ran it, and it was started
 again from a clean clone).
 
+Flat timing and the levels' views
+---------------------------------
+
+Flat timing on sign-off's netlists and extraction missed ``vec_credit``
+into the merge's ``credit_pin`` by 4.2 ps of setup at SS on the layout of
+``ac9c566``, where the merge's own run read +9.3 ps and the top's own run
++9.5 ps there. The top's own run times each partition through its timing
+views, so every register at a partition's pin is judged there on the view.
+
+Each die pin and each partition pin was compared between the top's own
+timing (the views, sign-off's extraction of the top, signoff's helper for
+the reference register) and flat timing (the levels' netlists and
+sign-off's extraction), at SS for setup and at FF for hold, on the layout
+of ``ac9c566`` (a probe, not a project check). Flat timing less the top's
+own, in ps, the worst and the median of each class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup at SS
+     - hold at FF
+   * - ``vec_credit``
+     - -13.7
+     - +9.0
+   * - die inputs into the lanes (``hdr<i>_data``)
+     - -13.0 / -7.2
+     - -2.2 / +2.5
+   * - vector outputs from the merge
+     - -48.8 / -47.0
+     - -41.3 / -40.4
+   * - the lanes' words into the merge
+     - -10.0 / -0.4
+     - -2.6 / +2.8
+
+Two causes, both outside the timer's handling of a block:
+
+* The views were written from the router's own extraction. The merge's
+  view then read ``vec_credit``'s setup 6.2 ps better at SS and its hold
+  4.4 ps worse at FF than flat timing, all of it in the merge's clock to
+  its credit register (the arcs' tables at the same slews differ by 6.1
+  and 4.2 ps). Written from an extraction as sign-off's (OpenRCX on the
+  final DEF with the platform's via resistances,
+  flow/scripts/extract.tcl), the merge's SPEF equals sign-off's but for
+  its date, and its arcs match flat timing's.
+* The die's budgets count from the register nearest the mean clock
+  arrival: in the top's own timing that is a top register (649.7 ps at
+  SS), in flat timing a lane's (660.8 ps). With accurate views the top's
+  own timing still reads every die input 11 ps better at SS and 3 ps
+  worse at FF than flat timing, and the vector outputs 32 to 45 ps better
+  at both corners. A step that moved the top's registers to the
+  partitions' mean (by their views' insertion delays) estimated 2.1 ps at
+  SS where flat timing read 11 ps, changed nothing and was dropped. The
+  top's ECO margins (15 ps of setup, 10 ps of hold) cover the die inputs'
+  difference once the ECO reads sign-off's extraction; the flow's own
+  timing of the outputs reads them as flat timing does (12.8 ps against
+  12.1 ps of hold at FF on the layout of ``d157b79``).
+
+What changed (each layout built at eight threads for the lane and the top
+and four for the merge, judged by the flat timing check on OpenRCX
+extraction of all three levels, which equals sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - flat setup / hold (ps)
+     - top's own, 689.6 ps / 625 ps (ps)
+   * - e1
+     - views from sign-off's extraction; the top's first delay buffer
+       half way to the trunk
+     - +5.3 (``vec_credit``) / -0.2 (``hdr2_data[74]`` into lane 2)
+     - +16.7 / not run
+   * - e2
+     - and the top's ECO on sign-off's extraction, with the SDC's 8 ps hold
+       credit at ``vec_credit`` taken out
+     - +3.8 / +4.5
+     - +15.1 / -39.4 (into the tenant table, behind two RVT hold buffers)
+   * - e4
+     - and the window step takes out hold buffers beyond the margin (43)
+       or gives them a faster flavour (22)
+     - +3.8 / +4.5
+     - +15.1 / -20.8
+   * - final
+     - the merge below, and the top's ECO repairing paths between its own
+       registers and macros against 50 ps by sizes and threshold voltages
+     - +9.0 / +5.5
+     - +21.7 / -14.3
+
+The merge: with the lanes' words credited 8 ps, flat timing read at least
+35.4 ps of hold at FF at the pin slots, behind 4,700 hold buffers. The
+merge now credits 20 ps (Partition budgets, section Partition ports and
+budgets; the lane's own output minimum stays), its ECO reads sign-off's
+extraction, repairs the paths between its own registers against 50 ps at
+689.6 ps with sizes and threshold voltages alone, and then times
+``vec_credit``'s register against the three flavours of its leaf buffer
+and the buffer above it (flow/scripts/eco_clock_window.tcl). Its sign-off
+slack check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - 689.6 ps setup / hold
+     - 625 ps
+     - hold and repair cells
+   * - ``ac9c566``
+     - +9.1 / +4.4
+     - -40.9 (``u_east.out_valid`` to ``u_credit.allow``), ``vec_credit`` -13.2
+     - 7,619
+   * - internal margin only
+     - +10.5 / +4.5
+     - -11.6 (``vec_credit``)
+     - not counted
+   * - and 20 ps credit
+     - +4.8 / +6.1
+     - -17.7 (``vec_credit``)
+     - 5,091
+   * - and the clock window, on the router's extraction
+     - +7.7 / +6.1
+     - -14.8 (``vec_credit``)
+     - not counted
+   * - and the ECO on sign-off's extraction
+     - +10.8 / +6.1
+     - -12.6, ``vec_credit`` -11.7
+     - 5,089
+   * - and a port buffer put back (final)
+     - +10.5 / +6.1
+     - -12.3, ``vec_credit`` -12.0
+     - 5,089
+
+The whole run of the build before the last failed two checks that the
+slack check does not make: ``sdc`` (the merge's budget file still declared
+8 ps at the lanes' words) and ``electrical`` (``lane0_data[430]`` reached
+two pin slots with no buffer: the placement's repair had taken out the
+buffer that timing-driven placement put there). The budget file now
+declares 20 ps, and the ECO puts a buffer back on any input whose pin
+meets logic, ahead of its repairs (the merge got one; the lane and the top
+none, and the lane's final DEF is unchanged).
+
+Final DEFs, eight threads for the lane and the top and four for the merge:
+lane ``ee6e2004...`` (unchanged), merge ``e50a71c1...``, top
+``4bbd6f7f...``. Every final GDS is written again with its dates left at
+zero (flow/scripts/gds_dates.py): GDS lane ``3794c578...``, merge
+``267638c7...``, top ``f76a07c5...``. The lane rebuilt twice from its route
+stage with the final scripts, the top twice from its placement and the
+merge in two folders gave the same DEF and GDS bytes, and so did the CI
+trial's clean clone below, at every level.
+
+Whole runs, 2026-12-27, each with ``--record``, on these files (excerpt in
+runs/signoff/release-2.0-flat.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - what is not passed
+   * - parser_lane
+     - SIGNOFF PASS, 28 checks
+     - +4.1 / +5.3
+     -
+   * - parser_merge
+     - SIGNOFF PASS, 28 checks
+     - +10.5 / +6.1
+     -
+   * - parser
+     - SIGNOFF PASS, 29 checks
+     - +21.7 / +4.1
+     -
+   * - parser_lane_1g6
+     - SIGNOFF PASS, 28 checks
+     - +4.1 / +5.3
+     -
+   * - parser_merge_1g6
+     - SIGNOFF OPEN, 27 passed
+     - -12.3 / +6.1
+     - slack, listed (7 of 8,249 endpoints; ``u_credit.sent_late`` to
+       ``u_credit.outstanding[8]``; ``vec_credit`` -12.0)
+   * - parser_1g6
+     - SIGNOFF OPEN, 26 passed
+     - -14.3 / +4.1
+     - slack, listed (91 of 6,735 endpoints; the tenant table's read port
+       into ``u_dispatch.rsp_context[177]``; the merge's views give a minimum
+       period of 637.8 ps); ir, listed (``VDD`` 2.146%, 15 mV over the
+       merge); levels, open while the merge's run at 625 ps is
+
+The lane's two runs were made on its GDS before the merge's last three
+builds; its files did not change after them. The merge's run at 689.6 ps
+reads ``vec_credit`` at +10.5 ps of setup (its worst end) and the top's at
+689.6 ps +21.7 ps.
+
+Flat timing on the whole runs' netlists and extraction (``make
+flat-timing`` with each level's ``build/signoff/LEVEL`` named): at 689.6 ps
+``flat-timing: PASS`` with no pending row, +9.0 ps of setup at SS
+(``vec_credit`` into ``credit_pin``; the vector outputs next at +12.9 ps),
++5.5 ps of hold at FF (a scan link inside each lane), shift +585.4 ps and
++5.5 ps. At 625 ps: -16.4 ps of setup at SS (``axi_awvalid`` into
+``u_axi_slave.write_addr[13]``; the tenant table's read port into
+``u_dispatch`` -14.4 ps), listed (``flat-timing: PASS with 2 pending``;
+``ac9c566`` read -45.0 ps), and +5.5 ps of hold.
+
+The project's checks at 689.6 ps (``make targets-check``): SLVT 7.06% of
+the standard cells (lane 7.14%, merge 5.29%, top 8.84%) against 32%; IR
+drop 0.757% and 0.695% in the lane, 0.580% and 0.666% in the merge, 1.946%
+and 0.842% at the top, 2.703% and 2.526% top and partition together
+(``VDD``), all within their limits; the clock groups within 6.8 ps. The
+clock-pin slew step fails at SS only, at the memories' clock buffers:
+65.5 ps in the lane, 66.9 ps in the merge and 69.2 ps at the top
+(``clkbuf_memory_u_tenant_table_u_macro``); at TT the worst pin reads
+47.6 ps, where ``ac9c566`` read 61.0 ps at the top's trunk. At
+625 ps (``make targets-check-1g6``) the top's ``VDD`` drop is 2.146%
+(listed; 2.126% on ``ac9c566``, whose top run failed ``levels``, and
+2.157% before it), and the top and a lane together 2.982% against 3%; the
+slew step reads as at 689.6 ps.
+
+Power outside the macros of the whole parser at TT on ``test=workload``
+(``flow/checks/power_classes.py``): 151.71 mW at 689.6 ps on the three
+689.6 ps runs (151.67 mW on ``ac9c566``); 167.44 mW at
+625 ps on the three 625 ps runs (``power-classes: PASS``, at most
+174 mW; 167.39 mW on ``ac9c566``). The check stopped
+at first on the merge's restored port buffer, a name it did not know
+(``power-classes: 1 instances ... fit no class``); it now classes it with
+the port buffers. The merge holds 5,089 hold and repair cells
+(``flow/checks/repair_classes.py``: 3,801 hold buffers, 1,273 rebuffers,
+10 rebuilt cones, 5 slew buffers), under the 5,583 that release 1.1 aimed
+at.
+
+CI trial of ``1909ef3``: ``.ci/run`` on a clean clone with an empty
+``HOME``, beside the two top runs above, ran 23 steps in 3,500 s (58 min
+20 s wall) and all passed; ``ci-flat-timing`` read ``flat-timing: PASS``
+and ``ci-flat-timing-1g6`` ``flat-timing: PASS with 2 pending``. Step times
+in seconds, from the step logs: ci-function 454, ci-layout 454,
+check-floorplan 11, check-routed 23, dont-use-check 0, die-pins-check 3,
+spare-report 4, ci-early 138, 51 and 42, ci-signoff 2,127, xcheck 3,
+equiv 8, 3 and 2, ci-equiv-final 10, ci-handoff 35, collar-check 15,
+scan-shift 4, mbist-netlist-final 6, depth0-netlist-final 3,
+ci-flat-timing 51, ci-flat-timing-1g6 52. It is no idle figure. Its
+final DEFs and GDS files equalled this section's at every level.
+
 Open
 ----
 
 * The merge and the top are built at 689.6 ps, since the credit return's
-  window at the die pin is shut at 625 ps and nearly so at 689.6 ps
-  (runs/credit-window.rst); at 625 ps the merge misses by 40.9 ps and flat
-  timing by 45.0 ps, listed in signoff/pending with the top's figures. At
-  689.6 ps flat timing misses ``vec_credit`` by 4.2 ps (listed), where the
-  levels' own runs pass it: the top's hold repair pads that end to its
-  10 ps margin, and flat timing reads its hold about 5 ps better and its
-  setup about 23 ps worse than the top's own timing.
-* Clock-pin slew at SS is over 60 ps at the memories' clock buffers and at
-  the top's trunk (70.4 ps, and 61.0 ps at TT), so the target check fails;
-  the clock-tree branch mends it, but with the merge and the top it failed
-  ``vec_credit`` at 689.6 ps (runs/credit-window.rst, trial 8).
-* The top's ``VDD`` drop at 625 ps, 2.126% against 2% on release 1.2's grid
-  (listed); the power-grid branch mends it and was in trial 8 as well.
-* The top's whole runs fail ``levels`` until the partitions' whole runs are
-  made again on the GDS files of ``ac9c566``: the flow writes the time of
-  writing into a rebuilt GDS's library and structure records, so a rebuild after a partition's run leaves the
-  top without a judged partition even where the DEF is unchanged.
+  window at the die pin is shut at 625 ps (runs/credit-window.rst); at
+  625 ps the merge misses by 12.3 ps, the top by 14.3 ps and flat timing by
+  16.4 ps, listed in signoff/pending with the top's minimum period
+  (637.8 ps from the merge's views); the top's ``VDD`` drop at 625 ps is 2.146% against
+  2%, listed, and 0.020 points over the 2.126% that ``ac9c566`` read.
+* Clock-pin slew at SS is over 60 ps at the memories' clock buffers at
+  every level (69.2 ps at the top), so the target check fails; none is over
+  at TT. The clock-tree branch (runs/clock-slew.rst) mends it and is not on
+  main.
+* The top's own run counts the die's budgets from a top register that the
+  tree clocks about 11 ps before flat timing's reference at SS, and reads
+  the die inputs that much better than flat timing; the top's ECO margins
+  of 15 ps (setup) and 10 ps (hold) cover it on this layout, and flat timing
+  is the judge.
+* The merge's credit of 20 ps on the lanes' words rests on the lanes'
+  layout and the top's wire; the lane's budget promises 16 ps. Flat timing
+  checks it on every build.
+* The whole parser's power outside the macros at 689.6 ps is 151.71 mW,
+  0.04 mW over the 151.67 mW of ``ac9c566``.
 * No release run.

@@ -8,19 +8,19 @@ parser,bench_parse_loop_cycles,5
 parser,bench_short_packets_per_cycle,0.25
 parser,bench_workload_end_ns,2228.1
 parser,bench_workload_start_ns,848.9
-parser,cell_area_um2,1790.16
+parser,cell_area_um2,1776.57
 parser,core_area_um2,179347
 parser,die_area_um2,183251
 parser,excepted_endpoints,3758
 parser,exceptions,14
-parser,hold_slack_ns,0.004066
+parser,hold_slack_ns,0.004052
 parser,max_delays_ns,0.6896
 parser,period_ns,0.6896
-parser,power_mw,16.5375
-parser,setup_slack_ns,0.009532
-parser,synth_cells,5609
+parser,power_mw,772.922
+parser,setup_slack_ns,0.021728
+parser,synth_cells,5500
 parser,timed_endpoints,23943
-parser,wire_length_um,419394
+parser,wire_length_um,420931
 parser_1g6,bench_bist_cycles,2599
 parser_1g6,bench_commit_cost_cycles,1.07
 parser_1g6,bench_commit_run_cost_cycles,1.09
@@ -30,19 +30,19 @@ parser_1g6,bench_parse_loop_cycles,5
 parser_1g6,bench_short_packets_per_cycle,0.25
 parser_1g6,bench_workload_end_ns,2019.4
 parser_1g6,bench_workload_start_ns,769.4
-parser_1g6,cell_area_um2,1790.16
+parser_1g6,cell_area_um2,1776.57
 parser_1g6,core_area_um2,179347
 parser_1g6,die_area_um2,183251
 parser_1g6,excepted_endpoints,3758
 parser_1g6,exceptions,14
-parser_1g6,hold_slack_ns,0.004066
+parser_1g6,hold_slack_ns,0.004052
 parser_1g6,max_delays_ns,0.625
 parser_1g6,period_ns,0.625
-parser_1g6,power_mw,18.2414
-parser_1g6,setup_slack_ns,-0.023036
-parser_1g6,synth_cells,5609
+parser_1g6,power_mw,852.373
+parser_1g6,setup_slack_ns,-0.014262
+parser_1g6,synth_cells,5500
 parser_1g6,timed_endpoints,23943
-parser_1g6,wire_length_um,419394
+parser_1g6,wire_length_um,420931
 parser_eco,bench_bist_cycles,2599
 parser_eco,bench_commit_cost_cycles,1.07
 parser_eco,bench_commit_run_cost_cycles,1.09
@@ -137,18 +137,18 @@ parser_merge,bench_parse_loop_cycles,5
 parser_merge,bench_short_packets_per_cycle,0.25
 parser_merge,bench_workload_end_ns,2228.1
 parser_merge,bench_workload_start_ns,848.9
-parser_merge,cell_area_um2,4611.65
+parser_merge,cell_area_um2,4411.14
 parser_merge,core_area_um2,9871.24
 parser_merge,die_area_um2,10376.9
 parser_merge,excepted_endpoints,15082
 parser_merge,exceptions,11
-parser_merge,hold_slack_ns,0.004448
+parser_merge,hold_slack_ns,0.006054
 parser_merge,period_ns,0.6896
-parser_merge,power_mw,100.002
-parser_merge,setup_slack_ns,0.009148
+parser_merge,power_mw,100.054
+parser_merge,setup_slack_ns,0.010505
 parser_merge,synth_cells,16691
 parser_merge,timed_endpoints,34068
-parser_merge,wire_length_um,296591
+parser_merge,wire_length_um,289956
 parser_merge_1g6,bench_bist_cycles,2599
 parser_merge_1g6,bench_commit_cost_cycles,1.07
 parser_merge_1g6,bench_commit_run_cost_cycles,1.09
@@ -158,15 +158,15 @@ parser_merge_1g6,bench_parse_loop_cycles,5
 parser_merge_1g6,bench_short_packets_per_cycle,0.25
 parser_merge_1g6,bench_workload_end_ns,2019.4
 parser_merge_1g6,bench_workload_start_ns,769.4
-parser_merge_1g6,cell_area_um2,4611.65
+parser_merge_1g6,cell_area_um2,4411.14
 parser_merge_1g6,core_area_um2,9871.24
 parser_merge_1g6,die_area_um2,10376.9
 parser_merge_1g6,excepted_endpoints,15082
 parser_merge_1g6,exceptions,11
-parser_merge_1g6,hold_slack_ns,0.004448
+parser_merge_1g6,hold_slack_ns,0.006054
 parser_merge_1g6,period_ns,0.625
-parser_merge_1g6,power_mw,110.297
-parser_merge_1g6,setup_slack_ns,-0.040873
+parser_merge_1g6,power_mw,110.354
+parser_merge_1g6,setup_slack_ns,-0.012337
 parser_merge_1g6,synth_cells,16691
 parser_merge_1g6,timed_endpoints,34068
-parser_merge_1g6,wire_length_um,296591
+parser_merge_1g6,wire_length_um,289956

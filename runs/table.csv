@@ -72,3 +72,9 @@ date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-27,parser_1g6,signoff-slack,-23.0,,4.1,,,,runs/release-2.0.rst
 2026-12-27,parser,flat,-4.2,-4.2,3.4,,,,runs/release-2.0.rst
 2026-12-27,parser,flat-1g6,-45.0,-1712.2,3.4,,,,runs/release-2.0.rst
+2026-12-27,parser_lane,signoff-slack,4.1,0.0,5.3,,,,runs/release-2.0.rst
+2026-12-27,parser_merge,signoff-slack,10.5,0.0,6.1,,,,runs/release-2.0.rst
+2026-12-27,parser_merge_1g6,signoff-slack,-12.3,,6.1,,,,runs/release-2.0.rst
+2026-12-27,parser,signoff-slack,21.7,0.0,4.1,,,,runs/release-2.0.rst
+2026-12-27,parser_1g6,signoff-slack,-14.3,,4.1,,,,runs/release-2.0.rst
+2026-12-27,parser,flat,9.0,0.0,5.5,,,,runs/release-2.0.rst

@@ -39,9 +39,9 @@ source [file join [file dirname [info script]] parser_ports.sdc]
 set_input_delay {*}$core -min 0 -add_delay $axi_in
 
 # The flow repairs the vector outputs' hold against 12 ps below the
-# budget's minimum of 0, as far as their setup allows: after the top's ECO
-# on sign-off's extraction, flat timing reads them at +12.1 ps of hold at FF
-# and +7.3 ps of setup at SS, and the top's own sign-off timing, which
-# counts the budget from a top register, at +44.5 and +52.8 ps.
+# budget's minimum of 0, as far as their setup allows. Flat timing reads
+# their hold as this flow does, and the top's own sign-off timing, which
+# counts the budget from a top register, about 30 ps higher
+# (runs/release-2.0.rst, section Flat timing and the levels' views).
 set_output_delay {*}$core -min -12 $vector_out
 
